@@ -44,17 +44,17 @@
   "seconds": 4,
   "plusargs": [
    "+test=workload",
-   "+test=latency",
+   "+test=credits,latency",
    "+test=reset",
    "+test=regs",
    "+test=buckets",
    "+test=weights",
    "+test=urgency",
-   "+test=credits",
    "+test=tags",
    "+test=errors",
    "+test=wbuf",
-   "+test=mixed +seed=1"
+   "+test=mixed +seed=1",
+   "+test=window_deadlock,reset_write_abort,starvation,sideband_order,reset_fabric"
   ]
  },
  "spec": "doc/interface.rst",

@@ -6,7 +6,7 @@ requirements and working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each row is a fault that could
 be shown with a failing case. The plan carries each fix, and no requirement was
-eased. Rows R14 and R15 were found while the specification was written.
+eased. Rows R14 and R15 were found while the specification was written, and R16 to R21 in a second reading of the plan against the requirements.
 
 Bench runs are named by their ``+test=`` argument (``tb/qrb_tb.sv``). Flow runs
 are recorded in ``runs/``.
@@ -144,3 +144,57 @@ are recorded in ``runs/``.
        comes back.
      - A source holds at most two chunks of a class.
      - ``buckets``: a stalled writer and a full-rate writer in one class
+   * - R16
+     - high
+     - A write entered its class queue at AW acceptance and then waited in the
+       window for its beats. Two sources with two 16-beat AWs each fill the
+       four slots of class 2. If their masters hold back W until a class 2 read
+       returns, that read never reaches the window and the class hangs for
+       every source.
+     - A write is queued in its class only once its last beat is in the
+       buffer. Until then it holds a chunk and waits in its port's list of up
+       to four accepted writes.
+     - ``window_deadlock``
+   * - R17
+     - high
+     - The limits apply 5% OCV and a 90 ps slew limit only. A path with
+       +20 ps at 1.05 fails at the 1.11 end-of-life derate, and an 80 ps clock
+       transition passes.
+     - The sign-off SDCs carry the aging derates by corner role and a 60 ps
+       clock-path transition limit, so the sign-off timing and electrical
+       checks apply them.
+     - ``scripts/check_derates.tcl`` (``make check-derates``)
+   * - R18
+     - medium
+     - A reset of the bridge alone during a write cuts its beats in the link.
+       The far side waits for beats that never come, so ``cpl_drained`` never
+       rises and no flit is sent again.
+     - ``d2d_ready`` falling aborts every cut write. The far side ends it
+       without the missing beats and completes its tag.
+     - ``reset_write_abort``
+   * - R19
+     - high
+     - Urgency is compared before age. A source at urgency 7 that keeps a class
+       window full wins every grant, and a source at urgency 0 in that class
+       never gets a completion that could raise it.
+     - A key bit above the weight bit marks a slot that has held its command
+       for 1,024 cycles. A candidate is then granted within 18 more cycles.
+     - ``starvation``
+   * - R20
+     - high
+     - A refused read left its channel for the sideband register at once. A
+       later memory read with the same ID could complete while ``sb_ready``
+       was low, so the master took the memory data as the answer to its first
+       read.
+     - The answer holds its channel until its sideband handshake, and the
+       response block keeps arrival order per port, direction and ID.
+     - ``sideband_order``
+   * - R21
+     - medium
+     - After a reset of the bridge alone the fabric still sends the rest of a
+       cut write's beats, which are taken as the data of the next write, and
+       the masters of discarded requests wait for ever.
+     - The fabric port shares ``rst_n``. It drops the rest of each cut write
+       and answers every taken and unanswered request with SLVERR. The bridge
+       takes nothing until its release.
+     - ``reset_fabric``

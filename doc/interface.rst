@@ -126,9 +126,21 @@ ring               not reset. ``ring_out`` keeps following ``ring_in`` two cycle
 ================== ==========================================================================
 
 The bridge cannot tell the W beats of a write cut by its reset from those of
-the next write, so the fabric port must be reset with the bridge, or drop the
-remaining beats of a write in progress. Masters of discarded requests get no
-response.
+the next write, nor answer the requests it discarded. The fabric side of each
+port therefore takes part in a reset of the bridge, as its reset input is the
+same ``rst_n``: from the first edge at which it sees ``rst_n`` low it drops the
+remaining W beats of every write whose AW the bridge has taken, and answers
+every request that the bridge had taken and not answered or completed with
+SLVERR. A request is answered or completed when its sideband answer has been
+taken or its ``cpl_valid`` has arrived. The bridge's ready outputs stay low
+until the release, so no request or beat is taken in between, and the first
+W beat taken after the release belongs to the first AW taken after it.
+
+On the link side, a reset cuts a write whose command has left but whose later
+beats have not. ``d2d_ready`` falling is the abort: the far side ends each such
+write without its missing beats (its ``beat_tag`` marks which write a beat
+belongs to) and completes its tag, so ``cpl_drained`` rises once every tag
+from before the reset has completed.
 
 Requests
 --------
@@ -136,7 +148,9 @@ Requests
 Every AR and AW is taken into its port's input register when ``arready`` or
 ``awready`` is high. A legal request that is not for the register window is
 queued in its class (``arcos`` or ``awcos``), granted once, and sent in exactly
-one flit. A write's beats follow in later flits or in the same flit. W beats are
+one flit. A write is queued in its class only once its last beat is in the
+buffer (see `Write buffer`_), so commands in a class queue or window never wait
+for W data, and a read is never held behind a write whose beats have not come. A write's beats follow in later flits or in the same flit. W beats are
 taken only for a write whose AW has been taken on the same port, in AW order,
 ``awlen + 1`` beats per write (``wlast`` is carried, not checked).
 
@@ -168,7 +182,13 @@ A request that the bridge answers itself (a refused request or a register
 write) waits in its channel's input register until every earlier request of
 the same port and direction has completed, that is, until ``cpl_valid`` has
 arrived for each of their tags. A request counts as uncompleted from its AXI
-handshake on. Later requests on that channel wait behind it.
+handshake on. Later requests on that channel wait behind it until its answer
+has been taken on the sideband (``sb_valid`` and ``sb_ready`` high at an edge),
+so a later memory request of the same port and direction never reaches the
+link, nor completes, before the response block holds the answer. The response
+block returns responses of one port, direction and ID in the order in which
+it receives them: sideband answers at their handshake, memory responses at
+their completion.
 The response block raises ``cpl_valid`` for a tag only after it has returned
 that request's response, so a sideband response never overtakes a memory
 response of the same port and direction.
@@ -252,18 +272,26 @@ candidate in a cycle when all of these hold:
 * it holds a command,
 * its source's bucket for its direction is eligible,
 * no older slot of the same class holds a command of the same source and direction,
-* for a write, all its beats are in the buffer and no more than 32 granted beats
-  wait to leave,
+* for a write, no more than 32 granted beats wait to leave (its beats are
+  already in the buffer, since it was queued only then),
 * a tag is free and a credit is left for the flit of the next cycle,
 * ``cpl_drained`` has been seen since the last reset.
 
 Of the sixteen candidates, one is granted per cycle. Each has a key, compared
 from the most significant field down:
 
-1. class still within its weight in this window,
-2. source urgency (0 to 7, higher wins),
-3. class rank (class 0 wins),
-4. age within the class (older wins).
+1. slot starved (see below),
+2. class still within its weight in this window,
+3. source urgency (0 to 7, higher wins),
+4. class rank (class 0 wins),
+5. age within the class (older wins).
+
+A slot is starved from the 1,024th cycle after its command entered it, give or
+take two cycles, until the command is granted. A starved candidate loses only
+to other starved candidates, and a command replacing a granted one starts its
+count from zero, so a command that is a candidate in every cycle from its
+1,024th cycle on is granted by its (1,024 + 18)th cycle in the window. No
+source's urgency or weight can hold another source's command back for longer.
 
 Equal keys fall to the lower candidate index (class times 4 plus slot). A class
 past its weight is still granted when no class within its weight has a
@@ -279,8 +307,9 @@ Commands reach the windows within these bounds, which the bench relies on:
 
 * a window slot freed by a grant at cycle *g* holds the next command of its
   class, if the class has one queued, from cycle *g* + 4 at the latest,
-* a write whose last W beat is taken at edge *b* is a candidate, as far as its
-  beats go, from cycle *b* + 10 at the latest.
+* a write whose last W beat is taken at edge *b*, with no other command of its
+  class queued or waiting to be queued, holds a window slot from cycle
+  *b* + 12 at the latest, if one is free.
 
 The beats waiting to leave, for the 32-beat pause, are counted at the grant
 cycle *g* as the beats of writes granted before *g* less the beats in flits up
@@ -331,11 +360,17 @@ Write buffer
 ~~~~~~~~~~~~
 
 Each class has 64 beats of buffer in four chunks of 16 beats. An AW takes a
-chunk of its class when it is queued. A source holds at most two chunks of a
-class, so a source whose W beats are slow or whose bucket is empty leaves the
-other two chunks to the rest of its class. An AW that finds no chunk, or whose
-source already holds two, waits in its channel's input register. A chunk
-returns when its write's last beat has left in a flit.
+chunk of its class when it leaves its channel's input register, and its
+command then waits in its port's list of accepted writes, which holds up to
+four, in AW order. The W beats fill the chunk of the oldest write of the list.
+Once its last beat is in the buffer, the write leaves the list for its class
+queue. A source holds at most two chunks of a class, so a source whose W beats
+are slow or whose bucket is empty leaves the other two chunks to the rest of
+its class. An AW that finds no chunk, whose source already holds two, or whose
+port's list is full, waits in its channel's input register. A chunk returns
+when its write's last beat has left in a flit. A write waiting for its beats
+holds a chunk but no place in its class queue or window, so reads and complete
+writes of its class pass it.
 
 Registers
 ---------
@@ -375,6 +410,12 @@ same port and ID, memory requests in       order free. The flit carries port and
 different classes or sources               response block returns responses in AXI order.
 same port and direction, a memory request  the sideband response waits until the memory request
 then a refused or register request         has completed
+same port and direction, a refused or      the memory request waits in its input register until
+register request then a memory request     the answer has been taken on the sideband
+a write waiting for W beats and later      the later commands are queued and granted without
+reads or complete writes of its class      waiting for it
+a low-urgency source beside a high-urgency granted within 1,024 + 18 cycles of reaching the
+one in a full class                        window (starved slot), when a candidate throughout
 two slots of one source in one cycle       one grant, and the next cycle's eligibility already
                                            counts it
 same tag                                   never two outstanding. A stale or unknown completion

@@ -33,9 +33,26 @@ cycle   step
 *n* + 5 flit register, ``d2d_flit_valid``
 ======= =====================================================================
 
-That is five cycles of the ten allowed. A write takes the same path for its
-command, but is not a candidate until its beats are in the write buffer. Its
-beats leave in grant order, one per flit, behind the command.
+That is five cycles of the ten allowed. A write's AW leaves the input register
+for its port's list of accepted writes and waits there for its W beats. It joins
+the class queue at the enqueue step only once its last beat is at the write
+buffer, so nothing in a class queue or window ever waits for W data:
+
+======= =====================================================================
+cycle   step
+======= =====================================================================
+*b*     last W handshake
+*b* + 1 W input register, the last beat is written to its bank
+*b* + 2 the write leaves the list for the enqueue unit
+*b* + 3 stage register of the class queue
+*b* + 4 window slot, candidate key register
+*b* + 5 grant and tag
+*b* + 6 flit register
+======= =====================================================================
+
+The interface allows twelve cycles up to the window slot, which leaves room for
+a busy bank and for older writes of other classes in the same list. Its beats
+leave in grant order, one per flit, behind the command.
 
 Units
 -----
@@ -44,14 +61,15 @@ Units
 unit                job
 =================== ======================================================================
 ``qrb_axi_port``    input registers on AR, AW and W, legality checks, byte parity of W,
-(four)              the queue of accepted AWs that steers W beats, register-window decode on
-                    port 0, outstanding counts for the wait-at-head rule
-``qrb_enqueue``     one command per class per cycle from the eight AR and AW channels,
-                    round robin, and write-buffer chunk reservation
+(four)              the list of accepted writes that steers W beats, register-window decode
+                    on port 0, the wait-at-head rule and the sideband hold
+``qrb_enqueue``     one command per class per cycle from the four AR heads and the four
+                    lists, round robin, write-buffer chunk reservation for the AW heads,
+                    and the per-source order across ports
 ``qrb_cmd_queue``   class FIFO in one 128x64 macro, bypass into the window when empty,
 (four)              read-ahead to refill the window
 ``qrb_window``      the class's four oldest commands in flops, with the same-source order
-(four)              rule
+(four)              rule and each slot's starved flag
 ``qrb_bucket``      32 token buckets with both-outcome eligibility
 ``qrb_arbiter``     registered keys, pairwise compare of 16 candidates, class usage and the
                     window counter
@@ -73,8 +91,8 @@ The grant loop
 The arbiter's loop is the one path that cannot be pipelined. Each cycle it goes
 from the sixteen key registers through 120 pairwise compares to a one-hot
 grant, and from there into the eligibility, usage and key registers of the
-next cycle. The key is {within weight, urgency, class rank, age}, nine bits
-behind the candidate bit.
+next cycle. The key is {starved, within weight, urgency, class rank, age}, ten
+bits behind the candidate bit.
 
 A grant changes four things that the next cycle's keys depend on: the granted
 slot leaves, its source's bucket is charged, its class's usage grows, and a slot
@@ -84,6 +102,57 @@ granted, from count and usage registers that already hold the previous grant.
 The one-hot grant then only selects, so no adder sits behind the compare tree.
 An earlier form of the plan took the "still eligible" bit a cycle late, which
 let three 16-beat reads out of a 20-beat balance.
+
+The starved flag is the top of the key but adds no compare level. The key never
+needs the flag as changed by the grant of the same cycle, so the flag is folded
+into the registered pairwise bits together with urgency and age. Only a pair of different classes whose weight bits differ
+looks at the two flags directly, and it takes them from a copy registered in
+the same cycle as the pairwise bits, so every pair compares the same key and
+the grant stays one-hot.
+
+Starved slots
+~~~~~~~~~~~~~
+
+Each window runs a 10-bit cycle count, and each slot keeps the count at its
+fill next to the command. When the count comes round to that value again, the
+slot's flag rises and holds until the grant or the next fill. We compare against
+the next count, so the flag is up from the 1,023rd cycle in the slot and the
+registered key takes effect from the 1,024th. For example, a read that enters
+its window in cycle 100 outranks every slot that is not starved from cycle
+1,124 on. The stamps are written behind the slot's clock gate with the command,
+so a slot needs no adder and no enable logic of its own.
+
+Accepted writes
+~~~~~~~~~~~~~~~
+
+Each port keeps up to four accepted writes in flops, with the whole command and
+its chunk. A new write takes the lowest free slot. A 4-entry FIFO of slot
+numbers gives the order in which the W beats fill the chunks, and a small age
+matrix the order in which complete writes leave. The list offers its oldest
+complete write to the enqueue unit as a one-hot class request. A write that
+was offered and not taken steps aside for a cycle, so a write of a busy class
+does not hold back a younger one of another class.
+
+The per-source order across ports is kept by chunk. When an AW takes its chunk,
+the enqueue unit names the chunks of the same source and class whose writes
+are not queued yet, and the write waits until all of them have been queued.
+Each queued chunk is broadcast to the ports a cycle later, and every listed
+write clears it from its own mask, so no comparison runs across the ports at
+the enqueue step. The input registers still follow the wait-at-head rule, so
+writes of one source take their chunks in the order taken.
+
+A write leaves the list as soon as its last beat asks for its bank, not when the
+bank takes it. The bank round robin grants within four cycles, and the first
+beat of the write is read at the earliest four cycles after it has left, so the
+last beat is always written first. The slot is freed once both the beat and the
+command are gone. Waiting for the bank's write instead cost the bench's
+throughput run a few beat cycles whenever all four ports wrote to one bank.
+
+A request that the bridge answers itself closes its channel from the move into
+its answer register until the sideband handshake, and the next request of that
+channel can leave its input register at the second edge after it. The
+configuration unit keeps the channel of the answer on offer and reports the
+handshake to that channel alone.
 
 Command word
 ~~~~~~~~~~~~
@@ -104,12 +173,12 @@ beats can be written in one cycle when they go to different banks. One beat is
 read per cycle.
 
 Each class owns 64 beats as four 16-beat chunks, taken from the class's free
-list when the AW is queued. A source may hold two chunks of a class at most, so
-a writer with slow W beats or an empty bucket leaves half the class's buffer to
-the others. A chunk is held from AW acceptance until its last beat leaves:
-about 16 cycles of W beats, 4 cycles from the last beat to the grant, at most
-32 cycles behind earlier beats, and 16 cycles of beats out, under 70 cycles in
-all. Sixteen chunks over 70 cycles carry 3.7 beats per cycle, well above the
+list when the AW leaves its input register. A source may hold two chunks of a
+class at most, so a writer with slow W beats or an empty bucket leaves half the
+class's buffer to the others. A chunk is held from then until its last beat
+leaves: about 16 cycles of W beats, 5 cycles from the last beat to the grant, at
+most 32 cycles behind earlier beats, and 16 cycles of beats out, under 70 cycles
+in all. Sixteen chunks over 70 cycles carry 3.7 beats per cycle, well above the
 one beat per cycle that the link takes.
 
 Sizes and margins

@@ -146,23 +146,27 @@ module qrb
   entries_t [CHANNELS-1:0]          channel_entries;
   logic [CHANNELS-1:0]              channel_arrive;
   logic [CHANNELS-1:0]              channel_shift;
-  logic [CHANNELS-1:0]              channel_request;
+  logic [CHANNELS-1:0][CLASSES-1:0] channel_request;
   command_t [CHANNELS-1:0]          channel_command;
-  logic [CHANNELS-1:0][1:0]         channel_class;
   logic [CHANNELS-1:0]              channel_take;
+  logic [CLASSES-1:0][3:0]          queued;
+  logic [CLASSES-1:0]               queue_roomy;
+  logic [PORTS-1:0]                 aw_request;
+  logic [PORTS-1:0][1:0]            aw_class;
+  logic [PORTS-1:0][3:0]            aw_source;
+  logic [PORTS-1:0]                 aw_take;
   logic [PORTS-1:0][1:0]            write_chunk;
+  logic [PORTS-1:0][3:0]            write_ahead;
   logic [CHANNELS-1:0]              channel_idle;
   logic [CHANNELS-1:0]              answer_valid;
   answer_t [CHANNELS-1:0]           answer;
   logic [CHANNELS-1:0]              answer_take;
+  logic [CHANNELS-1:0]              answer_done;
   logic [PORTS-1:0]                 beat_request;
   logic [PORTS-1:0]                 beat_bank;
   logic [PORTS-1:0][6:0]            beat_addr;
   stored_beat_t [PORTS-1:0]         beat_data;
   logic [PORTS-1:0]                 beat_grant;
-  logic [PORTS-1:0]                 chunk_done;
-  logic [PORTS-1:0][1:0]            done_class;
-  logic [PORTS-1:0][1:0]            done_chunk;
 
   qrb_axi_port #(
     .PORT(0)
@@ -202,13 +206,18 @@ module qrb
     .aw_shift(channel_shift[1]),
     .ar_request(channel_request[0]),
     .ar_command(channel_command[0]),
-    .ar_class(channel_class[0]),
     .ar_take(channel_take[0]),
-    .aw_request(channel_request[1]),
-    .aw_command(channel_command[1]),
-    .aw_class(channel_class[1]),
-    .aw_take(channel_take[1]),
+    .aw_request(aw_request[0]),
+    .aw_class(aw_class[0]),
+    .aw_source(aw_source[0]),
+    .aw_take(aw_take[0]),
     .aw_chunk(write_chunk[0]),
+    .aw_ahead(write_ahead[0]),
+    .write_request(channel_request[1]),
+    .write_command(channel_command[1]),
+    .write_take(channel_take[1]),
+    .queued(queued),
+    .queue_roomy(queue_roomy),
     .read_idle(channel_idle[0]),
     .write_idle(channel_idle[1]),
     .beat_request(beat_request[0]),
@@ -216,15 +225,14 @@ module qrb
     .beat_addr(beat_addr[0]),
     .beat_data(beat_data[0]),
     .beat_grant(beat_grant[0]),
-    .chunk_done(chunk_done[0]),
-    .done_class(done_class[0]),
-    .done_chunk(done_chunk[0]),
     .read_answer_valid(answer_valid[0]),
     .read_answer(answer[0]),
     .read_answer_take(answer_take[0]),
+    .read_answer_done(answer_done[0]),
     .write_answer_valid(answer_valid[1]),
     .write_answer(answer[1]),
-    .write_answer_take(answer_take[1])
+    .write_answer_take(answer_take[1]),
+    .write_answer_done(answer_done[1])
   );
 
   qrb_axi_port #(
@@ -265,13 +273,18 @@ module qrb
     .aw_shift(channel_shift[3]),
     .ar_request(channel_request[2]),
     .ar_command(channel_command[2]),
-    .ar_class(channel_class[2]),
     .ar_take(channel_take[2]),
-    .aw_request(channel_request[3]),
-    .aw_command(channel_command[3]),
-    .aw_class(channel_class[3]),
-    .aw_take(channel_take[3]),
+    .aw_request(aw_request[1]),
+    .aw_class(aw_class[1]),
+    .aw_source(aw_source[1]),
+    .aw_take(aw_take[1]),
     .aw_chunk(write_chunk[1]),
+    .aw_ahead(write_ahead[1]),
+    .write_request(channel_request[3]),
+    .write_command(channel_command[3]),
+    .write_take(channel_take[3]),
+    .queued(queued),
+    .queue_roomy(queue_roomy),
     .read_idle(channel_idle[2]),
     .write_idle(channel_idle[3]),
     .beat_request(beat_request[1]),
@@ -279,15 +292,14 @@ module qrb
     .beat_addr(beat_addr[1]),
     .beat_data(beat_data[1]),
     .beat_grant(beat_grant[1]),
-    .chunk_done(chunk_done[1]),
-    .done_class(done_class[1]),
-    .done_chunk(done_chunk[1]),
     .read_answer_valid(answer_valid[2]),
     .read_answer(answer[2]),
     .read_answer_take(answer_take[2]),
+    .read_answer_done(answer_done[2]),
     .write_answer_valid(answer_valid[3]),
     .write_answer(answer[3]),
-    .write_answer_take(answer_take[3])
+    .write_answer_take(answer_take[3]),
+    .write_answer_done(answer_done[3])
   );
 
   qrb_axi_port #(
@@ -328,13 +340,18 @@ module qrb
     .aw_shift(channel_shift[5]),
     .ar_request(channel_request[4]),
     .ar_command(channel_command[4]),
-    .ar_class(channel_class[4]),
     .ar_take(channel_take[4]),
-    .aw_request(channel_request[5]),
-    .aw_command(channel_command[5]),
-    .aw_class(channel_class[5]),
-    .aw_take(channel_take[5]),
+    .aw_request(aw_request[2]),
+    .aw_class(aw_class[2]),
+    .aw_source(aw_source[2]),
+    .aw_take(aw_take[2]),
     .aw_chunk(write_chunk[2]),
+    .aw_ahead(write_ahead[2]),
+    .write_request(channel_request[5]),
+    .write_command(channel_command[5]),
+    .write_take(channel_take[5]),
+    .queued(queued),
+    .queue_roomy(queue_roomy),
     .read_idle(channel_idle[4]),
     .write_idle(channel_idle[5]),
     .beat_request(beat_request[2]),
@@ -342,15 +359,14 @@ module qrb
     .beat_addr(beat_addr[2]),
     .beat_data(beat_data[2]),
     .beat_grant(beat_grant[2]),
-    .chunk_done(chunk_done[2]),
-    .done_class(done_class[2]),
-    .done_chunk(done_chunk[2]),
     .read_answer_valid(answer_valid[4]),
     .read_answer(answer[4]),
     .read_answer_take(answer_take[4]),
+    .read_answer_done(answer_done[4]),
     .write_answer_valid(answer_valid[5]),
     .write_answer(answer[5]),
-    .write_answer_take(answer_take[5])
+    .write_answer_take(answer_take[5]),
+    .write_answer_done(answer_done[5])
   );
 
   qrb_axi_port #(
@@ -391,13 +407,18 @@ module qrb
     .aw_shift(channel_shift[7]),
     .ar_request(channel_request[6]),
     .ar_command(channel_command[6]),
-    .ar_class(channel_class[6]),
     .ar_take(channel_take[6]),
-    .aw_request(channel_request[7]),
-    .aw_command(channel_command[7]),
-    .aw_class(channel_class[7]),
-    .aw_take(channel_take[7]),
+    .aw_request(aw_request[3]),
+    .aw_class(aw_class[3]),
+    .aw_source(aw_source[3]),
+    .aw_take(aw_take[3]),
     .aw_chunk(write_chunk[3]),
+    .aw_ahead(write_ahead[3]),
+    .write_request(channel_request[7]),
+    .write_command(channel_command[7]),
+    .write_take(channel_take[7]),
+    .queued(queued),
+    .queue_roomy(queue_roomy),
     .read_idle(channel_idle[6]),
     .write_idle(channel_idle[7]),
     .beat_request(beat_request[3]),
@@ -405,15 +426,14 @@ module qrb
     .beat_addr(beat_addr[3]),
     .beat_data(beat_data[3]),
     .beat_grant(beat_grant[3]),
-    .chunk_done(chunk_done[3]),
-    .done_class(done_class[3]),
-    .done_chunk(done_chunk[3]),
     .read_answer_valid(answer_valid[6]),
     .read_answer(answer[6]),
     .read_answer_take(answer_take[6]),
+    .read_answer_done(answer_done[6]),
     .write_answer_valid(answer_valid[7]),
     .write_answer(answer[7]),
-    .write_answer_take(answer_take[7])
+    .write_answer_take(answer_take[7]),
+    .write_answer_done(answer_done[7])
   );
 
   // enqueue
@@ -422,7 +442,6 @@ module qrb
   command_t [CLASSES-1:0]           enq_command;
   logic [CLASSES-1:0][3:0]          chunk_free;
   logic [CLASSES-1:0][SOURCES-1:0]  source_full;
-  logic [CLASSES-1:0][3:0]          chunk_complete;
   logic [CLASSES-1:0]               alloc_valid;
   logic [CLASSES-1:0][1:0]          alloc_chunk;
   logic [CLASSES-1:0][3:0]          alloc_source;
@@ -435,9 +454,14 @@ module qrb
     .shift(channel_shift),
     .request(channel_request),
     .command(channel_command),
-    .class_of(channel_class),
     .take(channel_take),
+    .queued(queued),
+    .aw_request(aw_request),
+    .aw_class(aw_class),
+    .aw_source(aw_source),
+    .aw_take(aw_take),
     .write_chunk(write_chunk),
+    .write_ahead(write_ahead),
     .queue_space(queue_space),
     .enq_valid(enq_valid),
     .enq_command(enq_command),
@@ -451,7 +475,7 @@ module qrb
   // class queues and windows
   logic [CANDIDATES-1:0]            slot_valid;
   command_t [CANDIDATES-1:0]        slot_command;
-  logic [CANDIDATES-1:0]            slot_ready;
+  logic [CANDIDATES-1:0]            starved;
   logic [CANDIDATES-1:0][3:0]       older;
   logic [CANDIDATES-1:0][3:0]       blocked_by;
   logic [CANDIDATES-1:0]            grant;
@@ -465,6 +489,7 @@ module qrb
     .enq_valid(enq_valid[0]),
     .enq_command(enq_command[0]),
     .space(queue_space[0]),
+    .roomy(queue_roomy[0]),
     .slot_valid(slot_valid[3:0]),
     .fill_valid(fill_valid[0]),
     .fill_command(fill_command[0])
@@ -477,6 +502,7 @@ module qrb
     .enq_valid(enq_valid[1]),
     .enq_command(enq_command[1]),
     .space(queue_space[1]),
+    .roomy(queue_roomy[1]),
     .slot_valid(slot_valid[7:4]),
     .fill_valid(fill_valid[1]),
     .fill_command(fill_command[1])
@@ -489,6 +515,7 @@ module qrb
     .enq_valid(enq_valid[2]),
     .enq_command(enq_command[2]),
     .space(queue_space[2]),
+    .roomy(queue_roomy[2]),
     .slot_valid(slot_valid[11:8]),
     .fill_valid(fill_valid[2]),
     .fill_command(fill_command[2])
@@ -501,6 +528,7 @@ module qrb
     .enq_valid(enq_valid[3]),
     .enq_command(enq_command[3]),
     .space(queue_space[3]),
+    .roomy(queue_roomy[3]),
     .slot_valid(slot_valid[15:12]),
     .fill_valid(fill_valid[3]),
     .fill_command(fill_command[3])
@@ -513,10 +541,9 @@ module qrb
     .fill_valid(fill_valid[0]),
     .fill_command(fill_command[0]),
     .grant(grant[3:0]),
-    .chunk_complete(chunk_complete[0]),
     .slot_valid(slot_valid[3:0]),
     .slot_command(slot_command[3:0]),
-    .slot_ready(slot_ready[3:0]),
+    .starved(starved[3:0]),
     .older(older[3:0]),
     .blocked_by(blocked_by[3:0])
   );
@@ -528,10 +555,9 @@ module qrb
     .fill_valid(fill_valid[1]),
     .fill_command(fill_command[1]),
     .grant(grant[7:4]),
-    .chunk_complete(chunk_complete[1]),
     .slot_valid(slot_valid[7:4]),
     .slot_command(slot_command[7:4]),
-    .slot_ready(slot_ready[7:4]),
+    .starved(starved[7:4]),
     .older(older[7:4]),
     .blocked_by(blocked_by[7:4])
   );
@@ -543,10 +569,9 @@ module qrb
     .fill_valid(fill_valid[2]),
     .fill_command(fill_command[2]),
     .grant(grant[11:8]),
-    .chunk_complete(chunk_complete[2]),
     .slot_valid(slot_valid[11:8]),
     .slot_command(slot_command[11:8]),
-    .slot_ready(slot_ready[11:8]),
+    .starved(starved[11:8]),
     .older(older[11:8]),
     .blocked_by(blocked_by[11:8])
   );
@@ -558,10 +583,9 @@ module qrb
     .fill_valid(fill_valid[3]),
     .fill_command(fill_command[3]),
     .grant(grant[15:12]),
-    .chunk_complete(chunk_complete[3]),
     .slot_valid(slot_valid[15:12]),
     .slot_command(slot_command[15:12]),
-    .slot_ready(slot_ready[15:12]),
+    .starved(starved[15:12]),
     .older(older[15:12]),
     .blocked_by(blocked_by[15:12])
   );
@@ -588,6 +612,7 @@ module qrb
     .answer_valid(answer_valid),
     .answer(answer),
     .answer_take(answer_take),
+    .answer_done(answer_done),
     .sb_valid(sb_valid),
     .sb_ready(sb_ready),
     .sb_port(sb_port),
@@ -639,7 +664,7 @@ module qrb
     .rst_n(unit_rst_n[LEAF_ARBITER]),
     .slot_valid(slot_valid),
     .slot_command(slot_command),
-    .slot_ready(slot_ready),
+    .starved(starved),
     .older(older),
     .blocked_by(blocked_by),
     .eligible_idle(eligible_idle),
@@ -659,8 +684,17 @@ module qrb
     .granted_class(granted_class)
   );
 
-  // tags, completions and urgency
+  // Tags, completions and urgency. A write counts as issued when it leaves its input
+  // register, not when it is queued.
+  logic [CHANNELS-1:0]              issued;
   logic [7:0]                       next_tag;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      issued[2 * p] = channel_take[2 * p];
+      issued[2 * p + 1] = aw_take[p];
+    end
+  end
   logic                             done_valid;
   logic [SOURCES-1:0]               done_source;
   logic [15:0]                      done_stamp;
@@ -674,7 +708,7 @@ module qrb
     .cpl_drained(cpl_drained),
     .grant_any(grant_any),
     .granted(granted),
-    .issued(channel_take),
+    .issued(issued),
     .next_tag(next_tag),
     .tag_ok_grant(tag_ok_grant),
     .tag_ok_idle(tag_ok_idle),
@@ -714,15 +748,11 @@ module qrb
     .beat_addr(beat_addr),
     .beat_data(beat_data),
     .beat_grant(beat_grant),
-    .chunk_done(chunk_done),
-    .done_class(done_class),
-    .done_chunk(done_chunk),
     .alloc_valid(alloc_valid),
     .alloc_chunk(alloc_chunk),
     .alloc_source(alloc_source),
     .chunk_free(chunk_free),
     .source_full(source_full),
-    .chunk_complete(chunk_complete),
     .issue_valid(issue_valid),
     .issue_class(issue_class),
     .issue_chunk(issue_chunk),

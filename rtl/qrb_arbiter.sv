@@ -1,7 +1,7 @@
 // One grant per cycle among the sixteen window slots, by a pairwise compare of
-// registered keys (within weight, urgency, class, age). Every key bit that a grant can
-// change is formed for both outcomes from registers that already hold the last grant,
-// and the grant only selects between them. No adder follows the compare.
+// registered keys (starved, within weight, urgency, class, age). Every key bit that a
+// grant can change is formed for both outcomes from registers that already hold the
+// last grant, and the grant only selects between them. No adder follows the compare.
 module qrb_arbiter
   import qrb_pkg::*;
 (
@@ -10,7 +10,7 @@ module qrb_arbiter
 
   input  logic [CANDIDATES-1:0]                  slot_valid,
   input  command_t [CANDIDATES-1:0]              slot_command,
-  input  logic [CANDIDATES-1:0]                  slot_ready,
+  input  logic [CANDIDATES-1:0]                  starved,
   input  logic [CANDIDATES-1:0][3:0]             older,
   input  logic [CANDIDATES-1:0][3:0]             blocked_by,
   input  logic [CANDIDATES-1:0]                  eligible_idle,
@@ -50,29 +50,48 @@ module qrb_arbiter
   // granted write beats not yet in a flit
   logic [6:0]                 waiting;
 
-  // Pairwise compare. over[i][j], for i < j, holds whether i ranks above j on urgency,
-  // and within a class on age as well. Neither depends on a grant, so those bits are
-  // registered, and the loop itself compares only candidate and weight bits.
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] beats;
+  // Pairwise compare. over[i][j], for i < j, holds whether i ranks above j on the
+  // starved flag, then urgency, and within a class on age as well. None of these depends
+  // on a grant, so those bits are registered, and the loop itself compares only candidate
+  // and weight bits. Against each other class, the three outcomes for the two weight bits
+  // are formed first, so the weight bits only select at the end. Where the weight bits
+  // differ, the starved flags still come first. They are taken from a register of the
+  // same cycle as over, so that every pair sees one key.
+  logic [CANDIDATES-1:0] starved_key;
 
   always_comb begin
+    logic [CLASSES-1:0] starved_any;
+    logic [CLASSES-1:0] candidate_any;
+    for (int c = 0; c < CLASSES; c++) begin
+      starved_any[c] = |(candidate[c * SLOTS +: SLOTS] & starved_key[c * SLOTS +: SLOTS]);
+      candidate_any[c] = |candidate[c * SLOTS +: SLOTS];
+    end
     for (int i = 0; i < CANDIDATES; i++) begin
-      for (int j = 0; j < CANDIDATES; j++) begin
-        logic ranks_above;
-        logic weight_above;
-        logic weight_level;
-        ranks_above = i < j ? over[i][j] : !over[j][i];
-        weight_above = in_weight[i / SLOTS] && !in_weight[j / SLOTS];
-        weight_level = in_weight[i / SLOTS] == in_weight[j / SLOTS];
-        if (i == j) begin
-          beats[i][j] = 1'b1;
-        end else if (i / SLOTS == j / SLOTS) begin
-          beats[i][j] = !candidate[j] || ranks_above;
+      logic wins;
+      wins = candidate[i];
+      for (int c = 0; c < CLASSES; c++) begin
+        logic level_ok;
+        logic above_ok;
+        logic below_ok;
+        level_ok = 1'b1;
+        for (int j = c * SLOTS; j < (c + 1) * SLOTS; j++) begin
+          if (j != i && candidate[j] && !(i < j ? over[i][j] : !over[j][i])) begin
+            level_ok = 1'b0;
+          end
+        end
+        above_ok = starved_key[i] || !starved_any[c];
+        below_ok = starved_key[i] ? !starved_any[c] : !candidate_any[c];
+        if (c == i / SLOTS) begin
+          wins = wins && level_ok;
+        end else if (in_weight[i / SLOTS] && !in_weight[c]) begin
+          wins = wins && above_ok;
+        end else if (!in_weight[i / SLOTS] && in_weight[c]) begin
+          wins = wins && below_ok;
         end else begin
-          beats[i][j] = !candidate[j] || weight_above || (weight_level && ranks_above);
+          wins = wins && level_ok;
         end
       end
-      grant[i] = candidate[i] && &beats[i];
+      grant[i] = wins;
     end
   end
 
@@ -147,7 +166,7 @@ module qrb_arbiter
       logic beats_ok;
       bucket_ok = eligible_idle[i] && !(|(grant & bucket_spent[i]));
       waits = |(blocked_by[i] & ~grant[(i / SLOTS) * SLOTS +: SLOTS]);
-      beats_ok = !slot_command[i].write || (slot_ready[i] && room_next);
+      beats_ok = !slot_command[i].write || room_next;
       candidate_next[i] = slot_valid[i] && !grant[i] && bucket_ok && !waits && beats_ok &&
                           tag_ok_next && credit_ok_next && drained;
     end
@@ -165,15 +184,19 @@ module qrb_arbiter
     if (!rst_n) begin
       candidate <= '0;
       over <= '0;
+      starved_key <= '0;
     end else begin
       candidate <= candidate_next;
+      starved_key <= starved;
       for (int i = 0; i < CANDIDATES; i++) begin
         for (int j = i + 1; j < CANDIDATES; j++) begin
+          logic ranks_above;
           if (i / SLOTS == j / SLOTS) begin
-            over[i][j] <= rank[i] > rank[j] || (rank[i] == rank[j] && older[i][j % SLOTS]);
+            ranks_above = rank[i] > rank[j] || (rank[i] == rank[j] && older[i][j % SLOTS]);
           end else begin
-            over[i][j] <= rank[i] >= rank[j];
+            ranks_above = rank[i] >= rank[j];
           end
+          over[i][j] <= (starved[i] && !starved[j]) || (starved[i] == starved[j] && ranks_above);
         end
       end
     end

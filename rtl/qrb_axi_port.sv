@@ -1,8 +1,9 @@
-// One AXI request port with input registers on AR, AW and W. Memory requests at the
-// head of AR and AW go to the enqueue unit, and a request that the bridge answers itself
-// waits at the head until the port has no memory request of its direction outstanding.
-// The W steering FIFO holds the taken AWs in order and sends each beat to its chunk, or
-// drops or captures the beats of answered writes.
+// One AXI request port with input registers on AR, AW and W. A memory read at the AR
+// head goes to the enqueue unit. A memory write at the AW head leaves with a buffer chunk
+// into the list of accepted writes, whose W beats fill the chunks in AW order, and the
+// oldest complete write of the list goes to the enqueue unit. A request that the bridge
+// answers itself waits at the head until the port has no memory request of its direction
+// outstanding, and then holds its channel until the sideband has taken the answer.
 module qrb_axi_port
   import qrb_pkg::*;
 #(
@@ -43,15 +44,20 @@ module qrb_axi_port
   output entries_t     aw_entries,
   output logic         aw_arrive,
   output logic         aw_shift,
-  output logic         ar_request,
+  output logic [CLASSES-1:0] ar_request,
   output command_t     ar_command,
-  output logic [1:0]   ar_class,
   input  logic         ar_take,
   output logic         aw_request,
-  output command_t     aw_command,
   output logic [1:0]   aw_class,
+  output logic [3:0]   aw_source,
   input  logic         aw_take,
   input  logic [1:0]   aw_chunk,
+  input  logic [3:0]   aw_ahead,
+  output logic [CLASSES-1:0] write_request,
+  output command_t     write_command,
+  input  logic         write_take,
+  input  logic [CLASSES-1:0][3:0] queued,
+  input  logic [CLASSES-1:0] queue_roomy,
 
   input  logic         read_idle,
   input  logic         write_idle,
@@ -61,30 +67,33 @@ module qrb_axi_port
   output logic [6:0]   beat_addr,
   output stored_beat_t beat_data,
   input  logic         beat_grant,
-  output logic         chunk_done,
-  output logic [1:0]   done_class,
-  output logic [1:0]   done_chunk,
 
   output logic         read_answer_valid,
   output answer_t      read_answer,
   input  logic         read_answer_take,
+  input  logic         read_answer_done,
   output logic         write_answer_valid,
   output answer_t      write_answer,
-  input  logic         write_answer_take
+  input  logic         write_answer_take,
+  input  logic         write_answer_done
 );
 
-  localparam logic [1:0] STEER_MEMORY = 2'd0;
-  localparam logic [1:0] STEER_DROP = 2'd1;
-  localparam logic [1:0] STEER_CAPTURE = 2'd2;
+  localparam logic [1:0] MODE_MEMORY = 2'd0;
+  localparam logic [1:0] MODE_DROP = 2'd1;
+  localparam logic [1:0] MODE_CAPTURE = 2'd2;
 
+  // accepted write; the register index of a packet is addr[11:4]
   typedef struct packed {
-    logic [1:0] mode;
-    logic [1:0] cls;
-    logic [1:0] chunk;
-    logic [7:0] len;
-    logic [5:0] id;
-    logic [7:0] index;
-  } steer_t;
+    logic [1:0]  mode;
+    logic [1:0]  cls;
+    logic [1:0]  chunk;
+    logic [5:0]  id;
+    logic [39:0] addr;
+    logic [7:0]  len;
+    logic [2:0]  size;
+    logic [1:0]  burst;
+    logic [3:0]  src;
+  } listed_t;
 
   request_t ar_in;
   request_t aw_in;
@@ -220,21 +229,36 @@ module qrb_axi_port
 
   // read requests
   logic ar_answer_move;
+  logic read_answer_busy;
 
-  assign ar_request = ar_valid & ar_memory;
-  assign ar_class = ar_head.cos;
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      ar_request[c] = ar_valid && ar_memory && !read_answer_busy && ar_head.cos == 2'(c);
+    end
+  end
+
   assign ar_command = '{write: 1'b0, port: 2'(PORT), id: ar_head.id, src: ar_head.src, addr: ar_head.addr,
                         len: ar_head.len, size: ar_head.size, burst: ar_head.burst, chunk: 2'd0};
-  assign ar_answer_move = ar_valid & !ar_memory & read_idle & !read_answer_valid;
+  assign ar_answer_move = ar_valid & !ar_memory & read_idle & !read_answer_busy;
   assign ar_pop = ar_take | ar_answer_move;
 
+  // The channel stays closed from the move until the answer has been taken on the
+  // sideband, so no later read of this port can reach the link first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_answer_valid <= 1'b0;
-    end else if (ar_answer_move) begin
-      read_answer_valid <= 1'b1;
-    end else if (read_answer_take) begin
-      read_answer_valid <= 1'b0;
+      read_answer_busy <= 1'b0;
+    end else begin
+      if (ar_answer_move) begin
+        read_answer_valid <= 1'b1;
+      end else if (read_answer_take) begin
+        read_answer_valid <= 1'b0;
+      end
+      if (ar_answer_move) begin
+        read_answer_busy <= 1'b1;
+      end else if (read_answer_done) begin
+        read_answer_busy <= 1'b0;
+      end
     end
   end
 
@@ -245,63 +269,118 @@ module qrb_axi_port
   end
 
   // write requests
-  logic   aw_answer_move;
-  steer_t steer [4];
-  logic [1:0] steer_head;
-  logic [1:0] steer_tail;
-  logic [2:0] steer_count;
-  logic   steer_space;
-  logic   steer_push;
-  logic   steer_pop;
-  steer_t steer_new;
-  steer_t steer_first;
+  logic       aw_answer_move;
+  logic       write_answer_busy;
+  logic [3:0] list_valid;
+  logic       list_space;
+  logic [1:0] free_slot;
 
-  assign steer_space = steer_count != 3'd4;
-  assign aw_request = aw_valid & aw_memory & steer_space;
+  assign aw_request = aw_valid & aw_memory & list_space & !write_answer_busy;
   assign aw_class = aw_head.cos;
-  assign aw_command = '{write: 1'b1, port: 2'(PORT), id: aw_head.id, src: aw_head.src, addr: aw_head.addr,
-                        len: aw_head.len, size: aw_head.size, burst: aw_head.burst, chunk: 2'd0};
-  assign aw_answer_move = aw_valid & !aw_memory & write_idle & steer_space;
+  assign aw_source = aw_head.src;
+  assign aw_answer_move = aw_valid & !aw_memory & write_idle & list_space & !write_answer_busy;
   assign aw_pop = aw_take | aw_answer_move;
 
+  // List of accepted writes. A slot holds a write from the AW move until its command
+  // is queued, or for an answered write until its last beat. Slots are taken lowest
+  // first, so their age is kept apart, and the fill order in a small FIFO of slot numbers.
+  listed_t [3:0]   list;
+  listed_t         listed_new;
+  logic [3:0]      list_due;
+  logic [3:0]      list_written;
+  logic [3:0]      list_queued;
+  logic [3:0][3:0] list_ahead;
+  logic [3:0][3:0] list_older;
+  logic [3:0]      list_push;
+  logic [3:0]      list_clk;
+
   always_comb begin
-    steer_new.cls = aw_head.cos;
-    steer_new.chunk = aw_chunk;
-    steer_new.len = aw_head.len;
-    steer_new.id = aw_head.id;
-    steer_new.index = aw_head.addr[11:4];
-    if (aw_memory) begin
-      steer_new.mode = STEER_MEMORY;
-    end else if (aw_packet) begin
-      steer_new.mode = STEER_CAPTURE;
-    end else begin
-      steer_new.mode = STEER_DROP;
+    list_space = !(&list_valid);
+    free_slot = 2'd0;
+    for (int e = 3; e >= 0; e--) begin
+      if (!list_valid[e]) begin
+        free_slot = 2'(e);
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      list_push[e] = aw_pop && free_slot == 2'(e);
     end
   end
 
-  // W steering FIFO, one entry per taken AW in order
-  assign steer_push = aw_pop;
-  assign steer_first = steer[steer_head];
+  always_comb begin
+    listed_new.cls = aw_head.cos;
+    listed_new.chunk = aw_chunk;
+    listed_new.id = aw_head.id;
+    listed_new.addr = aw_head.addr;
+    listed_new.len = aw_head.len;
+    listed_new.size = aw_head.size;
+    listed_new.burst = aw_head.burst;
+    listed_new.src = aw_head.src;
+    if (aw_memory) begin
+      listed_new.mode = MODE_MEMORY;
+    end else if (aw_packet) begin
+      listed_new.mode = MODE_CAPTURE;
+    end else begin
+      listed_new.mode = MODE_DROP;
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_list
+    qrb_clock_gate u_list_gate (
+      .clk(clk),
+      .enable(list_push[e]),
+      .scan_en(scan_en),
+      .gclk(list_clk[e])
+    );
+
+    listed_t stored;
+
+    always_ff @(posedge list_clk[e]) begin
+      stored <= listed_new;
+    end
+
+    assign list[e] = stored;
+  end
+
+  // fill order
+  logic [1:0] order [4];
+  logic [1:0] order_head;
+  logic [1:0] order_tail;
+  logic [2:0] order_count;
+  logic [1:0] fill_slot;
+  logic       steer_pop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the beats need no size, burst or source
+  listed_t    steer_first;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign steer_first = list[fill_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      steer_head <= 2'd0;
-      steer_tail <= 2'd0;
-      steer_count <= 3'd0;
+      order_head <= 2'd0;
+      order_tail <= 2'd0;
+      order_count <= 3'd0;
+      fill_slot <= 2'd0;
     end else begin
-      if (steer_push) begin
-        steer_tail <= steer_tail + 2'd1;
+      if (aw_pop) begin
+        order_tail <= order_tail + 2'd1;
       end
       if (steer_pop) begin
-        steer_head <= steer_head + 2'd1;
+        order_head <= order_head + 2'd1;
       end
-      steer_count <= steer_count + {2'd0, steer_push} - {2'd0, steer_pop};
+      order_count <= order_count + {2'd0, aw_pop} - {2'd0, steer_pop};
+      if (steer_pop) begin
+        fill_slot <= order_count > 3'd1 ? order[order_head + 2'd1] : free_slot;
+      end else if (order_count == 3'd0) begin
+        fill_slot <= free_slot;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (steer_push) begin
-      steer[steer_tail] <= steer_new;
+    if (aw_pop) begin
+      order[order_tail] <= free_slot;
     end
   end
 
@@ -313,14 +392,14 @@ module qrb_axi_port
   logic       beat_drop;
   logic       beat_capture;
 
-  assign steer_valid = steer_count != 3'd0;
+  assign steer_valid = order_count != 3'd0;
   assign beat_final = beat_count == steer_first.len;
   assign answer_free = !write_answer_valid;
-  assign beat_request = w_valid & steer_valid & steer_first.mode == STEER_MEMORY;
+  assign beat_request = w_valid & steer_valid & steer_first.mode == MODE_MEMORY;
   assign beat_bank = steer_first.cls[1];
   assign beat_addr = {steer_first.cls[0], steer_first.chunk, beat_count[3:0]};
-  assign beat_drop = w_valid & steer_valid & steer_first.mode == STEER_DROP & (!beat_final | answer_free);
-  assign beat_capture = w_valid & steer_valid & steer_first.mode == STEER_CAPTURE & answer_free;
+  assign beat_drop = w_valid & steer_valid & steer_first.mode == MODE_DROP & (!beat_final | answer_free);
+  assign beat_capture = w_valid & steer_valid & steer_first.mode == MODE_CAPTURE & answer_free;
   assign w_take = (beat_request & beat_grant) | beat_drop | beat_capture;
   assign steer_pop = w_take & beat_final;
 
@@ -345,22 +424,140 @@ module qrb_axi_port
     end
   end
 
-  assign chunk_done = w_take & beat_final & steer_first.mode == STEER_MEMORY;
-  assign done_class = steer_first.cls;
-  assign done_chunk = steer_first.chunk;
+  // Complete writes leave for their class queue, the oldest first. A write also waits
+  // for the older write of its source and class named at its AW move, which may sit in
+  // another port's list, until the enqueue unit reports that one queued. A write that
+  // was offered and not taken steps aside for one cycle, so that a write of a busy class
+  // does not hold back the others.
+  //
+  // A write may leave as soon as its last beat asks for its bank, which the bank round
+  // robin grants within four cycles. Its beats are read back at the earliest four cycles
+  // after it leaves, so the last beat is always written first. The slot is kept until
+  // both the beat and the command have gone.
+  logic       last_asking;
+  logic [3:0] list_ready;
+  logic [3:0] list_fresh;
+  logic [3:0] list_passed;
+  logic [3:0] list_pick;
 
-  // write answers, posted after the last beat
+  assign last_asking = beat_request & beat_final;
+
+  // the oldest ready write, and the oldest of those not passed over, in parallel
+  always_comb begin
+    logic [3:0] oldest_ready;
+    logic [3:0] oldest_fresh;
+    list_fresh = list_ready & ~list_passed;
+    for (int e = 0; e < 4; e++) begin
+      oldest_ready[e] = list_ready[e];
+      oldest_fresh[e] = list_fresh[e];
+      for (int t = 0; t < 4; t++) begin
+        if (list_older[t][e] && list_ready[t]) begin
+          oldest_ready[e] = 1'b0;
+        end
+        if (list_older[t][e] && list_fresh[t]) begin
+          oldest_fresh[e] = 1'b0;
+        end
+      end
+    end
+    list_pick = |list_fresh ? oldest_fresh : oldest_ready;
+    write_command = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      write_request[c] = 1'b0;
+    end
+    for (int e = 0; e < 4; e++) begin
+      write_command = write_command | ({$bits(command_t){list_pick[e]}} &
+                      {1'b1, 2'(PORT), list[e].id, list[e].src, list[e].addr, list[e].len, list[e].size, list[e].burst,
+                       list[e].chunk});
+      for (int c = 0; c < CLASSES; c++) begin
+        write_request[c] = write_request[c] || (list_pick[e] && list[e].cls == 2'(c));
+      end
+    end
+  end
+
+  // Slot state. The ready bits are registered from the next state, so that the offer
+  // to the enqueue unit starts from flops.
+  logic [3:0]      valid_next;
+  logic [3:0]      due_next;
+  logic [3:0]      written_next;
+  logic [3:0]      queued_next;
+  logic [3:0][3:0] ahead_next;
+  logic [3:0]      ready_next;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic filling;
+      filling = fill_slot == 2'(e) && steer_valid;
+      due_next[e] = list_due[e] || (filling && last_asking);
+      written_next[e] = list_written[e] || (filling && steer_pop);
+      queued_next[e] = list_queued[e] || (write_take && list_pick[e]);
+      ahead_next[e] = list_ahead[e] & ~queued[list[e].cls];
+      valid_next[e] = list_valid[e];
+      if (filling && steer_pop && steer_first.mode != MODE_MEMORY) begin
+        valid_next[e] = 1'b0;
+      end else if (written_next[e] && queued_next[e]) begin
+        valid_next[e] = 1'b0;
+      end
+      ready_next[e] = valid_next[e] && due_next[e] && !queued_next[e] && !(|ahead_next[e]) && queue_roomy[list[e].cls];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_valid <= '0;
+      list_due <= '0;
+      list_written <= '0;
+      list_queued <= '0;
+      list_ahead <= '0;
+      list_ready <= '0;
+      list_older <= '0;
+      list_passed <= '0;
+    end else begin
+      list_passed <= write_take ? 4'd0 : list_pick;
+      for (int e = 0; e < 4; e++) begin
+        if (list_push[e]) begin
+          list_valid[e] <= 1'b1;
+          list_due[e] <= 1'b0;
+          list_written[e] <= 1'b0;
+          list_queued[e] <= 1'b0;
+          list_ahead[e] <= aw_memory ? aw_ahead : 4'd0;
+          list_ready[e] <= 1'b0;
+          for (int t = 0; t < 4; t++) begin
+            list_older[t][e] <= t != e;
+            list_older[e][t] <= 1'b0;
+          end
+        end else begin
+          list_valid[e] <= valid_next[e];
+          list_due[e] <= due_next[e];
+          list_written[e] <= written_next[e];
+          list_queued[e] <= queued_next[e];
+          list_ahead[e] <= ahead_next[e];
+          list_ready[e] <= ready_next[e];
+        end
+      end
+    end
+  end
+
+  // Write answers, posted after the last beat. The channel stays closed from the move
+  // until the sideband has taken the answer.
   logic write_answer_post;
 
-  assign write_answer_post = w_take & beat_final & steer_first.mode != STEER_MEMORY;
+  assign write_answer_post = w_take & beat_final & steer_first.mode != MODE_MEMORY;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_answer_valid <= 1'b0;
-    end else if (write_answer_post) begin
-      write_answer_valid <= 1'b1;
-    end else if (write_answer_take) begin
-      write_answer_valid <= 1'b0;
+      write_answer_busy <= 1'b0;
+    end else begin
+      if (write_answer_post) begin
+        write_answer_valid <= 1'b1;
+      end else if (write_answer_take) begin
+        write_answer_valid <= 1'b0;
+      end
+      if (aw_answer_move) begin
+        write_answer_busy <= 1'b1;
+      end else if (write_answer_done) begin
+        write_answer_busy <= 1'b0;
+      end
     end
   end
 
@@ -368,9 +565,9 @@ module qrb_axi_port
     if (write_answer_post) begin
       write_answer.id <= steer_first.id;
       write_answer.len <= steer_first.len;
-      write_answer.resp <= steer_first.mode == STEER_CAPTURE ? RESP_OKAY : RESP_SLVERR;
-      write_answer.regwrite <= steer_first.mode == STEER_CAPTURE;
-      write_answer.index <= steer_first.index;
+      write_answer.resp <= steer_first.mode == MODE_CAPTURE ? RESP_OKAY : RESP_SLVERR;
+      write_answer.regwrite <= steer_first.mode == MODE_CAPTURE;
+      write_answer.index <= steer_first.addr[11:4];
       write_answer.value <= w_head.data[31:0];
     end
   end

@@ -1,6 +1,7 @@
 // Configuration registers and the sideband. The channel answers are served round robin
 // into the sideband register, which loads only while empty, and a register packet's
-// value is written at the edge that raises sb_valid with its OKAY.
+// value is written at the edge that raises sb_valid with its OKAY. Each channel learns
+// one cycle after the handshake that its answer has been taken.
 module qrb_cfg
   import qrb_pkg::*;
 (
@@ -13,6 +14,7 @@ module qrb_cfg
   input  logic [CHANNELS-1:0]              answer_valid,
   input  answer_t [CHANNELS-1:0]           answer,
   output logic [CHANNELS-1:0]              answer_take,
+  output logic [CHANNELS-1:0]              answer_done,
 
   output logic                             sb_valid,
   input  logic                             sb_ready,
@@ -82,6 +84,26 @@ module qrb_cfg
   always_ff @(posedge clk) begin
     sb_valid <= run_next & rst_n & (load | (sb_valid & !sb_ready));
   end
+
+  // Taken answers. The channel register still holds the answer's channel in the cycle
+  // after the handshake, because sb_valid is low then and the next load comes at the
+  // earliest at the end of that cycle.
+  logic                handshake;
+  logic [CHANNELS-1:0] offered;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handshake <= 1'b0;
+      offered <= '0;
+    end else begin
+      handshake <= sb_valid & sb_ready;
+      if (load) begin
+        offered <= pick;
+      end
+    end
+  end
+
+  assign answer_done = {CHANNELS{handshake}} & offered;
 
   // the payload is reset too, so that no sideband output is unknown after reset
   always_ff @(posedge clk) begin

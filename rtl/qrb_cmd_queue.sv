@@ -11,6 +11,7 @@ module qrb_cmd_queue
   input  logic           enq_valid,
   input  command_t       enq_command,
   output logic           space,
+  output logic           roomy,
 
   input  logic [3:0]     slot_valid,
   output logic           fill_valid,
@@ -55,8 +56,17 @@ module qrb_cmd_queue
     held <= enq_command;
   end
 
-  // one command can wait in the stage register while the macro fills
+  // One command can wait in the stage register while the macro fills. Roomy is the
+  // same from flops, a cycle late and one entry short, which still guarantees space.
   assign space = count + {7'd0, held_valid} < 8'd128;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      roomy <= 1'b1;
+    end else begin
+      roomy <= count + {7'd0, held_valid} < 8'd127;
+    end
+  end
 
   // flow control
   always_comb begin

@@ -1,7 +1,9 @@
-// Moves memory requests from the eight AR and AW channel heads into the class queues,
-// one per class and cycle, round robin. A write takes a free chunk of its class as it
-// is queued, unless its source already holds two. A head waits while another port holds
-// an older entry of the same source, class and direction.
+// Moves commands into the class queues, one per class and cycle, round robin over the
+// eight channels: the AR head of each port, and the oldest complete write of each port's
+// list. An AW head leaves its input register when it gets a free chunk of its class,
+// one per class and cycle, unless its source already holds two. An AR or AW head waits
+// while another port holds an older entry of the same source, class and direction, and a
+// listed write waits until the older write of its source and class has been queued.
 module qrb_enqueue
   import qrb_pkg::*;
 (
@@ -12,11 +14,17 @@ module qrb_enqueue
   input  entries_t [CHANNELS-1:0]           entries,
   input  logic [CHANNELS-1:0]               arrive,
   input  logic [CHANNELS-1:0]               shift,
-  input  logic [CHANNELS-1:0]               request,
+  input  logic [CHANNELS-1:0][CLASSES-1:0]  request,
   input  command_t [CHANNELS-1:0]           command,
-  input  logic [CHANNELS-1:0][1:0]          class_of,
   output logic [CHANNELS-1:0]               take,
+  output logic [CLASSES-1:0][3:0]           queued,
+
+  input  logic [PORTS-1:0]                  aw_request,
+  input  logic [PORTS-1:0][1:0]             aw_class,
+  input  logic [PORTS-1:0][3:0]             aw_source,
+  output logic [PORTS-1:0]                  aw_take,
   output logic [PORTS-1:0][1:0]             write_chunk,
+  output logic [PORTS-1:0][3:0]             write_ahead,
 
   input  logic [CLASSES-1:0]                queue_space,
   output logic [CLASSES-1:0]                enq_valid,
@@ -110,14 +118,98 @@ module qrb_enqueue
     end
   end
 
+  // chunk reservation, round robin over the AW heads of each class
+  logic [CLASSES-1:0][PORTS-1:0] alloc_wanted;
+  logic [CLASSES-1:0][PORTS-1:0] alloc_chosen;
+  logic [CLASSES-1:0][1:0]       alloc_last;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      logic [7:0] doubled;
+      for (int p = 0; p < PORTS; p++) begin
+        alloc_wanted[c][p] = aw_request[p] && !behind[2 * p + 1] && aw_class[p] == 2'(c) && any_free[c] &&
+                             !source_full[c][aw_source[p]];
+      end
+      doubled = round_robin8({alloc_wanted[c], alloc_wanted[c]}, {1'b0, alloc_last[c]});
+      alloc_chosen[c] = doubled[3:0] | doubled[7:4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_last <= '0;
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (alloc_chosen[c][p]) begin
+            alloc_last[c] <= 2'(p);
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    aw_take = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      aw_take = aw_take | alloc_chosen[c];
+      alloc_valid[c] = |alloc_chosen[c];
+      alloc_chunk[c] = first_free[c];
+      alloc_source[c] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        alloc_source[c] = alloc_source[c] | ({4{alloc_chosen[c][p]}} & aw_source[p]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      write_chunk[p] = first_free[aw_class[p]];
+    end
+  end
+
+  // Writes that hold a chunk and are not queued yet, with their sources. A new write must
+  // follow those of its own source in its class. A write queued in the same cycle as the
+  // reservation is still named, and the ports clear it a cycle later from queued.
+  logic [CLASSES-1:0][3:0]      unqueued;
+  logic [CLASSES-1:0][3:0][3:0] unqueued_source;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        write_ahead[p][k] = unqueued[aw_class[p]][k] && unqueued_source[aw_class[p]][k] == aw_source[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unqueued <= '0;
+      queued <= '0;
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          queued[c][k] <= enq_valid[c] && enq_command[c].write && enq_command[c].chunk == 2'(k);
+          if (alloc_valid[c] && alloc_chunk[c] == 2'(k)) begin
+            unqueued[c][k] <= 1'b1;
+          end else if (enq_valid[c] && enq_command[c].write && enq_command[c].chunk == 2'(k)) begin
+            unqueued[c][k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLASSES; c++) begin
+      if (alloc_valid[c]) begin
+        unqueued_source[c][alloc_chunk[c]] <= alloc_source[c];
+      end
+    end
+  end
+
   // requests by class
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       for (int k = 0; k < CHANNELS; k++) begin
-        wanted[c][k] = request[k] && !behind[k] && class_of[k] == 2'(c) && queue_space[c];
-        if (k % 2 == 1) begin
-          wanted[c][k] = wanted[c][k] && any_free[c] && !source_full[c][command[k].src];
-        end
+        wanted[c][k] = request[k][c] && queue_space[c] && (k % 2 == 1 || !behind[k]);
       end
     end
   end
@@ -153,15 +245,6 @@ module qrb_enqueue
       for (int k = 0; k < CHANNELS; k++) begin
         enq_command[c] = enq_command[c] | ({$bits(command_t){chosen[c][k]}} & command[k]);
       end
-      alloc_valid[c] = |(chosen[c] & 8'b1010_1010);
-      alloc_chunk[c] = first_free[c];
-      alloc_source[c] = enq_command[c].src;
-      if (enq_command[c].write) begin
-        enq_command[c].chunk = first_free[c];
-      end
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      write_chunk[p] = first_free[class_of[2 * p + 1]];
     end
   end
 

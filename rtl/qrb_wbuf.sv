@@ -13,16 +13,12 @@ module qrb_wbuf
   input  logic [PORTS-1:0][6:0]             beat_addr,
   input  stored_beat_t [PORTS-1:0]          beat_data,
   output logic [PORTS-1:0]                  beat_grant,
-  input  logic [PORTS-1:0]                  chunk_done,
-  input  logic [PORTS-1:0][1:0]             done_class,
-  input  logic [PORTS-1:0][1:0]             done_chunk,
 
   input  logic [CLASSES-1:0]                alloc_valid,
   input  logic [CLASSES-1:0][1:0]           alloc_chunk,
   input  logic [CLASSES-1:0][3:0]           alloc_source,
   output logic [CLASSES-1:0][3:0]           chunk_free,
   output logic [CLASSES-1:0][SOURCES-1:0]   source_full,
-  output logic [CLASSES-1:0][3:0]           chunk_complete,
 
   input  logic                              issue_valid,
   input  logic [1:0]                        issue_class,
@@ -229,7 +225,7 @@ module qrb_wbuf
 
   assign beat_out = out_bank ? bank_read_data[1][160:0] : bank_read_data[0][160:0];
 
-  // chunks: free, owner, count per source, all beats written
+  // chunks: free, owner, count per source
   logic [CLASSES-1:0][3:0][3:0]        owner;
   logic [CLASSES-1:0][SOURCES-1:0][1:0] held;
   logic                                release_pending;
@@ -252,7 +248,6 @@ module qrb_wbuf
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chunk_free <= '1;
-      chunk_complete <= '0;
       held <= '0;
     end else begin
       for (int c = 0; c < CLASSES; c++) begin
@@ -266,16 +261,8 @@ module qrb_wbuf
         for (int k = 0; k < 4; k++) begin
           if (alloc_valid[c] && alloc_chunk[c] == 2'(k)) begin
             chunk_free[c][k] <= 1'b0;
-            chunk_complete[c][k] <= 1'b0;
-          end else begin
-            if (release_pending && release_class == 2'(c) && release_chunk == 2'(k)) begin
-              chunk_free[c][k] <= 1'b1;
-            end
-            for (int p = 0; p < PORTS; p++) begin
-              if (chunk_done[p] && done_class[p] == 2'(c) && done_chunk[p] == 2'(k)) begin
-                chunk_complete[c][k] <= 1'b1;
-              end
-            end
+          end else if (release_pending && release_class == 2'(c) && release_chunk == 2'(k)) begin
+            chunk_free[c][k] <= 1'b1;
           end
         end
       end

@@ -1,6 +1,7 @@
 // The four oldest commands of one class. Slots keep their place; an age matrix
 // orders them, and a fill takes the lowest empty slot and is younger than all others.
-// A granted slot empties at the grant edge.
+// A granted slot empties at the grant edge. Each slot also keeps the time of its fill,
+// and its starved flag is up from its 1,023rd cycle in the slot until the grant.
 module qrb_window
   import qrb_pkg::*;
 (
@@ -11,11 +12,10 @@ module qrb_window
   input  logic                fill_valid,
   input  command_t            fill_command,
   input  logic [3:0]          grant,
-  input  logic [3:0]          chunk_complete,
 
   output logic [3:0]          slot_valid,
   output command_t [3:0]      slot_command,
-  output logic [3:0]          slot_ready,
+  output logic [3:0]          starved,
   output logic [3:0][3:0]     older,
   output logic [3:0][3:0]     blocked_by
 );
@@ -57,6 +57,31 @@ module qrb_window
     end
   end
 
+  // Time in the window. The clock runs modulo 1,024, so a slot's own fill time comes
+  // round again 1,024 cycles later, and we compare against the next count to raise the
+  // flag one cycle earlier.
+  logic [9:0]      clock_now;
+  logic [9:0]      clock_next;
+  logic [3:0][9:0] filled_at;
+
+  assign clock_next = clock_now + 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_now <= 10'd0;
+      starved <= '0;
+    end else begin
+      clock_now <= clock_next;
+      for (int s = 0; s < 4; s++) begin
+        if (fill_slot[s] || grant[s]) begin
+          starved[s] <= 1'b0;
+        end else if (slot_valid[s] && filled_at[s] == clock_next) begin
+          starved[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_slot
     qrb_clock_gate u_slot_gate (
       .clk(clk),
@@ -65,19 +90,21 @@ module qrb_window
       .gclk(slot_clk[s])
     );
 
-    command_t stored;
+    command_t   stored;
+    logic [9:0] stamp;
 
     always_ff @(posedge slot_clk[s]) begin
       stored <= fill_command;
+      stamp <= clock_now;
     end
 
     assign slot_command[s] = stored;
+    assign filled_at[s] = stamp;
   end
 
-  // waiting rules
+  // same-source order
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slot_ready[s] = !slot_command[s].write || chunk_complete[slot_command[s].chunk];
       for (int t = 0; t < 4; t++) begin
         blocked_by[s][t] = t != s && slot_valid[t] && older[t][s] &&
                            slot_command[t].src == slot_command[s].src &&

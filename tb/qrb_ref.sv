@@ -11,15 +11,18 @@ package qrb_ref;
 
   // Bounds for the arbitration checks. Refill, beat and urgency delays are the interface's
   // own bounds and are used exactly. The interface gives no bound for the way from the AXI
-  // handshake into a class queue under load or for a chunk's return, so those two margins
-  // are our own and wide on purpose.
+  // handshake (or a write's last beat) into a class queue under load, so that margin is our
+  // own and wide on purpose.
   localparam int REFILL_LAG = 4;
-  localparam int BEAT_SETTLE = 10;
+  localparam int BEAT_SETTLE = 12;
   localparam int URGENCY_SETTLE = 4;
   localparam int BEAT_LIMIT = 32;
   localparam int ENQUEUE_BOUND = 24;
-  localparam int CHUNK_LAG = 4;
   localparam int QUEUE_PRESSURE = 96;
+
+  // A slot may count as starved two cycles early, and its command cannot have entered the
+  // slot before it was queued, so two more cycles of margin keep the key checks safe.
+  localparam int STARVE_AFTER = 1020;
 
   typedef enum logic [1:0] {MEMORY, REFUSED, REGISTER} kind_t;
 
@@ -78,6 +81,7 @@ package qrb_ref;
     logic [3:0]  src;
     logic [1:0]  cos;
     int          taken;
+    int          queued;
     int          seq;
     int          ahead;
     int          barrier;
@@ -196,9 +200,8 @@ package qrb_ref;
   int last_on_channel [8];
   int last_answered_seq [8];
   int class_pending [4];
-  int writes_live_class [4];
-  int writes_live_source [4][16];
-  int chunk_release [$];
+  int chunk_holders [4][$];
+  int answered_seq [8];
 
   int tag_owner [TAG_COUNT];
   int tag_freed [TAG_COUNT];
@@ -227,6 +230,8 @@ package qrb_ref;
   int window_length = 1024;
   int usage [4];
   int window_burst [4];
+  // beats of grants whose command may have been starved, which the weights do not bound
+  int window_starved [4];
   logic window_unsure = 1'b0;
   logic phase_unsure = 1'b0;
   int window_count = 0;
@@ -235,6 +240,7 @@ package qrb_ref;
   int log_usage [WINDOW_LOG][4];
   int log_weight [WINDOW_LOG][4];
   int log_burst [WINDOW_LOG][4];
+  int log_starved [WINDOW_LOG][4];
   logic log_unsure [WINDOW_LOG];
 
   int urgency [16];
@@ -321,6 +327,7 @@ package qrb_ref;
       weight_written[c] = 0;
       usage[c] = 0;
       window_burst[c] = 0;
+      window_starved[c] = 0;
     end
     window_reg = 1023;
     window_next = 1023;
@@ -345,14 +352,12 @@ package qrb_ref;
       class_list[i].delete();
       write_order[i].delete();
       class_pending[i] = 0;
-      writes_live_class[i] = 0;
-      for (int s = 0; s < 16; s++) writes_live_source[i][s] = 0;
+      chunk_holders[i].delete();
       freed_at[i] = 0;
       credit_in[i] = 0;
     end
     beat_order.delete();
     young.delete();
-    chunk_release.delete();
     for (int t = 0; t < TAG_COUNT; t++) begin
       tag_owner[t] = 0;
       tag_freed[t] = -100;
@@ -393,6 +398,7 @@ package qrb_ref;
       log_usage[slot][c] = usage[c];
       log_weight[slot][c] = weight[c];
       log_burst[slot][c] = window_burst[c];
+      log_starved[slot][c] = window_starved[c];
     end
     window_count++;
   endfunction
@@ -406,6 +412,7 @@ package qrb_ref;
       for (int c = 0; c < 4; c++) begin
         usage[c] = 0;
         window_burst[c] = 0;
+      window_starved[c] = 0;
         if (weight_pending[c] && weight_written[c] <= boundary - 1) begin
           // written in the boundary cycle itself: either window may take it
           if (weight_written[c] == boundary - 1) window_unsure = 1'b1;
@@ -515,7 +522,7 @@ package qrb_ref;
     sa = a % SLOTS;
     sb = b % SLOTS;
     if (request[sa].port == request[sb].port && request[sa].write == request[sb].write) return request[sa].seq < request[sb].seq;
-    return request[sa].enqueue_sure && request[sa].taken + ENQUEUE_BOUND < request[sb].taken;
+    return request[sa].enqueue_sure && request[sa].queued + ENQUEUE_BOUND < request[sb].queued;
   endfunction
 
   // At most how many commands of the class can be this one or older, with grants seen only up
@@ -530,7 +537,7 @@ package qrb_ref;
     rank = 0;
     foreach (class_list[cos][i]) begin
       other = class_list[cos][i] % SLOTS;
-      if (request[other].taken > request[slot].taken + ENQUEUE_BOUND) break;
+      if (request[other].queued > request[slot].queued + ENQUEUE_BOUND) break;
       if (class_list[cos][i] != uid && certainly_older(uid, class_list[cos][i])) continue;
       if (!request[other].granted || request[other].grant_cycle > g - REFILL_LAG) rank++;
       if (rank > 4) break;
@@ -543,7 +550,7 @@ package qrb_ref;
     int qi;
     slot = uid % SLOTS;
     if (!current(uid) || request[slot].kind != MEMORY || request[slot].granted) return 1'b0;
-    if (!request[slot].enqueue_sure || g - request[slot].taken < ENQUEUE_BOUND + 6) return 1'b0;
+    if (!request[slot].enqueue_sure || g - request[slot].queued < ENQUEUE_BOUND + 6) return 1'b0;
     qi = queue_index(request[slot].write, request[slot].src, request[slot].cos);
     if (source_queue[qi].size() == 0) return 1'b0;
     if (source_queue[qi][0] != uid) return 1'b0;
@@ -564,6 +571,8 @@ package qrb_ref;
     ra = request[a % SLOTS];
     rb = request[b % SLOTS];
     if (window_unsure) return 0;
+    // either may be starved, and the model does not know when a command entered its slot
+    if (g - ra.queued >= STARVE_AFTER || g - rb.queued >= STARVE_AFTER) return 0;
     within_a = usage[ra.cos] < weight[ra.cos];
     within_b = usage[rb.cos] < weight[rb.cos];
     if (within_a != within_b) return within_a ? 1 : -1;
@@ -575,7 +584,7 @@ package qrb_ref;
     return 0;
   endfunction
 
-  // Only the first entries in taken order can be among the four oldest, and the list keeps
+  // Only the first entries in queue order can be among the four oldest, and the list keeps
   // grants of the last few cycles, so eight entries are searched.
   function automatic int find_sure_candidate(int g);
     foreach (class_list[c]) begin
@@ -662,14 +671,25 @@ package qrb_ref;
     qi = queue_index(write, src, cos);
     pick = -1;
     if (source_queue[qi].size() != 0) begin
-      reference = request[source_queue[qi][0] % SLOTS].taken;
+      reference = request[source_queue[qi][0] % SLOTS].queued;
       foreach (source_queue[qi][i]) begin
         r = request[source_queue[qi][i] % SLOTS];
-        if (r.taken != reference) break;
+        if (r.queued != reference) break;
         if (r.port == p.flit[11:10] && r.id == p.flit[17:12] && r.addr == p.flit[63:24] && r.len == p.flit[71:64] &&
             r.size == p.flit[74:72] && r.burst == p.flit[76:75]) begin
           pick = i;
           break;
+        end
+      end
+    end
+    if (pick < 0 && write) begin
+      foreach (write_order[p.flit[11:10]][i]) begin
+        r = request[write_order[p.flit[11:10]][i] % SLOTS];
+        if (current(write_order[p.flit[11:10]][i]) && r.kind == MEMORY && r.id == p.flit[17:12] && r.addr == p.flit[63:24] &&
+            r.len == p.flit[71:64]) begin
+          fail($sformatf("write granted in cycle %0d with %0d of its %0d beats taken: %s", g, r.beats_in, int'(r.len) + 1,
+                         describe(write_order[p.flit[11:10]][i])));
+          return;
         end
       end
     end
@@ -694,6 +714,8 @@ package qrb_ref;
         fail($sformatf("%s overtook a request that the bridge answers itself, ahead of it on its channel", describe(uid)));
         break;
       end
+    if (r.barrier > answered_seq[int'(r.port) * 2 + int'(r.write)])
+      fail($sformatf("%s reached the link before the sideband answer ahead of it on its channel was taken", describe(uid)));
     if (int'(tag) >= TAG_COUNT) fail($sformatf("tag %0d out of range for %s", tag, describe(uid)));
     else if (tag_owner[tag] != 0) fail($sformatf("tag %0d granted in cycle %0d while still outstanding for %s", tag, g,
                                                    describe(tag_owner[tag])));
@@ -729,6 +751,7 @@ package qrb_ref;
     class_pending[cos]--;
     usage[cos] += int'(r.len) + 1;
     if (int'(r.len) + 1 > window_burst[cos]) window_burst[cos] = int'(r.len) + 1;
+    if (g - r.queued >= STARVE_AFTER) window_starved[cos] += int'(r.len) + 1;
     grant_count[write][src]++;
     grant_beats[write][src] += int'(r.len) + 1;
     if (int'(r.len) + 1 > burst_high[write][src]) burst_high[write][src] = int'(r.len) + 1;
@@ -789,7 +812,7 @@ package qrb_ref;
       void'(beat_order.pop_front());
       request[slot].beats_done = 1'b1;
       request[slot].last_beat_out = e;
-      chunk_release.push_back(uid);
+      release_chunk(uid);
       if (request[slot].completed) kill(uid);
     end
   endfunction
@@ -919,6 +942,7 @@ package qrb_ref;
       if (answer_queue[channel].size() != 0) begin
         uid = answer_queue[channel].pop_front();
         request[uid % SLOTS].answered = 1'b1;
+        answered_seq[channel] = request[uid % SLOTS].seq;
         if (!request[uid % SLOTS].write || request[uid % SLOTS].beats_in == int'(request[uid % SLOTS].len) + 1) kill(uid);
       end
     end else begin
@@ -951,6 +975,7 @@ package qrb_ref;
     request[slot].src = a.src;
     request[slot].cos = a.cos;
     request[slot].taken = e;
+    request[slot].queued = e;
     request[slot].seq = ++channel_seq[channel];
     request[slot].ahead = last_on_channel[channel];
     request[slot].barrier = last_answered_seq[channel];
@@ -958,20 +983,51 @@ package qrb_ref;
     live_count++;
     last_on_channel[channel] = uid;
     if (kind == MEMORY) begin
-      source_queue[queue_index(write, a.src, a.cos)].push_back(uid);
-      class_list[a.cos].push_back(uid);
+      if (!write) enqueue(uid, e);
       open_memory[channel].push_back(uid);
-      young.push_back(uid);
       class_pending[a.cos]++;
-      if (write) begin
-        writes_live_class[a.cos]++;
-        writes_live_source[a.cos][a.src]++;
-      end
     end else begin
       answer_queue[channel].push_back(uid);
       last_answered_seq[channel] = request[slot].seq;
     end
     if (write) write_order[port].push_back(uid);
+  endfunction
+
+  // A read joins its class queue from its handshake, a write from its last beat
+  function automatic void enqueue(int uid, int e);
+    int slot;
+    slot = uid % SLOTS;
+    request[slot].queued = e;
+    source_queue[queue_index(request[slot].write, request[slot].src, request[slot].cos)].push_back(uid);
+    class_list[request[slot].cos].push_back(uid);
+    young.push_back(uid);
+  endfunction
+
+  // Chunks. A memory write holds one until its last beat has left, and from its third beat on at
+  // the latest, because we allow up to two beats to wait in front of the buffer. The writes seen
+  // in between may never exceed four in a class or two of one source.
+  function automatic void take_chunk(int uid);
+    int slot;
+    int same_source;
+    slot = uid % SLOTS;
+    same_source = 0;
+    foreach (chunk_holders[request[slot].cos][i])
+      if (request[chunk_holders[request[slot].cos][i] % SLOTS].src == request[slot].src) same_source++;
+    if (chunk_holders[request[slot].cos].size() >= 4)
+      fail($sformatf("third beat of %s taken while four writes of its class hold chunks", describe(uid)));
+    else if (same_source >= 2)
+      fail($sformatf("third beat of %s taken while its source holds two chunks of its class", describe(uid)));
+    chunk_holders[request[slot].cos].push_back(uid);
+  endfunction
+
+  function automatic void release_chunk(int uid);
+    int cos;
+    cos = int'(request[uid % SLOTS].cos);
+    foreach (chunk_holders[cos][i])
+      if (chunk_holders[cos][i] == uid) begin
+        chunk_holders[cos].delete(i);
+        break;
+      end
   endfunction
 
   function automatic void take_beat(int port, write_channel_t w, int e);
@@ -987,10 +1043,18 @@ package qrb_ref;
     beat_data[slot][request[slot].beats_in] = w.data;
     beat_strb[slot][request[slot].beats_in] = w.strb;
     beat_last[slot][request[slot].beats_in] = w.last;
+    if (request[slot].kind == MEMORY && request[slot].beats_in == 2) take_chunk(uid);
     request[slot].beats_in++;
     request[slot].last_beat_in = e;
     if (request[slot].beats_in == int'(request[slot].len) + 1) begin
       void'(write_order[port].pop_front());
+      if (request[slot].kind == MEMORY) begin
+        // With all its beats in the buffer the write leaves its port's list for the class queue.
+        // A write of one or two beats may still have them all in front of the buffer while its AW
+        // waits for a chunk, so we do not know when it is queued.
+        request[slot].enqueue_sure = request[slot].len >= 8'd2;
+        enqueue(uid, e);
+      end
       if (request[slot].kind != MEMORY && request[slot].answered) kill(uid);
     end
   endfunction
@@ -1014,26 +1078,15 @@ package qrb_ref;
     int uid;
     int slot;
     int ahead;
-    for (int i = chunk_release.size() - 1; i >= 0; i--) begin
-      slot = chunk_release[i] % SLOTS;
-      if (request[slot].last_beat_out <= e - CHUNK_LAG) begin
-        writes_live_class[request[slot].cos]--;
-        writes_live_source[request[slot].cos][request[slot].src]--;
-        chunk_release.delete(i);
-      end
-    end
     for (int i = 0; i < young.size(); i++) begin
       uid = young[i];
       slot = uid % SLOTS;
-      if (!current(uid) || e > request[slot].taken + ENQUEUE_BOUND) begin
+      if (!current(uid) || e > request[slot].queued + ENQUEUE_BOUND) begin
         young.delete(i);
         i--;
         continue;
       end
       if (class_pending[request[slot].cos] >= QUEUE_PRESSURE) request[slot].enqueue_sure = 1'b0;
-      if (request[slot].write && (writes_live_class[request[slot].cos] > 4 ||
-                                  writes_live_source[request[slot].cos][request[slot].src] > 2))
-        request[slot].enqueue_sure = 1'b0;
       ahead = request[slot].ahead;
       if (ahead != 0 && current(ahead) && request[ahead % SLOTS].kind == MEMORY && !request[ahead % SLOTS].enqueue_sure)
         request[slot].enqueue_sure = 1'b0;
@@ -1123,7 +1176,10 @@ package qrb_ref;
     drained_edge = 0;
     sb_word = '0;
     for (int i = 0; i < SLOTS; i++) request[i] = '0;
-    for (int i = 0; i < 8; i++) channel_seq[i] = 0;
+    for (int i = 0; i < 8; i++) begin
+      channel_seq[i] = 0;
+      answered_seq[i] = 0;
+    end
     for (int s = 0; s < 16; s++) begin
       urgency_rises[s] = 0;
       urgency_falls[s] = 0;
@@ -1142,6 +1198,14 @@ package qrb_ref;
     return live_count == 0;
   endfunction
 
+  // Requests taken and neither answered on the sideband nor completed
+  function automatic int open_requests();
+    int count;
+    count = 0;
+    for (int i = 0; i < SLOTS; i++) if (request[i].live && !request[i].completed && !request[i].answered) count++;
+    return count;
+  endfunction
+
   function automatic logic bridge_in_reset();
     return in_reset;
   endfunction
@@ -1156,6 +1220,10 @@ package qrb_ref;
 
   function automatic int window_burst_of(int index, int c);
     return log_burst[index % WINDOW_LOG][c];
+  endfunction
+
+  function automatic int window_starved_of(int index, int c);
+    return log_starved[index % WINDOW_LOG][c];
   endfunction
 
   function automatic logic window_was_unsure(int index);

@@ -39,6 +39,30 @@ module qrb_tb;
     logic [3:0]  src;
   } completion_t;
 
+  typedef struct packed {
+    int           edge_number;
+    logic         command;
+    logic         write;
+    logic [7:0]   tag;
+    logic [1:0]   port;
+    logic [5:0]   id;
+    logic [3:0]   src;
+    logic [1:0]   cos;
+    logic [39:0]  addr;
+    logic [7:0]   len;
+    logic         beat;
+    logic [7:0]   beat_tag;
+    logic [127:0] data;
+  } flit_record_t;
+
+  typedef struct packed {
+    int          edge_number;
+    logic [1:0]  port;
+    logic [1:0]  cos;
+  } handshake_t;
+
+  typedef logic [127:0] data_list_t [$];
+
   // Clock and reset
   real period_ns = 1.176;
   logic clk = 1'b0;
@@ -211,6 +235,9 @@ module qrb_tb;
 
   // Run settings
   string test_name = "workload";
+  string current_test = "";
+  logic last_test = 1'b1;
+  int errors_before [2];
   int seed = 1;
   int bench_errors = 0;
   int bench_messages = 0;
@@ -227,6 +254,8 @@ module qrb_tb;
   logic [3:0] write_on = '0;
   logic [3:0] beat_on = '0;
   int beats_owed [4];
+  int beat_budget [4] = '{-1, -1, -1, -1};
+  int aw_count [4];
   int read_gap [4];
   int write_gap [4];
   int beat_gap [4];
@@ -315,6 +344,20 @@ module qrb_tb;
   int last_aw_edge [4];
   int flits_seen = 0;
   int source_flit_edges [16][$];
+  logic log_flits = 1'b0;
+  flit_record_t flit_log [$];
+  handshake_t ar_log [$];
+
+  // Fabric side of a bridge reset
+  logic rst_before = 1'b0;
+  logic fabric_quiet = 1'b0;
+  int reset_low_edge = -1;
+  int release_edge = -1;
+  int fabric_answers = 0;
+  logic watch_readies = 1'b0;
+  int readies_checked = 0;
+  int readies_high = 0;
+  int beats_in_reset = 0;
 
   function automatic void bench_fail(string text);
     bench_errors++;
@@ -537,6 +580,7 @@ module qrb_tb;
     if (!qrb_ref::armed) return;
     for (int k = 0; k < 4; k++) begin
       if (read_on[k] && ar_ready[k]) begin
+        if (log_flits) ar_log.push_back('{edge_number: now, port: 2'(k), cos: read_queue[k][0].cos});
         if (probe_latency) begin
           probe_command.push_back(read_queue[k][0]);
           probe_port.push_back(k);
@@ -549,6 +593,7 @@ module qrb_tb;
       end
       if (write_on[k] && aw_ready[k]) begin
         beats_owed[k] += int'(write_queue[k][0].len) + 1;
+        aw_count[k]++;
         void'(write_queue[k].pop_front());
         write_on[k] = 1'b0;
         last_aw_edge[k] = now;
@@ -557,6 +602,7 @@ module qrb_tb;
       if (beat_on[k] && w_ready[k]) begin
         void'(beat_queue[k].pop_front());
         beats_owed[k]--;
+        if (beat_budget[k] > 0) beat_budget[k]--;
         beat_on[k] = 1'b0;
         last_progress = now;
       end
@@ -576,10 +622,45 @@ module qrb_tb;
   endfunction
 
   function automatic void masters_choose();
+    if (fabric_quiet) return;
     for (int k = 0; k < 4; k++) begin
       if (!read_on[k] && read_queue[k].size() != 0 && !chance(read_gap[k])) read_on[k] = 1'b1;
       if (!write_on[k] && write_queue[k].size() != 0 && !chance(write_gap[k])) write_on[k] = 1'b1;
-      if (!beat_on[k] && beat_queue[k].size() != 0 && !chance(beat_gap[k])) beat_on[k] = 1'b1;
+      if (!beat_on[k] && beat_queue[k].size() != 0 && beat_budget[k] != 0 && !chance(beat_gap[k])) beat_on[k] = 1'b1;
+    end
+  endfunction
+
+  // The fabric side of each port shares rst_n. From the first edge at which it sees rst_n low it
+  // drops the rest of every write whose AW the bridge took, answers what the bridge still owed,
+  // and offers nothing until the bridge is held in reset and its readies are low.
+  function automatic void fabric_after_edge(logic rst_sample);
+    logic any_ready;
+    if (qrb_ref::armed && rst_before && !rst_sample) begin
+      reset_low_edge = now;
+      fabric_answers += qrb_ref::open_requests();
+      masters_forget();
+      fabric_quiet = 1'b1;
+    end
+    if (rst_sample && !rst_before) release_edge = now;
+    rst_before = rst_sample;
+    if (qrb_ref::in_reset) fabric_quiet = 1'b0;
+    if (fabric_quiet) begin
+      read_on = '0;
+      write_on = '0;
+      beat_on = '0;
+    end
+
+    // readies from F + 3 up to the edge before the first transfer after the release
+    if (watch_readies && reset_low_edge >= 0 && (release_edge < reset_low_edge || now <= release_edge + 2)) begin
+      any_ready = d2d_ready || (|ar_ready) || (|aw_ready) || (|w_ready);
+      if (now >= reset_low_edge + 3) begin
+        readies_checked++;
+        if (any_ready) begin
+          readies_high++;
+          bench_fail($sformatf("ready high during the reset: d2d %b ar %b aw %b w %b", d2d_ready, ar_ready, aw_ready, w_ready));
+        end
+      end
+      if (now > reset_low_edge && |(w_valid & w_ready)) beats_in_reset++;
     end
   endfunction
 
@@ -623,7 +704,9 @@ module qrb_tb;
         void'(adapter_buffer.pop_front());
       end
     end else if (adapter_reset_pulses) begin
-      credit_next = chance(50);
+      // a stray pulse can fall in the first cycle of d2d_ready and is then counted, so it is sent
+      // only while an entry is free for it
+      credit_next = adapter_buffer.size() < adapter_depth && chance(50);
     end
   endfunction
 
@@ -745,6 +828,10 @@ module qrb_tb;
     int index;
     if (!qrb_ref::armed) return;
     if (d2d_flit_valid && d2d_ready) begin
+      if (log_flits)
+        flit_log.push_back('{edge_number: now, command: d2d_flit[0], write: d2d_flit[1], tag: d2d_flit[9:2], port: d2d_flit[11:10],
+                             id: d2d_flit[17:12], src: d2d_flit[21:18], cos: d2d_flit[23:22], addr: d2d_flit[63:24],
+                             len: d2d_flit[71:64], beat: d2d_flit[77], beat_tag: d2d_flit[247:240], data: d2d_flit[239:112]});
       flits_seen++;
       last_progress = now;
       if (d2d_flit[0] && int'(d2d_flit[9:2]) < TAG_COUNT) tag_source[d2d_flit[9:2]] = d2d_flit[21:18];
@@ -824,6 +911,7 @@ module qrb_tb;
     trace(p);
     observe(p);
     masters_after_edge();
+    fabric_after_edge(p.rst_n);
     adapter_after_edge();
     responder_after_edge();
     sideband_after_edge();
@@ -958,6 +1046,8 @@ module qrb_tb;
       write_gap[k] = 0;
       beat_gap[k] = 0;
       beats_owed[k] = 0;
+      beat_budget[k] = -1;
+      aw_count[k] = 0;
       feed_sources[k] = 16'hF << (4 * k);
       last_ar_edge[k] = 0;
       last_aw_edge[k] = 0;
@@ -969,6 +1059,38 @@ module qrb_tb;
       owed_stale[t] = 1'b0;
       tag_source[t] = '0;
     end
+
+    // Knobs back to their declared values, so that tests can follow each other in one run
+    feed_level = 3;
+    feed_cap = 48;
+    read_len_low = 0;
+    read_len_high = 7;
+    write_len_low = 0;
+    write_len_high = 15;
+    full_strobes = 1'b1;
+    wrong_last_percent = 0;
+    random_shapes = 1'b0;
+    illegal_share = 0;
+    adapter_returns = 1'b1;
+    adapter_reset_pulses = 1'b0;
+    drained_hold = 2;
+    drained_with_last = 1'b0;
+    drained_force_low = 1'b0;
+    cpl_hold = 1'b0;
+    cpl_release.delete();
+    sb_ready_percent = 100;
+    log_flits = 1'b0;
+    flit_log.delete();
+    ar_log.delete();
+    answer_log.delete();
+    completion_log.delete();
+    watch_readies = 1'b0;
+    reset_low_edge = -1;
+    release_edge = -1;
+    fabric_answers = 0;
+    readies_checked = 0;
+    readies_high = 0;
+    beats_in_reset = 0;
   endfunction
 
   function automatic int answer_edge(logic [1:0] port, logic write, logic [5:0] id);
@@ -1007,6 +1129,9 @@ module qrb_tb;
     stop_feeding();
     wait_idle(drain_limit, "final drain");
     cycles(4);
+    $display("testbench: cycle %0d: %s done with %0d model errors and %0d testbench errors", now, current_test,
+             qrb_ref::errors - errors_before[0], bench_errors - errors_before[1]);
+    if (!last_test) return;
     qrb_ref::report();
     if (qrb_ref::errors == 0 && bench_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d model errors, %0d testbench errors", qrb_ref::errors, bench_errors);
@@ -1705,10 +1830,11 @@ module qrb_tb;
       $display("testbench: %s window %0d at %0d: usage %0d %0d %0d %0d, weights %0d %0d %0d %0d", what, w, qrb_ref::window_start_of(w),
                qrb_ref::window_usage(w, 0), qrb_ref::window_usage(w, 1), qrb_ref::window_usage(w, 2), qrb_ref::window_usage(w, 3),
                qrb_ref::window_weight(w, 0), qrb_ref::window_weight(w, 1), qrb_ref::window_weight(w, 2), qrb_ref::window_weight(w, 3));
+      // Grants of starved commands are charged but not bounded by the weight
       for (int c = first_class; c < 4; c++)
-        if (qrb_ref::window_usage(w, c) > qrb_ref::window_weight(w, c) + qrb_ref::window_burst_of(w, c))
-          bench_fail($sformatf("%s window %0d: class %0d used %0d beats against a weight of %0d", what, w, c, qrb_ref::window_usage(w, c),
-                               qrb_ref::window_weight(w, c)));
+        if (qrb_ref::window_usage(w, c) - qrb_ref::window_starved_of(w, c) > qrb_ref::window_weight(w, c) + qrb_ref::window_burst_of(w, c))
+          bench_fail($sformatf("%s window %0d: class %0d used %0d beats (%0d of them starved) against a weight of %0d", what, w, c,
+                               qrb_ref::window_usage(w, c), qrb_ref::window_starved_of(w, c), qrb_ref::window_weight(w, c)));
     end
     if (checked < 2) bench_fail($sformatf("%s: only %0d windows could be checked", what, checked));
   endtask
@@ -2234,6 +2360,372 @@ module qrb_tb;
     finish_run(30000);
   endtask
 
+  // Checks of the directed runs below
+  function automatic void verdict(string what, logic ok, string detail);
+    if (ok) $display("testbench: PASS %s: %s", what, detail);
+    else bench_fail($sformatf("FAIL %s: %s", what, detail));
+  endfunction
+
+  // Data of the last count beats queued on a port
+  function automatic data_list_t queued_data(int port, int count);
+    data_list_t data;
+    for (int i = beat_queue[port].size() - count; i < beat_queue[port].size(); i++) data.push_back(beat_queue[port][i].data);
+    return data;
+  endfunction
+
+  function automatic logic read_taken(int port, logic [3:0] src);
+    foreach (read_queue[port][i]) if (read_queue[port][i].src == src) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int first_command(logic [1:0] port, logic write, logic [5:0] id, int from_edge);
+    foreach (flit_log[i])
+      if (flit_log[i].command && flit_log[i].edge_number > from_edge && flit_log[i].port == port && flit_log[i].write == write &&
+          flit_log[i].id == id)
+        return flit_log[i].edge_number;
+    return -1;
+  endfunction
+
+  // Beats on the link from edge from_edge on: how many carry the given tag and data in order, how
+  // many others, and how many carry any data of the listed earlier writes
+  function automatic void count_beats(int from_edge, int tag, data_list_t own, data_list_t earlier, output int own_beats,
+                                      output int stray_beats, output int earlier_beats);
+    own_beats = 0;
+    stray_beats = 0;
+    earlier_beats = 0;
+    foreach (flit_log[i]) begin
+      if (flit_log[i].edge_number < from_edge || !flit_log[i].beat) continue;
+      if (tag >= 0 && flit_log[i].beat_tag == 8'(tag) && own_beats < own.size() && flit_log[i].data == own[own_beats]) own_beats++;
+      else stray_beats++;
+      foreach (earlier[j]) if (flit_log[i].data == earlier[j]) earlier_beats++;
+    end
+  endfunction
+
+  // Four 16-beat writes of class 2 on each of two ports whose beats are held back. Each source may
+  // hold two chunks, so together they hold all four chunks of the class with no data. A read of
+  // each source in class 2 must still be granted before any beat comes.
+  task automatic test_window_deadlock();
+    int start;
+    int read_flit [2];
+    int read_done [2];
+    int writes_sent;
+    default_setup();
+    adapter_depth = 32;
+    adapter_delay = 4;
+    trip_low = 20;
+    trip_high = 20;
+    power_up();
+    cycles(10);
+    log_flits = 1'b1;
+    beat_budget[1] = 0;
+    beat_budget[2] = 0;
+    for (int k = 1; k < 3; k++)
+      for (int i = 0; i < 4; i++) push_write(k, shape(10 * k + i, pick_address(15, 4, 1, k), 15, 4, 1, 4 * k, 2));
+    cycles(40);
+    $display("testbench: %0d AWs of source 4 and %0d of source 8 taken, no W beat offered", aw_count[1], aw_count[2]);
+    if (aw_count[1] < 2 || aw_count[2] < 2) bench_fail("fewer than two AWs taken on a port, so not every chunk of class 2 is held");
+
+    push_read(1, shape(30, pick_address(3, 4, 1, 1), 3, 4, 1, 4, 2));
+    push_read(2, shape(31, pick_address(3, 4, 1, 2), 3, 4, 1, 8, 2));
+    start = now;
+    while ((completion_edge(2'd1, 1'b0, 6'd30, 4'd4) < 0 || completion_edge(2'd2, 1'b0, 6'd31, 4'd8) < 0) && now - start < 150) cycles(1);
+    read_flit[0] = first_command(2'd1, 1'b0, 6'd30, start);
+    read_flit[1] = first_command(2'd2, 1'b0, 6'd31, start);
+    read_done[0] = completion_edge(2'd1, 1'b0, 6'd30, 4'd4);
+    read_done[1] = completion_edge(2'd2, 1'b0, 6'd31, 4'd8);
+    verdict("class 2 reads pass writes waiting for beats", read_done[0] >= 0 && read_done[1] >= 0,
+            $sformatf("read flits at edges %0d and %0d, completions at %0d and %0d, reads offered at %0d (-1 is none within 150 cycles)",
+                      read_flit[0], read_flit[1], read_done[0], read_done[1], start));
+
+    beat_budget[1] = -1;
+    beat_budget[2] = -1;
+    wait_idle(4000, "class 2 writes after their beats");
+    writes_sent = 0;
+    foreach (flit_log[i]) if (flit_log[i].command && flit_log[i].write && flit_log[i].cos == 2'd2) writes_sent++;
+    verdict("class 2 writes sent once their beats came", writes_sent == 8, $sformatf("%0d of 8 writes sent", writes_sent));
+    finish_run();
+  endtask
+
+  // A 16-beat write has its command and first beats on the link when the bridge alone is reset.
+  // The far side ends it at d2d_ready falling, and the next write must carry exactly its own beats.
+  task automatic test_reset_write_abort();
+    data_list_t old_data;
+    data_list_t new_data;
+    command_t new_write;
+    int start;
+    int cut_before;
+    int sent_before;
+    int tag;
+    int commands;
+    int own_beats;
+    int stray_beats;
+    int old_beats;
+    default_setup();
+    adapter_depth = 4;
+    adapter_delay = 80;
+    trip_low = 20;
+    trip_high = 20;
+    power_up();
+    cycles(10);
+    log_flits = 1'b1;
+
+    // Four credits let the command and three more beats out, then the link waits for credits
+    push_write(1, shape(7, pick_address(15, 4, 1, 1), 15, 4, 1, 5, 0));
+    old_data = queued_data(1, 16);
+    start = now;
+    while (!write_part_sent(10, 14) && now - start < 300) cycles(1);
+    if (!write_part_sent(10, 14)) bench_fail("the 16-beat write never had its command and first beats on the link");
+    sent_before = 0;
+    foreach (flit_log[i]) if (flit_log[i].beat) sent_before++;
+    $display("testbench: %0d of 16 beats on the link when rst_n falls", sent_before);
+    cut_before = writes_cut;
+    reset_bridge(3);
+    adapter_depth = 32;
+    new_write = shape(7, pick_address(15, 4, 1, 1), 15, 4, 1, 5, 0);
+    push_write(1, new_write);
+    new_data = queued_data(1, 16);
+    wait_running(800);
+    wait_idle(3000, "write after the cut one");
+
+    verdict("far side ended the cut write", writes_cut > cut_before, $sformatf("%0d writes cut", writes_cut - cut_before));
+    verdict("cpl_drained seen after the reset", qrb_ref::drained && qrb_ref::drained_edge >= qrb_ref::run_start,
+            $sformatf("release at edge %0d, cpl_drained at %0d", qrb_ref::run_start, qrb_ref::drained_edge));
+    commands = 0;
+    tag = -1;
+    foreach (flit_log[i])
+      if (flit_log[i].edge_number >= qrb_ref::run_start && flit_log[i].command) begin
+        commands++;
+        if (flit_log[i].write && flit_log[i].addr == new_write.addr) tag = int'(flit_log[i].tag);
+      end
+    verdict("flits sent again after the reset", commands == 1 && tag >= 0, $sformatf("%0d commands after the release", commands));
+    count_beats(qrb_ref::run_start, tag, new_data, old_data, own_beats, stray_beats, old_beats);
+    verdict("next write carries its own beats", own_beats == 16 && stray_beats == 0 && old_beats == 0,
+            $sformatf("%0d of 16 own beats in order, %0d other beats, %0d with data of the cut write", own_beats, stray_beats, old_beats));
+    finish_run();
+  endtask
+
+  // Source 4 keeps class 3 backlogged with one-beat reads at urgency 7 from ports 0, 1 and 3. Source
+  // 14 takes about every other grant with class 0 reads at urgency 7 on port 2, held back by its
+  // bucket, so that source 4 is never short of a candidate in the window. Source 9 then sends one
+  // class 3 read at urgency 0 on port 2. Its slot must win once it is starved.
+  //
+  // The read reaches the window once no more than three older commands of class 3 are left. Older
+  // ones are those pending at its handshake plus those taken on other ports in the next
+  // ENQUEUE_BOUND cycles (our own margin for the way into the class queue). The window then holds
+  // it from the cycle of that grant + 4, and not before its handshake + ENQUEUE_BOUND.
+  task automatic test_starvation();
+    int start;
+    int taken_at;
+    int ahead;
+    int late;
+    int needed;
+    int scan;
+    int entry_bound;
+    int flit_at;
+    int finish_at;
+    int grant_edges [$];
+    default_setup();
+    adapter_depth = 64;
+    adapter_delay = 4;
+    trip_low = NUM_TAGS;
+    trip_high = NUM_TAGS;
+    power_up();
+    cycles(10);
+    register_write(8'h04, bucket_value(1023, 255));
+    register_write(8'h0E, bucket_value(128, 1));
+    register_write(8'h34, field_value(0));
+    register_write(8'h3E, field_value(0));
+    register_write(8'h39, field_value(65535));
+    register_write(8'h25, field_value(16));
+    wait_idle(1000, "starvation setup");
+    log_flits = 1'b1;
+    feed_sources[0] = 16'h0010;
+    feed_sources[1] = 16'h0010;
+    feed_sources[2] = 16'h4000;
+    feed_sources[3] = 16'h0010;
+    source_classes[4] = 4'b1000;
+    source_classes[14] = 4'b0001;
+    read_len_low = 0;
+    read_len_high = 0;
+    feed_level = 4;
+    feed_reads = 4'hF;
+    cycles(800);
+    measure(200);
+    $display("testbench: in %0d cycles source 4 had %0d grants at urgency %0d and source 14 %0d at urgency %0d, %0d class 3 reads pending",
+             measured_cycles, measured_grants[0][4], qrb_ref::urgency[4], measured_grants[0][14], qrb_ref::urgency[14],
+             qrb_ref::class_pending[3]);
+    if (qrb_ref::urgency[4] != 7 || qrb_ref::urgency[14] != 7 || qrb_ref::urgency[9] != 0)
+      bench_fail("sources 4, 14 and 9 are not at urgency 7, 7 and 0");
+
+    push_read(2, shape(5, pick_address(0, 4, 1, 2), 0, 4, 1, 9, 3));
+    start = now;
+    while (!read_taken(2, 4'd9) && now - start < 200) cycles(1);
+    taken_at = last_ar_edge[2];
+    ahead = qrb_ref::class_pending[3] - 1;
+    scan = flit_log.size();
+    late = -1;
+    needed = 0;
+    entry_bound = -1;
+    flit_at = -1;
+    finish_at = taken_at + 8000;
+    while (flit_at < 0 && now < finish_at) begin
+      cycles(1);
+      for (; scan < flit_log.size(); scan++)
+        if (flit_log[scan].command && flit_log[scan].cos == 2'd3) begin
+          if (flit_log[scan].src == 4'd9) flit_at = flit_log[scan].edge_number;
+          else grant_edges.push_back(flit_log[scan].edge_number);
+        end
+      if (late < 0 && now > taken_at + qrb_ref::ENQUEUE_BOUND) begin
+        late = 0;
+        foreach (ar_log[i])
+          if (ar_log[i].port != 2'd2 && ar_log[i].cos == 2'd3 && ar_log[i].edge_number > taken_at &&
+              ar_log[i].edge_number <= taken_at + qrb_ref::ENQUEUE_BOUND)
+            late++;
+        needed = ahead + late - 3;
+      end
+      if (late >= 0 && entry_bound < 0 && grant_edges.size() >= needed) begin
+        entry_bound = taken_at + qrb_ref::ENQUEUE_BOUND;
+        if (needed > 0 && grant_edges[needed - 1] + 3 > entry_bound) entry_bound = grant_edges[needed - 1] + 3;
+        finish_at = entry_bound + 1042 + 200;
+      end
+    end
+    stop_feeding();
+    $display("testbench: source 9 read taken at edge %0d behind %0d + %0d class 3 commands, in the window by cycle %0d at the latest",
+             taken_at, ahead, late, entry_bound);
+    $display("testbench: source 4 had %0d grants from edge %0d to %0d", grant_edges.size(), taken_at, flit_at >= 0 ? flit_at : now);
+    if (flit_at >= 0 && entry_bound < 0)
+      $display("testbench: the read was granted before it must have reached the window, so its slot was never starved");
+    if (flit_at < 0)
+      verdict("starved read granted within 1,024 + 18 cycles in the window", 1'b0,
+              $sformatf("not granted by cycle %0d, in the window by cycle %0d at the latest", now, entry_bound));
+    else
+      verdict("starved read granted within 1,024 + 18 cycles in the window", entry_bound < 0 || flit_at - 1 <= entry_bound + 1042,
+              $sformatf("granted in cycle %0d, in the window by cycle %0d at the latest", flit_at - 1, entry_bound));
+    finish_run();
+  endtask
+
+  // A request that the bridge answers itself, then a memory request of the same port, direction
+  // and ID, while the sideband is stalled for 200 cycles. The memory request may reach the link
+  // only after the answer has been taken.
+  task automatic test_sideband_order();
+    int answered;
+    int sent;
+    int ports [4] = '{0, 1, 2, 0};
+    logic writes [4] = '{1'b0, 1'b1, 1'b1, 1'b1};
+    int ids [4] = '{3, 5, 6, 7};
+    string cases [4] = '{"register window read", "write of burst type 3", "write of 21 beats", "register write"};
+    string directions [2] = '{"read", "write"};
+    default_setup();
+    adapter_depth = 32;
+    adapter_delay = 4;
+    trip_low = 6;
+    trip_high = 6;
+    power_up();
+    cycles(10);
+    log_flits = 1'b1;
+    sb_ready_percent = 0;
+    push_read(0, shape(3, {28'hFFF_FFFF, 12'h040}, 0, 4, 1, 1, 1));
+    push_read(0, shape(3, pick_address(0, 4, 1, 0), 0, 4, 1, 1, 1));
+    push_write(1, shape(5, pick_address(0, 4, 1, 1), 0, 4, 3, 5, 1));
+    push_write(1, shape(5, pick_address(3, 4, 1, 1), 3, 4, 1, 5, 1));
+    push_write(2, shape(6, {1'b0, 27'($urandom), 12'h100}, 20, 0, 1, 9, 2));
+    push_write(2, shape(6, pick_address(3, 4, 1, 2), 3, 4, 1, 9, 2));
+    register_write(8'h3F, field_value(256), 7);
+    push_write(0, shape(7, pick_address(3, 4, 1, 0), 3, 4, 1, 1, 0));
+    cycles(200);
+    sb_ready_percent = 100;
+    wait_idle(2000, "sideband order");
+    for (int i = 0; i < 4; i++) begin
+      answered = answer_edge(2'(ports[i]), writes[i], 6'(ids[i]));
+      sent = first_command(2'(ports[i]), writes[i], 6'(ids[i]), 0);
+      verdict($sformatf("port %0d memory %s after the %s", ports[i], directions[writes[i]], cases[i]), answered >= 0 && sent > answered,
+              $sformatf("answer taken at edge %0d, memory flit at %0d", answered, sent));
+    end
+    finish_run();
+  endtask
+
+  // Port 1 has an 8-beat AW and three of its beats taken, and a complete write of source 10 waits
+  // for its bucket, when the bridge alone is reset. The fabric drops the five missing beats and
+  // answers both writes. A 4-beat write offered during the reset must then leave with exactly its
+  // own beats, and nothing from before the reset may reach the link.
+  task automatic test_reset_fabric();
+    data_list_t earlier_data;
+    data_list_t cut_data;
+    data_list_t new_data;
+    command_t new_write;
+    int start;
+    int tag;
+    int commands;
+    int own_beats;
+    int stray_beats;
+    int earlier_beats;
+    default_setup();
+    adapter_depth = 32;
+    adapter_delay = 4;
+    trip_low = 20;
+    trip_high = 20;
+    power_up();
+    cycles(10);
+    log_flits = 1'b1;
+
+    // A complete write held back by the bucket of source 10
+    register_write(8'h1A, bucket_value(1, 0));
+    wait_idle(1000, "bucket of source 10");
+    push_write(2, shape(20, pick_address(15, 4, 1, 2), 15, 4, 1, 10, 3));
+    push_write(2, shape(21, pick_address(0, 4, 1, 2), 0, 4, 1, 10, 3));
+    earlier_data = queued_data(2, 1);
+    start = now;
+    while ((write_queue[2].size() != 0 || beats_owed[2] != 0 || first_command(2'd2, 1'b1, 6'd20, start) < 0) && now - start < 300)
+      cycles(1);
+    cycles(30);
+    if (first_command(2'd2, 1'b1, 6'd21, start) >= 0) bench_fail("the write of source 10 left before the reset");
+
+    // The cut write: its AW and three of its eight beats
+    beat_budget[1] = 3;
+    push_write(1, shape(11, pick_address(7, 4, 1, 1), 7, 4, 1, 5, 1));
+    cut_data = queued_data(1, 8);
+    foreach (cut_data[i]) earlier_data.push_back(cut_data[i]);
+    start = now;
+    while (!(beat_budget[1] == 0 && beats_owed[1] == 5) && now - start < 200) cycles(1);
+    if (beats_owed[1] != 5) bench_fail($sformatf("port 1 owes %0d beats at the reset, expected 5", beats_owed[1]));
+    cycles(3);
+
+    watch_readies = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(4);
+    new_write = shape(12, pick_address(3, 4, 1, 1), 3, 4, 1, 5, 1);
+    push_write(1, new_write);
+    new_data = queued_data(1, 4);
+    beat_budget[1] = -1;
+    cycles(4);
+    rst_n = 1'b1;
+    wait_running(800);
+    watch_readies = 1'b0;
+    wait_idle(3000, "write after the reset");
+
+    verdict("readies low from F + 3 until the release", readies_checked > 0 && readies_high == 0,
+            $sformatf("rst_n low at edge %0d and high at %0d, %0d edges checked, %0d with a ready high", reset_low_edge, release_edge,
+                      readies_checked, readies_high));
+    verdict("no W beat taken from the reset to the release", beats_in_reset == 0, $sformatf("%0d beats taken", beats_in_reset));
+    verdict("fabric answered the writes the reset cut", fabric_answers >= 2, $sformatf("%0d requests answered", fabric_answers));
+    verdict("AW offered during the reset taken at the release", last_aw_edge[1] == qrb_ref::run_start,
+            $sformatf("taken at edge %0d, first transfer edge %0d", last_aw_edge[1], qrb_ref::run_start));
+    commands = 0;
+    tag = -1;
+    foreach (flit_log[i])
+      if (flit_log[i].edge_number >= qrb_ref::run_start && flit_log[i].command) begin
+        commands++;
+        if (flit_log[i].write && flit_log[i].id == 6'd12 && flit_log[i].addr == new_write.addr) tag = int'(flit_log[i].tag);
+      end
+    verdict("only the new write reaches the link", commands == 1 && tag >= 0, $sformatf("%0d commands after the release", commands));
+    count_beats(qrb_ref::run_start, tag, new_data, earlier_data, own_beats, stray_beats, earlier_beats);
+    verdict("new write carries exactly its own beats", own_beats == 4 && stray_beats == 0 && earlier_beats == 0,
+            $sformatf("%0d of 4 own beats in order, %0d other beats, %0d with data from before the reset", own_beats, stray_beats,
+                      earlier_beats));
+    finish_run();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2241,7 +2733,29 @@ module qrb_tb;
     void'($value$plusargs("trace_to=%d", trace_to));
     void'($urandom(seed));
     qrb_ref::init();
-    case (test_name)
+
+    // +test=a,b runs the tests one after the other, each from its own power-up
+    begin
+      string tests [$];
+      string part;
+      part = "";
+      for (int i = 0; i < test_name.len(); i++)
+        if (test_name[i] == ",") begin
+          tests.push_back(part);
+          part = "";
+        end else part = {part, test_name.substr(i, i)};
+      tests.push_back(part);
+      foreach (tests[i]) begin
+        last_test = i == tests.size() - 1;
+        errors_before = '{qrb_ref::errors, bench_errors};
+        run_test(tests[i]);
+      end
+    end
+  end
+
+  task automatic run_test(string name);
+    current_test = name;
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "reset": test_reset();
@@ -2254,12 +2768,17 @@ module qrb_tb;
       "errors": test_errors();
       "wbuf": test_wbuf();
       "mixed": test_mixed();
+      "window_deadlock": test_window_deadlock();
+      "reset_write_abort": test_reset_write_abort();
+      "starvation": test_starvation();
+      "sideband_order": test_sideband_order();
+      "reset_fabric": test_reset_fabric();
       default: begin
-        $display("testbench: unknown test %s", test_name);
+        $display("testbench: unknown test %s", name);
         $display("BENCH FAIL: unknown test");
         $finish;
       end
     endcase
-  end
+  endtask
 
 endmodule
