@@ -1,4 +1,4 @@
-# Own checks: scan shift, four-state reset, hold buffers, Vt mix and outline
+# Own checks: scan shift, four-state reset, hold buffers, Vt mix, outline and derates
 # Included by the top-level Makefile; every path is relative to the repository root.
 
 FLOW_DIR   ?= build/flow
@@ -13,8 +13,9 @@ CHECKS_LATEST = $(firstword $(wildcard $(CHECKS_STAGES:%=$(FLOW_DIR)/%.odb)) $(F
 SCAN_DB      ?= $(CHECKS_LATEST)
 VT_HOLD_DB   ?= $(CHECKS_LATEST)
 FLOORPLAN_DB ?= $(FLOW_DIR)/2_6_pdn.odb
+DERATE_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.v) $(FLOW_DIR)/1_synth.v)
 
-.PHONY: scan-shift reset-x vt-hold checks-selftest
+.PHONY: scan-shift reset-x vt-hold check-derates checks-selftest
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_DB) --out $(CHECKS_DIR)/scan_shift
@@ -24,6 +25,10 @@ reset-x:
 
 vt-hold:
 	CHECK_DB=$(VT_HOLD_DB) CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) $(CHECKS_OPENROAD) scripts/vt_hold.tcl
+
+# Each mode and corner role runs in a session of its own, two at a time
+check-derates:
+	DERATE_NETLIST=$(DERATE_NETLIST) DERATE_JOBS=2 $(CHECKS_OPENROAD) scripts/check_derates.tcl
 
 # Self-test on the bad inputs of tests/cases
 # Each check must fail there, and print the named failures, so that a check which
@@ -54,4 +59,5 @@ checks-selftest:
 	@CASES_DIR=$(CHECKS_DIR)/cases $(CHECKS_OPENROAD) tests/cases/vt_hold_bad.tcl > $(SELFTEST)/vt_hold_case.log 2>&1 || \
 	  { echo "checks-selftest vt_hold: FAIL, cannot build the case (see $(SELFTEST)/vt_hold_case.log)"; exit 1; }
 	$(call expect_failure,vt_hold,CHECK_DB=$(CHECKS_DIR)/cases/vt_hold_bad.odb CHECK_FLOORPLAN_DB=$(CHECKS_DIR)/cases/vt_hold_bad.odb $(CHECKS_OPENROAD) scripts/vt_hold.tcl,'hold_buffers *FAIL' 'slvt *FAIL' 'aspect *FAIL' 'utilization *FAIL')
+	$(call expect_failure,derates,DERATE_NETLIST=tests/cases/derate_netlist.v DERATE_SDC=tests/cases/derate_mode.sdc DERATE_JOBS=2 $(CHECKS_OPENROAD) scripts/check_derates.tcl,'slow/data_late *FAIL  1.0500' 'slow/clock_late *FAIL  1.0500' 'fast/clock_late *FAIL  1.0500' 'slow/regfile_late *FAIL  1.1000' 'clock_transition_sdc *FAIL  no clock-path limit')
 	@echo "checks-selftest PASS"
