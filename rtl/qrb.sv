@@ -485,7 +485,6 @@ module qrb
   qrb_cmd_queue u_cmdq0 (
     .clk(clk),
     .rst_n(unit_rst_n[LEAF_QUEUE + 0]),
-    .scan_en(scan_en),
     .enq_valid(enq_valid[0]),
     .enq_command(enq_command[0]),
     .space(queue_space[0]),
@@ -498,7 +497,6 @@ module qrb
   qrb_cmd_queue u_cmdq1 (
     .clk(clk),
     .rst_n(unit_rst_n[LEAF_QUEUE + 1]),
-    .scan_en(scan_en),
     .enq_valid(enq_valid[1]),
     .enq_command(enq_command[1]),
     .space(queue_space[1]),
@@ -511,7 +509,6 @@ module qrb
   qrb_cmd_queue u_cmdq2 (
     .clk(clk),
     .rst_n(unit_rst_n[LEAF_QUEUE + 2]),
-    .scan_en(scan_en),
     .enq_valid(enq_valid[2]),
     .enq_command(enq_command[2]),
     .space(queue_space[2]),
@@ -524,7 +521,6 @@ module qrb
   qrb_cmd_queue u_cmdq3 (
     .clk(clk),
     .rst_n(unit_rst_n[LEAF_QUEUE + 3]),
-    .scan_en(scan_en),
     .enq_valid(enq_valid[3]),
     .enq_command(enq_command[3]),
     .space(queue_space[3]),

@@ -6,7 +6,6 @@ module qrb_cmd_queue
 (
   input  logic           clk,
   input  logic           rst_n,
-  input  logic           scan_en,
 
   input  logic           enq_valid,
   input  command_t       enq_command,
@@ -20,7 +19,6 @@ module qrb_cmd_queue
 
   logic        held_valid;
   command_t    held;
-  logic        held_clk;
   logic [6:0]  head;
   logic [6:0]  tail;
   logic [7:0]  count;
@@ -45,14 +43,10 @@ module qrb_cmd_queue
     end
   end
 
-  qrb_clock_gate u_held_gate (
-    .clk(clk),
-    .enable(enq_valid),
-    .scan_en(scan_en),
-    .gclk(held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
+  // The stage register is read only in the cycle after a command, so it loads every
+  // cycle. A clock gate here had its enable from the enqueue unit's choice, which comes
+  // too late for a gate that sits early in the tree.
+  always_ff @(posedge clk) begin
     held <= enq_command;
   end
 

@@ -87,9 +87,12 @@ module qrb_skid #(
     .gclk(main_clk)
   );
 
+  // The spare data is written whenever it is free and the main entry holds a command,
+  // taken or not, so that its gate enable comes from flops only. Its valid flag still
+  // follows spare_load, and a free spare is never read.
   qrb_clock_gate u_spare_gate (
     .clk(clk),
-    .enable(spare_load),
+    .enable(in_ready & main_valid),
     .scan_en(scan_en),
     .gclk(spare_clk)
   );
