@@ -325,10 +325,12 @@ module qrb_axi_port
     end
   end
 
+  // A free entry takes the new write's fields every cycle, so that its gate enable comes
+  // from the valid flag alone. Only the entry that list_push marks becomes valid.
   for (genvar e = 0; e < 4; e++) begin : g_list
     qrb_clock_gate u_list_gate (
       .clk(clk),
-      .enable(list_push[e]),
+      .enable(!list_valid[e]),
       .scan_en(scan_en),
       .gclk(list_clk[e])
     );
