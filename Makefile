@@ -6,11 +6,12 @@ SIGNOFF_CFG ?= signoff/qrb.toml
 THREADS     ?= 8
 FLOW_THREADS ?= $(THREADS)
 
-.PHONY: all model bench ci early check-floorplan flow-selftest signoff clean
+.PHONY: all model bench ci early check-floorplan flow-selftest signoff signoff-run own-checks clean
 
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 # protocol models, outside CI
@@ -44,6 +45,19 @@ flow-selftest: $(FLOW_DIR)/3_2_scan.odb
 	@echo "flow-selftest floorplan: check_floorplan failed as expected"
 
 ci: bench checks-selftest gpl early check-floorplan flow-selftest
+
+# Whole sign-off, outside CI: GDS, views, the own checks and every check of the command
+# in both modes. RECORD=1 renews runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/qrb
+
+signoff: gds views
+	@$(MAKE) own-checks; checks=$$?; $(MAKE) signoff-run || exit 1; exit $$checks
+
+own-checks:
+	$(MAKE) -k scan-shift reset-x vt-hold check-derates clock-layers clock-layers-selftest
+
+signoff-run:
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 
 clean:
 	rm -rf build/*

@@ -18,3 +18,11 @@ source constraints/south.sdc
 source constraints/ring.sdc
 source constraints/reset.sdc
 source constraints/test.sdc
+
+# scan_en setup
+# scan_en settles long before the shift edge that uses it. The shift SDC times it against
+# the 10 ns shift period and the func SDC holds it at 0, so here its setup gets eight
+# functional cycles and its hold stays at the usual edge. Timed at 1.176 ns it only drew
+# repair away from the functional paths.
+set_multicycle_path -setup 8 -from [get_ports scan_en]
+set_multicycle_path -hold 7 -from [get_ports scan_en]

@@ -84,8 +84,9 @@ foreach {name length} $segments {
 puts [format "flow: channel between banks %.3f um" [expr {$bank1_x - $bank0_x - $macro_width}]]
 
 # Halos
-# The row cut keeps legalized cells out of the halos, but global placement does not
-# follow rows, so each macro and its halo is also a hard placement blockage.
+# The row cut keeps legalized cells out of the halos. Each macro and its halo is also a
+# hard placement blockage, which keeps global placement's own cells clear of them
+# (buffers that its timing mode adds can still land there until legalization).
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]

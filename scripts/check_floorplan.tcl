@@ -143,24 +143,52 @@ lassign [bank_box *u_bank1_mem*] bank1_x0 bank1_x1
 set channel [expr {$bank1_x0 - $bank0_x1}]
 result channel [expr {$channel >= $channel_min}] [format "%.3f um between the banks (at least %.0f)" $channel $channel_min]
 
-set intruders {}
+# Rows are cut around every halo; cells are judged once they are legalized, because
+# global placement still lets some cells overlap a halo that legalization clears.
+set row_faults 0
+set row_origins {}
+foreach row [$block getRows] {
+  dict set row_origins [[$row getBBox] yMin] 1
+}
+set halo_boxes {}
 set margin [expr {round($halo * $units) - 1}]
 foreach macro $macros {
   set box [$macro getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set cell [$inst getBBox]
-    if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
-      lappend intruders "[$inst getName] by [$macro getName]"
+  lappend halo_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] [$macro getName]]
+}
+proc in_halo {box} {
+  foreach halo $::halo_boxes {
+    lassign $halo x0 y0 x1 y1 name
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return $name
     }
   }
+  return ""
 }
-result halos [expr {![llength $intruders]}] \
-  [expr {[llength $intruders] ? "[llength $intruders] cells inside a halo, first [lindex $intruders 0]" : "no cell within $halo um of a macro"}]
+foreach row [$block getRows] {
+  if {[in_halo [$row getBBox]] ne ""} {
+    incr row_faults
+  }
+}
+set intruders {}
+set off_row 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  if {![dict exists $row_origins [[$inst getBBox] yMin]]} {
+    incr off_row
+  }
+  set macro [in_halo [$inst getBBox]]
+  if {$macro ne ""} {
+    lappend intruders "[$inst getName] by $macro"
+  }
+}
+if {$off_row} {
+  result halos [expr {!$row_faults}] "$row_faults rows inside a halo; cells not judged, $off_row are off the rows (not legalized)"
+} else {
+  result halos [expr {!$row_faults && ![llength $intruders]}] \
+    [expr {[llength $intruders] ? "[llength $intruders] cells inside a halo, first [lindex $intruders 0]" : "$row_faults rows and no cell within $halo um of a macro"}]
+}
 
 # Pin sides
 proc pin_box {name} {

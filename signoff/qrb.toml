@@ -7,8 +7,8 @@ synth = "build/flow/1_synth.v"
 
 [files]
 synth = "$synth"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,108 @@
+# Back end of qrb: clock tree, routing, fill, GDS and the hand-off views.
+# Included by the top-level Makefile after flow/flow.mk, whose stage macro it uses.
+
+VIEWS_DIR    ?= build/views
+QRB_FUNC_SDC ?= constraints/qrb_func.sdc
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+BACKEND_TCL   = flow/backend.tcl $(FLOW_TCL)
+CORNERS       = SS FF
+EDGES         = north south east west
+
+# Cell views for the stream, every flavour the repair may use
+GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+VIEWS = $(VIEWS_DIR)/qrb.gds $(VIEWS_DIR)/qrb.v $(VIEWS_DIR)/qrb.lef \
+        $(foreach corner,$(CORNERS),$(VIEWS_DIR)/qrb_$(corner).lib $(VIEWS_DIR)/qrb_$(corner).spef $(VIEWS_DIR)/qrb_$(corner).sdc) \
+        $(foreach edge,$(EDGES),$(VIEWS_DIR)/pins_$(edge).csv)
+
+.PHONY: cts groute route finish gds views clock-layers clock-layers-selftest backend-clean
+
+cts: $(FLOW_DIR)/4_cts.odb
+groute: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+finish: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+views: $(VIEWS)
+
+# Stages
+$(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(BACKEND_TCL)
+	$(call flow_stage,cts,4_1_tree)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb flow/cts_repair.tcl $(BACKEND_TCL)
+	$(call flow_stage,cts_repair,4_2_cts_repair)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(BACKEND_TCL)
+	$(call flow_stage,global_route,5_1_grt)
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_TCL)
+	$(call flow_stage,detail_route,5_2_route)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl $(BACKEND_TCL)
+	$(call flow_stage,finish,6_final)
+
+# Stream
+# The technology file names its LEFs relative to the DEF's folder, else the GDS loses
+# its vias with only a warning. The register file has no layout of its own.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) --lef-files $(GDS_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' env time -f 'flow: 6_gds took %e s' \
+	  klayout -zz -rd design_name=qrb -rd in_def=$(FLOW_DIR)/6_final.def -rd 'in_files=$(GDS_CELLS)' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { tail $(FLOW_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+
+# Clock trunks on M6 and M7, on the final database unless a stage is named
+clock-layers: $(FLOW_DIR)/$(or $(CLOCK_LAYERS_STAGE),6_final).odb
+	$(call flow_stage,clock_layers,clock_layers,CLOCK_LAYERS_STAGE=$(or $(CLOCK_LAYERS_STAGE),6_final))
+
+# The report on a bad input: one trunk rerouted on M4 must fail it
+CLOCK_CASE_DIR = build/checks/cases
+
+clock-layers-selftest: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(CLOCK_CASE_DIR) $(FLOW_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) CASE_DIR=$(CLOCK_CASE_DIR) QRB_SDC=$(QRB_SDC) openroad -no_init -no_splash -exit \
+	  tests/cases/clock_layers_bad.tcl > $(FLOW_DIR)/logs/clock_layers_case.log 2>&1 || \
+	  { echo "clock-layers-selftest: FAIL, cannot build the case"; exit 1; }
+	@if FLOW_DIR=$(CLOCK_CASE_DIR) QRB_SDC=$(QRB_SDC) CLOCK_LAYERS_STAGE=clock_layers_bad openroad -no_init -no_splash -exit \
+	  flow/clock_layers.tcl > $(FLOW_DIR)/logs/clock_layers_bad.log 2>&1; then \
+	  echo "clock-layers-selftest: FAIL, the report passed a trunk on M4"; exit 1; fi
+	@for says in "on M4 beyond pin access" "clock transition"; do \
+	  grep -q "$$says" $(FLOW_DIR)/logs/clock_layers_bad.log || \
+	  { echo "clock-layers-selftest: FAIL, no line with '$$says'"; exit 1; }; done
+	@echo "clock-layers-selftest: failed as expected"
+
+# Hand-off views
+# Timing views come from sessions that hold one corner each.
+VIEW_ENV = QRB_SDC=$(QRB_FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR)
+
+$(VIEWS_DIR)/qrb.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/qrb.v: $(FLOW_DIR)/6_final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/qrb.lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	$(call flow_stage,views,views_abstract,$(VIEW_ENV) VIEW=abstract)
+
+$(foreach edge,$(EDGES),$(VIEWS_DIR)/pins_$(edge).csv) &: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	$(call flow_stage,views,views_pins,$(VIEW_ENV) VIEW=pins)
+
+$(foreach corner,$(CORNERS),$(VIEWS_DIR)/qrb_$(corner).spef) &: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	$(call flow_stage,views,views_parasitics,$(VIEW_ENV) VIEW=parasitics)
+
+$(VIEWS_DIR)/qrb_%.sdc: $(VIEWS_DIR)/qrb_%.spef $(QRB_FUNC_SDC) flow/views.tcl
+	$(call flow_stage,views,views_constraints_$*,$(VIEW_ENV) VIEW=constraints CORNER=$*)
+
+$(VIEWS_DIR)/qrb_%.lib: $(VIEWS_DIR)/qrb_%.sdc $(VIEWS_DIR)/qrb_%.spef flow/views.tcl
+	$(call flow_stage,views,views_liberty_$*,$(VIEW_ENV) VIEW=liberty CORNER=$*)
+
+backend-clean:
+	rm -rf $(FLOW_DIR)/4_* $(FLOW_DIR)/5_* $(FLOW_DIR)/6_* $(FLOW_DIR)/reports $(FLOW_DIR)/klayout.lyt \
+	  $(FLOW_DIR)/qrb_model_*.sdc $(VIEWS_DIR)

@@ -1,0 +1,453 @@
+# Clock tree, macro clock drivers and balance of the gated branches
+source [file dirname [info script]]/backend.tcl
+
+load_stage 3_place
+read_corners
+read_constraints
+set_backend_layers
+set block [ord::get_db_block]
+
+set tree_buffer BUFx12f_ASAP7_75t_L
+set root_buffer BUFx24_ASAP7_75t_L
+set macro_buffer BUFx16f_ASAP7_75t_L
+set upsizes {
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+   ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+}
+set slew_target 45.0
+set tap_fanout 16
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc worst_load_slew {net scene} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [pin_slew [pin_of $iterm] $scene])}]
+    }
+  }
+  return $worst
+}
+
+# Buffers of the ungated tree, from the port down
+proc tree_buffers {} {
+  set found {}
+  set nets [list [[ord::get_db_block] findNet clk]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        lappend found $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins behind a net, through buffers
+proc sinks_behind {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[get_property [pin_of $iterm] is_register_clock]} {
+        lappend found [pin_of $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins scene} {
+  update_timing
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $scene]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock transition
+# The limit is 60 ps at every corner. Each buffer or clock gate whose loads see more than
+# the target at SS is upsized, which leaves room for routing.
+proc fix_transition {} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    update_timing
+    set resized 0
+    set split 0
+    foreach net [sta::find_all_clk_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [worst_load_slew $net WC] <= $::slew_target} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set grown 0
+      foreach ladder $::upsizes {
+        set index [lsearch -exact $ladder $master]
+        if {$index >= 0 && $index < [llength $ladder] - 1} {
+          replace_cell [$inst getName] [lindex $ladder [expr {$index + 1}]]
+          incr resized
+          set grown 1
+        }
+      }
+      if {!$grown && $master eq [lindex $::upsizes 0 end] && [relocate_driver $inst]} {
+        incr split
+      } elseif {!$grown && $master eq [lindex $::upsizes 0 end] && ![dict exists $::split_nets [$net getName]]} {
+        dict set ::split_nets [$net getName] 1
+        set twin [split_driver $inst]
+        if {$twin ne ""} {
+          dict set ::split_nets [[[$twin findITerm Y] getNet] getName] 1
+          incr split
+        }
+      }
+    }
+    estimate_parasitics -placement
+    puts "backend: clock transition pass $pass upsized $resized buffers, split or moved $split"
+    if {!$resized && !$split} break
+  }
+}
+
+# A buffer far from its few loads moves halfway towards them, once, so that neither its
+# input nor its output wire is long. The level keeps its stage count.
+proc relocate_driver {inst} {
+  if {[dict exists $::moved_drivers [$inst getName]]} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [pin_centre $iterm]
+    }
+  }
+  set source [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$source eq "NULL" || ![llength $loads] || [llength $loads] > 4} {
+    return 0
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / [llength $loads]}]
+  set here [pin_centre [$inst findITerm Y]]
+  if {[distance $here [list $x $y]] < 30.0} {
+    return 0
+  }
+  lassign [pin_centre $source] source_x source_y
+  dict set ::moved_drivers [$inst getName] 1
+  $inst setLocation [expr {($x + $source_x) / 2}] [expr {($y + $source_y) / 2}]
+  return 1
+}
+set moved_drivers [dict create]
+
+# A buffer at the top size whose loads still see a slow edge gets a twin on the same
+# input, which takes the half of its loads on the far side of their median. Both stay at
+# the same level of the tree, so the split moves little delay. A net is split once, since
+# splits that went on into the parents spread the register clocks by 70 ps more.
+proc split_driver {inst} {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[pin_centre $iterm]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return ""
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+  incr ::split_count
+  set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$::split_count]
+  set twin_net [odb::dbNet_create $block clknet_split_$::split_count]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  return $twin
+}
+set split_count 0
+set split_nets [dict create]
+
+# Retap
+# Each group is a driver's input pin, the sinks behind it and the arrival wanted there. A
+# round moves every input to the tree buffer that brings its sinks nearest the target,
+# with the delay from tap to sinks as last measured, and a small charge for distance. A
+# move must gain 5 ps, and a tap takes no more loads once it drives the cap, so that the
+# groups don't pile up on one buffer.
+proc retap {groups taps} {
+  for {set round 0} {$round < 3} {incr round} {
+    update_timing
+    set arrivals [dict create]
+    foreach scene {WC BC} {
+      foreach tap $taps {
+        dict set arrivals $scene [lindex $tap 0] [clock_arrival [lindex $tap 2] $scene]
+      }
+    }
+    # Offsets from tap to sinks, all measured before any move of this round, since each
+    # move retimes every path behind it
+    set offsets {}
+    foreach group $groups {
+      dict with group {
+        lappend offsets [expr {[mean_arrival $sinks $scene] - [dict get $arrivals $scene [$input getNet]]}]
+      }
+    }
+    set moved 0
+    foreach group $groups offset $offsets {
+      dict with group {
+        set current [$input getNet]
+        set best ""
+        foreach tap $taps {
+          set net [lindex $tap 0]
+          set gap [distance [lindex $tap 1] [pin_centre $input]]
+          if {$gap > 60.0 || ($net ne $current && [llength [$net getITerms]] > $::tap_fanout)} continue
+          set cost [expr {abs([dict get $arrivals $scene $net] + $offset - $target) + 0.2 * $gap}]
+          if {$net eq $current} {
+            set cost [expr {$cost - 5.0}]
+          }
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net]
+          }
+        }
+        if {[lindex $best 1] ne $current} {
+          $input disconnect
+          $input connect [lindex $best 1]
+          incr moved
+        }
+      }
+    }
+    estimate_parasitics -placement
+    puts "backend: retap round $round moved $moved drivers"
+    if {!$moved} break
+  }
+}
+
+# A driver on the row and site nearest the point, held there while the rest is
+# legalised around it, so that it stays beside its macro's clock pins
+proc legal_place {inst x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + [[$inst getMaster] getWidth] > [$box xMax]} continue
+    set gap [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $row]
+    }
+  }
+  if {$best eq ""} {
+    error "flow: no row under [$inst getName] at [um $x] um"
+  }
+  set row [lindex $best 1]
+  set origin [lindex [$row getOrigin] 0]
+  set site [[$row getSite] getWidth]
+  set x [expr {$origin + round(double($x - $origin) / $site) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+
+# Macro clock pins off the tree
+# Left on, the tree builder gives the SRAMs a tree of their own, clocked well ahead of
+# the registers. They are hung on the register tree once it is built.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    foreach name {rclk wclk} {
+      [$inst findITerm $name] disconnect
+    }
+  }
+}
+
+# Tree
+# The tree builder stops its H-tree at 15 sinks a branch unless the design has a fanout
+# limit. Eight keeps the last trunk level within the transition limit once routed.
+estimate_parasitics -placement
+repair_clock_inverters
+set_max_fanout 8 [current_design]
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 40 -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Back-to-back root buffers
+# The tree builder puts a root for the registers (clkbuf_regs_*) right at the root of
+# their H-tree. The pair is one stage too many, so the first of the two goes.
+foreach inst [tree_buffers] {
+  if {![string match clkbuf_regs_* [$inst getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]] &&
+      [distance [pin_centre [$inst findITerm Y]] [pin_centre [lindex $loads 0]]] < 5.0} {
+    puts "backend: removing [$inst getName] ahead of [[[lindex $loads 0] getInst] getName]"
+    remove_buffers [$inst getName]
+  }
+}
+
+# Port buffer
+# The SDC drives every input with a BUFx2 and the tree's roots sit far from the pin, so
+# a buffer stands right at the pin, with repeaters on the way to the roots, each halfway
+# from its driver to the loads.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [um [expr {[[$block getCoreArea] yMin] + [dbu 0.5]}]]
+insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_L -location [list $port_x $port_y] \
+  -buffer_name clkbuf_port -net_name clknet_port
+set driver [[lindex [[$block findNet clk] getITerms] 0] getInst]
+[[$driver findITerm Y] getNet] setSigType CLOCK
+estimate_parasitics -placement
+
+for {set count 0} {$count < 3} {incr count} {
+  set net [[$driver findITerm Y] getNet]
+  update_timing
+  if {[worst_load_slew $net WC] <= $slew_target} break
+  set from [pin_centre [$driver findITerm Y]]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    pin_centre $iterm
+  }]
+  set x [expr {([lindex $from 0] + [tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / [llength $loads]) / 2}]
+  set y [expr {([lindex $from 1] + [tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / [llength $loads]) / 2}]
+  insert_buffer -net [$net getName] -buffer_cell $root_buffer -location [list [um $x] [um $y]] \
+    -buffer_name clkbuf_trunk -net_name clknet_trunk
+  set driver [[lindex [$net getITerms] 0] getInst]
+  [[$driver findITerm Y] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+}
+
+# Slow edges
+# Repeaters on long tree wires (repair_clock_nets) lengthened some branches by up to
+# 100 ps. The tree builder's own buffer distance keeps the wires short, and the few
+# slow edges left are mended by upsizing and splitting, which keep each level's delay.
+fix_transition
+
+# Taps: every buffer of the ungated tree, with its place and output pin
+set taps {}
+foreach inst [tree_buffers] {
+  set output [$inst findITerm Y]
+  lappend taps [list [$output getNet] [pin_centre $output] [pin_of $output]]
+}
+
+update_timing
+set registers {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![[$inst getMaster] isBlock] && [clock_arrival $pin WC] ne ""} {
+    lappend registers [list [pin_centre [$inst findITerm [get_property $pin lib_pin_name]]] $pin]
+  }
+}
+
+# Macro clock drivers
+# Each macro gets its own driver within 5 um of its clock pins, hung on the register tree
+# where the fast corner's arrival lands about 20 ps before the registers around the
+# macro. The early clock adds to the hold margin of the macro inputs.
+set lead 20.0
+set reach 25.0
+set groups {}
+set targets {}
+set index 0
+foreach macro $macros {
+  set name [$macro getName]
+  set pins [list [$macro findITerm rclk] [$macro findITerm wclk]]
+  set centre [pin_centre [lindex $pins 0]]
+
+  set nearby {}
+  foreach register $registers {
+    if {[distance [lindex $register 0] $centre] < $reach} {
+      lappend nearby [lindex $register 1]
+    }
+  }
+  if {![llength $nearby]} {
+    error "flow: no register within $reach um of the clock pins of $name"
+  }
+
+  # Driver just outside the halo, on the side of the pins, first fed from the nearest tap
+  set master [[ord::get_db] findMaster $macro_buffer]
+  set box [$macro getBBox]
+  if {abs([lindex $centre 0] - [$box xMax]) < abs([lindex $centre 0] - [$box xMin])} {
+    set x [expr {[$box xMax] + [dbu 2.5]}]
+  } else {
+    set x [expr {[$box xMin] - [dbu 2.5] - [$master getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+  legal_place $buffer $x [expr {[lindex $centre 1] - [$master getHeight] / 2}]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set tap [lindex [lsort -real -index 0 [lmap tap $taps {list [distance [lindex $tap 1] $centre] [lindex $tap 0]}]] 0 1]
+  [$buffer findITerm A] connect $tap
+
+  lappend targets [list $buffer $name $nearby]
+  incr index
+}
+estimate_parasitics -placement
+foreach entry $targets {
+  lassign $entry buffer name nearby
+  lappend groups [dict create input [$buffer findITerm A] sinks [list [sta::find_pin $name/rclk]] \
+    scene BC target [expr {[mean_arrival $nearby BC] - $lead}]]
+}
+
+retap $groups $taps
+fix_transition
+
+foreach group $groups {
+  dict with group {
+    puts [format "backend: %s from %s, %s arrival %.1f ps against %.1f ps" \
+      [[$input getInst] getName] [[$input getNet] getName] [expr {$scene eq "WC" ? "SS" : "FF"}] \
+      [mean_arrival $sinks $scene] $target]
+  }
+}
+
+# Legalise the tree and the drivers
+detailed_placement
+check_placement
+foreach macro $macros {
+  set driver [[[$macro findITerm rclk] getNet] getFirstOutput]
+  set gap [distance [pin_centre $driver] [pin_centre [$macro findITerm rclk]]]
+  puts [format "backend: %s %.2f um from the clock pins of %s" [[$driver getInst] getName] $gap [$macro getName]]
+  if {$gap > 5.0} {
+    error "flow: a macro clock driver lies more than 5 um from its macro's clock pins"
+  }
+}
+estimate_parasitics -placement
+report_cts -out_file [file join $report_dir 4_1_tree_cts.rpt]
+
+save_stage 4_1_tree

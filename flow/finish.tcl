@@ -1,0 +1,50 @@
+# Fill, final database, DEF and netlist, and the final reports
+source [file dirname [info script]]/backend.tcl
+
+load_stage 5_2_route
+
+# Fill
+# Every free site gets a filler or a decap, so that the wells and rails run unbroken.
+set fillers {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fillers ${name}_ASAP7_75t_L
+}
+filler_placement $fillers
+check_placement
+global_connect
+check_supplies
+
+# Final views
+# The router's patches are lost in extraction, so the database and the DEF are written
+# before it.
+save_stage 6_final
+write_def [file join $flow_dir 6_final.def]
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical [file join $flow_dir 6_final.v]
+
+# Timing on extracted wires
+read_timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file join $flow_dir 6_final.spef]
+foreach corner {WC BC} {
+  read_spef -corner $corner [file join $flow_dir 6_final.spef]
+}
+report_stage 6_final
+
+# Supply drop
+# The platform gives M8 and M9 no resistance, which stops the analysis (PSM-0021), so
+# they take the extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner WC -error_file [file join $report_dir 6_final_ir_$net.rpt]
+}
