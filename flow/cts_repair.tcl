@@ -11,7 +11,9 @@ report_stage 4_1_tree
 # Repair on the tree
 # Both corners are loaded, so setup is repaired against SS and hold against FF. The hold
 # margin covers the step from estimated to extracted wires.
-repair_timing -setup -repair_tns 100 -verbose
+# Capped, because a clock-gate enable that repair cannot reach held it for hundreds of
+# passes on one endpoint while the rest waited.
+repair_timing -setup -repair_tns 100 -max_iterations 150 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement

@@ -39,7 +39,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_congestion_design.rpt]
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
