@@ -54,7 +54,7 @@
    "+test=errors",
    "+test=wbuf",
    "+test=mixed +seed=1",
-   "+test=window_deadlock,reset_write_abort,starvation,sideband_order,reset_fabric"
+   "+test=window_deadlock,reset_write_abort,starvation,sideband_order,reset_fabric,write_order"
   ]
  },
  "spec": "doc/interface.rst",

@@ -154,7 +154,7 @@ are recorded in ``runs/``.
      - A write is queued in its class only once its last beat is in the
        buffer. Until then it holds a chunk and waits in its port's list of up
        to four accepted writes.
-     - ``window_deadlock``
+     - ``window_deadlock``, ``write_order``
    * - R17
      - high
      - The limits apply 5% OCV and a 90 ps slew limit only. A path with

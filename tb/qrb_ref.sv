@@ -671,10 +671,10 @@ package qrb_ref;
     qi = queue_index(write, src, cos);
     pick = -1;
     if (source_queue[qi].size() != 0) begin
-      reference = request[source_queue[qi][0] % SLOTS].queued;
+      reference = request[source_queue[qi][0] % SLOTS].taken;
       foreach (source_queue[qi][i]) begin
         r = request[source_queue[qi][i] % SLOTS];
-        if (r.queued != reference) break;
+        if (r.taken != reference) break;
         if (r.port == p.flit[11:10] && r.id == p.flit[17:12] && r.addr == p.flit[63:24] && r.len == p.flit[71:64] &&
             r.size == p.flit[74:72] && r.burst == p.flit[76:75]) begin
           pick = i;
@@ -984,6 +984,7 @@ package qrb_ref;
     last_on_channel[channel] = uid;
     if (kind == MEMORY) begin
       if (!write) enqueue(uid, e);
+      else source_queue[queue_index(write, a.src, a.cos)].push_back(uid);
       open_memory[channel].push_back(uid);
       class_pending[a.cos]++;
     end else begin
@@ -993,12 +994,13 @@ package qrb_ref;
     if (write) write_order[port].push_back(uid);
   endfunction
 
-  // A read joins its class queue from its handshake, a write from its last beat
+  // A read joins its class queue from its handshake, a write from its last beat. Both keep the
+  // order of their source from the handshake on, so a write took its place there at its AW.
   function automatic void enqueue(int uid, int e);
     int slot;
     slot = uid % SLOTS;
     request[slot].queued = e;
-    source_queue[queue_index(request[slot].write, request[slot].src, request[slot].cos)].push_back(uid);
+    if (!request[slot].write) source_queue[queue_index(1'b0, request[slot].src, request[slot].cos)].push_back(uid);
     class_list[request[slot].cos].push_back(uid);
     young.push_back(uid);
   endfunction

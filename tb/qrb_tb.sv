@@ -2504,16 +2504,23 @@ module qrb_tb;
     finish_run();
   endtask
 
-  // Source 4 keeps class 3 backlogged with one-beat reads at urgency 7 from ports 0, 1 and 3. Source
-  // 14 takes about every other grant with class 0 reads at urgency 7 on port 2, held back by its
-  // bucket, so that source 4 is never short of a candidate in the window. Source 9 then sends one
-  // class 3 read at urgency 0 on port 2. Its slot must win once it is starved.
+  // Source 4 keeps one class backlogged with one-beat reads at urgency 7 from ports 0, 1 and 3.
+  // Source 14 takes about every other grant with reads of another class at urgency 7 on port 2,
+  // held back by its bucket, so that source 4 is never short of a candidate in the window. Source 9
+  // then sends one read of the backlogged class at urgency 0 on port 2. Its slot must win once it
+  // is starved. We run this for each class in turn, each from its own power-up.
   //
-  // The read reaches the window once no more than three older commands of class 3 are left. Older
-  // ones are those pending at its handshake plus those taken on other ports in the next
+  // The weights keep the interleaving the same for every class. The backlogged class has a weight
+  // of 0 and the other classes one of 65,535, so source 14 wins whenever its bucket allows, even
+  // against class 0, and sources 4 and 9 always meet with the same weight state.
+  //
+  // The read reaches the window once no more than three older commands of its class are left.
+  // Older ones are those pending at its handshake plus those taken on other ports in the next
   // ENQUEUE_BOUND cycles (our own margin for the way into the class queue). The window then holds
   // it from the cycle of that grant + 4, and not before its handshake + ENQUEUE_BOUND.
-  task automatic test_starvation();
+  task automatic starve_class(int cos);
+    int other;
+    int flood;
     int start;
     int taken_at;
     int ahead;
@@ -2524,6 +2531,14 @@ module qrb_tb;
     int flit_at;
     int finish_at;
     int grant_edges [$];
+    int slot_taken [$];
+    int slot_granted [4];
+    logic slots_ok;
+    string detail;
+    string what;
+    other = cos == 0 ? 1 : 0;
+    flood = cos <= 1 ? 2 : 1;
+    what = $sformatf("class %0d: starved read granted within 1,024 + 18 cycles in the window", cos);
     default_setup();
     adapter_depth = 64;
     adapter_delay = 4;
@@ -2537,31 +2552,38 @@ module qrb_tb;
     register_write(8'h3E, field_value(0));
     register_write(8'h39, field_value(65535));
     register_write(8'h25, field_value(16));
+    register_write(8'h20 + cos, field_value(0));
+    register_write(8'h20 + other, field_value(65535));
+    register_write(8'h20 + flood, field_value(65535));
     wait_idle(1000, "starvation setup");
     log_flits = 1'b1;
     feed_sources[0] = 16'h0010;
     feed_sources[1] = 16'h0010;
     feed_sources[2] = 16'h4000;
     feed_sources[3] = 16'h0010;
-    source_classes[4] = 4'b1000;
-    source_classes[14] = 4'b0001;
+    source_classes[4] = 4'(1 << cos);
+    source_classes[14] = 4'(1 << other);
     read_len_low = 0;
     read_len_high = 0;
     feed_level = 4;
     feed_reads = 4'hF;
     cycles(800);
+
+    // the weights apply from the first window boundary
+    while (qrb_ref::window_count == 0) cycles(1);
+    cycles(100);
     measure(200);
-    $display("testbench: in %0d cycles source 4 had %0d grants at urgency %0d and source 14 %0d at urgency %0d, %0d class 3 reads pending",
+    $display("testbench: in %0d cycles source 4 had %0d grants at urgency %0d and source 14 %0d at urgency %0d, %0d class %0d reads pending",
              measured_cycles, measured_grants[0][4], qrb_ref::urgency[4], measured_grants[0][14], qrb_ref::urgency[14],
-             qrb_ref::class_pending[3]);
+             qrb_ref::class_pending[cos], cos);
     if (qrb_ref::urgency[4] != 7 || qrb_ref::urgency[14] != 7 || qrb_ref::urgency[9] != 0)
       bench_fail("sources 4, 14 and 9 are not at urgency 7, 7 and 0");
 
-    push_read(2, shape(5, pick_address(0, 4, 1, 2), 0, 4, 1, 9, 3));
+    push_read(2, shape(5, pick_address(0, 4, 1, 2), 0, 4, 1, 9, cos));
     start = now;
     while (!read_taken(2, 4'd9) && now - start < 200) cycles(1);
     taken_at = last_ar_edge[2];
-    ahead = qrb_ref::class_pending[3] - 1;
+    ahead = qrb_ref::class_pending[cos] - 1;
     scan = flit_log.size();
     late = -1;
     needed = 0;
@@ -2571,14 +2593,14 @@ module qrb_tb;
     while (flit_at < 0 && now < finish_at) begin
       cycles(1);
       for (; scan < flit_log.size(); scan++)
-        if (flit_log[scan].command && flit_log[scan].cos == 2'd3) begin
+        if (flit_log[scan].command && flit_log[scan].cos == 2'(cos)) begin
           if (flit_log[scan].src == 4'd9) flit_at = flit_log[scan].edge_number;
           else grant_edges.push_back(flit_log[scan].edge_number);
         end
       if (late < 0 && now > taken_at + qrb_ref::ENQUEUE_BOUND) begin
         late = 0;
         foreach (ar_log[i])
-          if (ar_log[i].port != 2'd2 && ar_log[i].cos == 2'd3 && ar_log[i].edge_number > taken_at &&
+          if (ar_log[i].port != 2'd2 && ar_log[i].cos == 2'(cos) && ar_log[i].edge_number > taken_at &&
               ar_log[i].edge_number <= taken_at + qrb_ref::ENQUEUE_BOUND)
             late++;
         needed = ahead + late - 3;
@@ -2590,17 +2612,57 @@ module qrb_tb;
       end
     end
     stop_feeding();
-    $display("testbench: source 9 read taken at edge %0d behind %0d + %0d class 3 commands, in the window by cycle %0d at the latest",
-             taken_at, ahead, late, entry_bound);
+    $display("testbench: source 9 read taken at edge %0d behind %0d + %0d class %0d commands, in the window by cycle %0d at the latest",
+             taken_at, ahead, late, cos, entry_bound);
     $display("testbench: source 4 had %0d grants from edge %0d to %0d", grant_edges.size(), taken_at, flit_at >= 0 ? flit_at : now);
     if (flit_at >= 0 && entry_bound < 0)
       $display("testbench: the read was granted before it must have reached the window, so its slot was never starved");
     if (flit_at < 0)
-      verdict("starved read granted within 1,024 + 18 cycles in the window", 1'b0,
-              $sformatf("not granted by cycle %0d, in the window by cycle %0d at the latest", now, entry_bound));
+      verdict(what, 1'b0, $sformatf("not granted by cycle %0d, in the window by cycle %0d at the latest", now, entry_bound));
     else
-      verdict("starved read granted within 1,024 + 18 cycles in the window", entry_bound < 0 || flit_at - 1 <= entry_bound + 1042,
+      verdict(what, entry_bound < 0 || flit_at - 1 <= entry_bound + 1042,
               $sformatf("granted in cycle %0d, in the window by cycle %0d at the latest", flit_at - 1, entry_bound));
+    wait_idle(20000, $sformatf("class %0d starvation", cos));
+
+    // Every slot starved. Source 4 moves to a third class, and sources 8 to 11 at urgency 0 each
+    // send one read of the class, which fill its four slots. Each must win once it is starved.
+    source_classes[4] = 4'(1 << flood);
+    feed_reads = 4'hF;
+    cycles(200);
+    start = now;
+    scan = flit_log.size();
+    for (int i = 0; i < 4; i++) push_read(2, shape(20 + i, pick_address(0, 4, 1, 2), 0, 4, 1, 8 + i, cos));
+    while (!(read_taken(2, 4'd8) && read_taken(2, 4'd9) && read_taken(2, 4'd10) && read_taken(2, 4'd11)) && now - start < 200)
+      cycles(1);
+    foreach (ar_log[i])
+      if (ar_log[i].port == 2'd2 && ar_log[i].cos == 2'(cos) && ar_log[i].edge_number > start) slot_taken.push_back(ar_log[i].edge_number);
+    if (slot_taken.size() != 4) bench_fail($sformatf("class %0d: %0d of the four slot reads taken", cos, slot_taken.size()));
+    while (slot_taken.size() < 4) slot_taken.push_back(now);
+    slot_granted = '{-1, -1, -1, -1};
+    finish_at = slot_taken[3] + qrb_ref::ENQUEUE_BOUND + 1042 + 200;
+    while ((slot_granted[0] < 0 || slot_granted[1] < 0 || slot_granted[2] < 0 || slot_granted[3] < 0) && now < finish_at) begin
+      cycles(1);
+      for (; scan < flit_log.size(); scan++)
+        if (flit_log[scan].command && flit_log[scan].cos == 2'(cos) && flit_log[scan].src >= 4'd8 && flit_log[scan].src <= 4'd11)
+          slot_granted[flit_log[scan].src - 8] = flit_log[scan].edge_number - 1;
+    end
+    stop_feeding();
+    slots_ok = 1'b1;
+    detail = "";
+    for (int i = 0; i < 4; i++) begin
+      if (slot_granted[i] < 0 || slot_granted[i] > slot_taken[i] + qrb_ref::ENQUEUE_BOUND + 1042) slots_ok = 1'b0;
+      if (slot_granted[i] >= 0 && slot_granted[i] < slot_taken[i] + 1022)
+        $display("testbench: the read of source %0d was granted before its slot could be starved", 8 + i);
+      if (i != 0) detail = {detail, ", "};
+      detail = {detail, $sformatf("source %0d taken at %0d granted in %0d", 8 + i, slot_taken[i], slot_granted[i])};
+    end
+    verdict($sformatf("class %0d: four starved slots granted within 1,024 + 18 cycles in the window", cos), slots_ok,
+            {detail, " (-1 is not granted)"});
+    wait_idle(20000, $sformatf("class %0d starved slots", cos));
+  endtask
+
+  task automatic test_starvation();
+    for (int c = 0; c < 4; c++) starve_class(c);
     finish_run();
   endtask
 
@@ -2726,6 +2788,81 @@ module qrb_tb;
     finish_run();
   endtask
 
+  // One source writes on two ports, one write per class on each. The older writes have their AWs
+  // taken and their beats held back, while the younger ones on the other port take all their beats
+  // and fill its four list entries. No younger write may reach the link before the older one of
+  // its class, as the order is that of the AW handshakes.
+  task automatic test_write_order();
+    int older_ports [5] = '{0, 3, 1, 1, 2};
+    int younger_ports [5] = '{1, 1, 0, 2, 3};
+    int older;
+    int younger;
+    int source;
+    int start;
+    int older_aw [4];
+    int younger_aw [4];
+    int older_flit;
+    int younger_flit;
+    logic ok;
+    string detail;
+    default_setup();
+    adapter_depth = 32;
+    adapter_delay = 4;
+    trip_low = 20;
+    trip_high = 20;
+    power_up();
+    cycles(10);
+    log_flits = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      older = older_ports[i];
+      younger = younger_ports[i];
+      source = 3 + 2 * i;
+      start = now;
+
+      // older writes, the first with three of its four beats
+      beat_budget[older] = 3;
+      for (int c = 0; c < 4; c++) begin
+        push_write(older, shape(40 + c, pick_address(3, 4, 1, older), 3, 4, 1, source, c));
+        while (write_queue[older].size() != 0 && now - start < 200) cycles(1);
+        older_aw[c] = last_aw_edge[older];
+      end
+
+      // younger writes with every beat
+      for (int c = 0; c < 4; c++) begin
+        push_write(younger, shape(50 + c, pick_address(1, 4, 1, younger), 1, 4, 1, source, c));
+        while (write_queue[younger].size() != 0 && now - start < 300) cycles(1);
+        younger_aw[c] = last_aw_edge[younger];
+      end
+      while (beats_owed[younger] != 0 && now - start < 300) cycles(1);
+      cycles(60);
+
+      beat_budget[older] = -1;
+      wait_idle(2000, "write order");
+      ok = 1'b1;
+      detail = "";
+      for (int c = 0; c < 4; c++) begin
+        older_flit = first_command(2'(older), 1'b1, 6'(40 + c), start);
+        younger_flit = first_command(2'(younger), 1'b1, 6'(50 + c), start);
+        if (!(older_aw[c] < younger_aw[c] && older_flit >= 0 && younger_flit > older_flit)) ok = 1'b0;
+        if (c != 0) detail = {detail, ", "};
+        detail = {detail, $sformatf("class %0d AWs at %0d and %0d, flits at %0d and %0d", c, older_aw[c], younger_aw[c], older_flit,
+                                    younger_flit)};
+      end
+      verdict($sformatf("source %0d writes on port %0d after the older ones on port %0d", source, younger, older), ok, detail);
+    end
+
+    // Sources 4 to 7 write on every port with slow beats. The model holds each source and class
+    // to its AW order.
+    for (int k = 0; k < 4; k++) begin
+      feed_sources[k] = 16'h00F0;
+      beat_gap[k] = pick(0, 60);
+    end
+    write_len_high = 7;
+    feed_writes = 4'hF;
+    cycles(1500);
+    finish_run();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2773,6 +2910,7 @@ module qrb_tb;
       "starvation": test_starvation();
       "sideband_order": test_sideband_order();
       "reset_fabric": test_reset_fabric();
+      "write_order": test_write_order();
       default: begin
         $display("testbench: unknown test %s", name);
         $display("BENCH FAIL: unknown test");
