@@ -448,6 +448,75 @@ foreach macro $macros {
   }
 }
 estimate_parasitics -placement
+
+# Chains in clock order
+# Stitched by place before the tree, a chain stepped between branches of different
+# clock gates, and each step was a hold path with the whole spread of the tree against
+# one clock to output (3,603 scan inputs failed hold in run t5). Each chain keeps its
+# strip of flops but now runs through them in bands of 10 ps of clock arrival at SS,
+# latest band first, so that a stage is never clocked much later than the one before
+# it. Within a band the chain snakes up and down the strip.
+proc restitch_chains {} {
+  set block [ord::get_db_block]
+  update_timing
+  set band_of [dict create]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $band_of [$net getName]]} {
+      set arrival [clock_arrival [pin_of [$inst findITerm CLK]] WC]
+      dict set band_of [$net getName] [expr {$arrival eq "" ? 0 : int(floor($arrival / 10.0))}]
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y [dict get $band_of [$net getName]]]
+  }
+  set chains 16
+  set total [llength $flops]
+  set flops [lsort -integer -index 1 $flops]
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+    set strip [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set order {}
+    set upward 1
+    foreach band [lsort -integer -decreasing -unique [lmap flop $strip {lindex $flop 3}]] {
+      set members [lsearch -all -inline -integer -index 3 $strip $band]
+      lappend order {*}[lsort -integer [expr {$upward ? "-increasing" : "-decreasing"}] -index 2 $members]
+      set upward [expr {!$upward}]
+    }
+    if {[string match *u_reset*sample_first* [[lindex $order end 0] getName]]} {
+      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    }
+
+    # The port buffers that placement added stay at the pins
+    set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+    set loads [lmap iterm [$previous getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      set previous [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    foreach entry $order {
+      set si [[lindex $entry 0] findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[[lindex $entry 0] findITerm QN] getNet]
+    }
+    set bterm [$block findBTerm scan_out\[$chain\]]
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      set input [[$driver getInst] findITerm A]
+      $input disconnect
+      $input connect $previous
+    } else {
+      $bterm disconnect
+      $bterm connect $previous
+    }
+  }
+  puts "backend: $total flops restitched into $chains chains in [dict size $band_of] clock nets"
+}
+restitch_chains
+estimate_parasitics -placement
 report_cts -out_file [file join $report_dir 4_1_tree_cts.rpt]
 
 save_stage 4_1_tree

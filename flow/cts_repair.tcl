@@ -8,12 +8,19 @@ read_timing
 estimate_parasitics -placement
 report_stage 4_1_tree
 
-# Repair on the tree
-# Both corners are loaded, so setup is repaired against SS and hold against FF. The hold
-# margin covers the step from estimated to extracted wires.
+# Setup repair on the tree
 # Capped, because a clock-gate enable that repair cannot reach held it for hundreds of
 # passes on one endpoint while the rest waited.
-repair_timing -setup -repair_tns 100 -max_iterations 150 -verbose
+repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
+detailed_placement
+save_stage 4_2_setup
+
+# Hold repair
+# Both corners are loaded, so hold is repaired at both. The margin covers the step from
+# estimated to extracted wires. The HB delay cells, which the platform bars with its
+# *xp* pattern, are freed here: with buffers alone run t5 needed 19,876 of them and
+# legalization failed.
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement
