@@ -50,3 +50,43 @@ or fill.
      - not run
      - 12,048
      - ``t3-committed-placement.rst``
+   * - t4
+     - work tree of 9ca2732
+     - clock tree, five variants
+     - -216.2 (e)
+     - -17,172 (e)
+     - -54.3 (e)
+     - not run
+     - not run
+     - 11,975
+     - ``t4-clock-tree-trials.rst``
+   * - t5
+     - 8c812bb, back end of 975be73
+     - clock tree, setup repair; hold repair failed legalization
+     - -81.6
+     - -1,246
+     - -86.0 before hold repair
+     - not run
+     - not run
+     - 12,867 at placement
+     - ``t5-tree-and-repair.rst``
+   * - t6
+     - 8c812bb, back end of e082c55
+     - chains restitched, setup and hold repair on the tree
+     - -171.0
+     - -1,162
+     - +8.2
+     - not run
+     - not run
+     - 14,856 with hold cells
+     - ``t6-restitch-and-hold.rst``
+   * - t7
+     - 8c812bb, back end of e082c55
+     - global route, stopped with overflow
+     - not reached
+     - not reached
+     - not reached
+     - not removed in 64 iterations
+     - not run
+     - as t6
+     - ``t7-global-route-stopped.rst``

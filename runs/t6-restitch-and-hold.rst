@@ -66,5 +66,5 @@ of fcb6f38. The clock transition stayed at 62.1 ps on estimated wires.
 Not checked here
 ----------------
 
-Global and detailed routing were started from this database (run t7 in
-``README.rst`` if it finishes), and no sign-off run was made.
+Global routing of this database did not converge (run t7). Nothing was
+routed, and no sign-off run was made.
