@@ -90,9 +90,31 @@ package qrb_pkg;
     logic [31:0] value;
   } answer_t;
 
+  // Carry out of an 8-bit add, as a flat lookahead: some bit generates a carry and every
+  // bit above it propagates. Written out so that synthesis keeps it a few gates deep,
+  // where an adder is mapped as a ripple chain.
+  function automatic logic carry8(logic [7:0] a, logic [7:0] b);
+    logic [7:0] generate_bits;
+    logic [7:0] propagate_bits;
+    logic       carry;
+    generate_bits = a & b;
+    propagate_bits = a | b;
+    carry = 1'b0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      logic term;
+      term = generate_bits[bit_index];
+      for (int above = bit_index + 1; above < 8; above++) begin
+        term = term & propagate_bits[above];
+      end
+      carry = carry | term;
+    end
+    return carry;
+  endfunction
+
   // Rules 1 to 7 of the request checks. An INCR burst crosses 4 KB when the address in
   // units of its size, plus len, carries out of the page: that is the carry of an 8-bit
   // add, with the address bits above it all ones, formed for each size in parallel.
+  // The checks decode the pins into the input register, so they are kept shallow.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic request_legal(request_t request, logic write);
     logic [11:0] size_mask;
@@ -112,9 +134,7 @@ package qrb_pkg;
     high_ones[3] = request.addr[11];
     high_ones[4] = 1'b1;
     for (int size = 0; size < 5; size++) begin
-      logic [8:0] sum;
-      sum = {1'b0, request.addr[size +: 8]} + {1'b0, request.len};
-      crosses[size] = sum[8] && high_ones[size];
+      crosses[size] = carry8(request.addr[size +: 8], request.len) && high_ones[size];
     end
     bad_burst = request.burst == 2'd3;
     bad_size = request.size > 3'd4;

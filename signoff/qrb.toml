@@ -25,6 +25,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["rtl/model/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["d2d_flit[79]", "d2d_flit[255]", "d2d_flit[254]", "d2d_flit[253]", "d2d_flit[252]",
+         "d2d_flit[251]", "d2d_flit[250]", "d2d_flit[249]", "d2d_flit[248]"]
+reason = "reserved bits of the flit, driven 0 as doc/interface.rst (Flit format) specifies"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
