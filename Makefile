@@ -18,9 +18,9 @@ include scripts/checks.mk
 model:
 	$(MAKE) -C model
 
-# RTL, bench and mutants through the sign-off command
+# RTL, bench, mutants and coverage through the sign-off command (coverage from RTL freeze on)
 bench:
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # constraints and taps on the placed database
 early: $(FLOW_DIR)/3_2_scan.odb

@@ -343,7 +343,16 @@ at FF, which eases the 50 ps hold requirement of the macro inputs. Room for abou
 two hold buffers per macro input is kept in front of each macro.
 
 Clock gates are ICG cells behind ``qrb_clock_gate``, with ``scan_en`` on their
-test enable.
+test enable. A gate that clocks at most 32 registers within 100 um (half
+perimeter) drives them itself, with no buffer below it, so that its output is a
+leaf net. That covers the 99 tag table entries, whose 23 registers each lie
+across the table's bit slices. A gate at the largest size whose registers still
+see too slow an edge gets a twin on the same clock and enables, which takes the
+far half of them.
+
+Port budgets count from the mean register clock. The gates of the registers on
+port paths (the AXI input registers and the flit register) are tapped from the
+tree where their registers come nearest that mean at SS.
 
 Reset
 -----

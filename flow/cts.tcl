@@ -10,11 +10,11 @@ set block [ord::get_db_block]
 set tree_buffer BUFx12f_ASAP7_75t_L
 set root_buffer BUFx24_ASAP7_75t_L
 set macro_buffer BUFx16f_ASAP7_75t_L
+# Size ladders, by cell name without its flavour; a step keeps the flavour, since
+# placement repair has turned some gates and buffers into SLVT
 set upsizes {
-  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
-   ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 }
 set slew_target 45.0
 set tap_fanout 16
@@ -93,7 +93,7 @@ proc mean_arrival {pins scene} {
 # The limit is 60 ps at every corner. Each buffer or clock gate whose loads see more than
 # the target at SS is upsized, which leaves room for routing.
 proc fix_transition {} {
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set pass 0} {$pass < 8} {incr pass} {
     update_timing
     set resized 0
     set split 0
@@ -101,23 +101,31 @@ proc fix_transition {} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [worst_load_slew $net WC] <= $::slew_target} continue
       set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)(_ASAP7_75t_S?L)$} [[$inst getMaster] getName] -> master flavour]} continue
       set grown 0
       foreach ladder $::upsizes {
         set index [lsearch -exact $ladder $master]
         if {$index >= 0 && $index < [llength $ladder] - 1} {
-          replace_cell [$inst getName] [lindex $ladder [expr {$index + 1}]]
+          replace_cell [$inst getName] [lindex $ladder [expr {$index + 1}]]$flavour
           incr resized
           set grown 1
         }
       }
-      if {!$grown && $master eq [lindex $::upsizes 0 end] && [relocate_driver $inst]} {
+      set top_buffer [expr {$master eq [lindex $::upsizes 0 end]}]
+      set top_gate [expr {$master eq [lindex $::upsizes 1 end]}]
+      set leaf_level 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+          set leaf_level 0
+        }
+      }
+      if {!$grown && $top_buffer && [relocate_driver $inst]} {
         incr split
-      } elseif {!$grown && $master eq [lindex $::upsizes 0 end] && ![dict exists $::split_nets [$net getName]]} {
+      } elseif {!$grown && (($top_buffer && $leaf_level) || $top_gate) && ![dict exists $::split_nets [$net getName]]} {
         dict set ::split_nets [$net getName] 1
         set twin [split_driver $inst]
         if {$twin ne ""} {
-          dict set ::split_nets [[[$twin findITerm Y] getNet] getName] 1
+          dict set ::split_nets [[[output_iterm $twin] getNet] getName] 1
           incr split
         }
       }
@@ -157,13 +165,26 @@ proc relocate_driver {inst} {
 }
 set moved_drivers [dict create]
 
-# A buffer at the top size whose loads still see a slow edge gets a twin on the same
-# input, which takes the half of its loads on the far side of their median. Both stay at
+# A buffer or clock gate at the top size whose loads still see a slow edge gets a twin on
+# the same inputs, which takes the half of its loads on the far side of their median. Both stay at
 # the same level of the tree, so the split moves little delay. A net is split once, since
-# splits that went on into the parents spread the register clocks by 70 ps more.
+# splits that went on into the parents spread the register clocks by 70 ps more, and only
+# a net that drives no buffer is split: with the clock gates sized up, splits that climbed
+# the tree strung five single-load BUFx24 twins between the port and the register roots
+# (run t8).
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "flow: [$inst getName] has no output"
+}
+
 proc split_driver {inst} {
   set block [ord::get_db_block]
-  set net [[$inst findITerm Y] getNet]
+  set output [output_iterm $inst]
+  set net [$output getNet]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -180,12 +201,18 @@ proc split_driver {inst} {
   set sorted [lsort -integer -index $axis $loads]
   set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
 
+  # A clock gate's twin shares its clock, enable and test enable
   incr ::split_count
-  set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$::split_count]
+  set prefix [expr {[is_buffer $inst] ? "clkbuf_split" : "clkgate_split"}]
+  set twin [odb::dbInst_create $block [$inst getMaster] ${prefix}_$::split_count]
   set twin_net [odb::dbNet_create $block clknet_split_$::split_count]
   $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm Y] connect $twin_net
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [output_iterm $twin] connect $twin_net
   set sum_x 0
   set sum_y 0
   foreach load $far {
@@ -319,6 +346,66 @@ foreach inst [tree_buffers] {
   }
 }
 
+# Small gated branches
+# The tree builder gives every clock gate a tree of its own, at least one buffer deep.
+# Behind a gate that clocks a few dozen registers in one place, such as a tag table
+# entry, that buffer makes the gate's output a net above the leaf level, which must
+# then climb to the M6 and M7 trunk rule for a few microns (run t7: the router gave up
+# the rule on 81 such nets in the tag table). It also clocked those registers last
+# (the tag table at 496 ps against 298 ps at the macros, run t6). Where a gate's branch
+# has at most gate_fanout registers within gate_span um, its buffers go and the gate
+# drives the registers itself; the transition pass below sizes the gate up. A tag table
+# entry's 23 registers lie across the table's bit slices, up to 81 um apart (half
+# perimeter, run t6), so the span allows a leaf net across the whole table.
+set gate_fanout 32
+set gate_span 100.0
+proc collapse_gated_branches {} {
+  set block [ord::get_db_block]
+  set collapsed 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set buffers {}
+    set sinks {}
+    set nets [list $gclk]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_buffer [$iterm getInst]]} {
+          lappend buffers [$iterm getInst]
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {![llength $buffers] || [llength $sinks] > $::gate_fanout} continue
+    set xs [lmap iterm $sinks {lindex [pin_centre $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [pin_centre $iterm] 1}]
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span > $::gate_span} continue
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $gclk
+    }
+    foreach buffer $buffers {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    incr collapsed
+  }
+  puts "backend: $collapsed gated branches now driven by their gates, $removed buffers removed"
+}
+collapse_gated_branches
+estimate_parasitics -placement
+
 # Port buffer
 # The SDC drives every input with a BUFx2 and the tree's roots sit far from the pin, so
 # a buffer stands right at the pin, with repeaters on the way to the roots, each halfway
@@ -358,7 +445,8 @@ fix_transition
 
 # Taps: every buffer of the ungated tree, with its place and output pin
 set taps {}
-foreach inst [tree_buffers] {
+set tree_instances [tree_buffers]
+foreach inst $tree_instances {
   set output [$inst findITerm Y]
   lappend taps [list [$output getNet] [pin_centre $output] [pin_of $output]]
 }
@@ -425,6 +513,45 @@ foreach entry $targets {
     scene BC target [expr {[mean_arrival $nearby BC] - $lead}]]
 }
 
+# Port registers on gated branches
+# Port budgets count from the mean register clock, and sign-off holds the registers on
+# port paths within 5% of the period of it. A gate whose branch clocks port registers
+# (the input registers, the accepted-write lists, the flit register) is moved to the tap
+# that brings those registers nearest the mean at SS; run t6 had the AXI input registers
+# 58 ps and the flit register about 200 ps ahead of it.
+set mean_register [mean_arrival [lmap register $registers {lindex $register 1}] WC]
+set port_ends {}
+set inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_*]
+set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_*]
+foreach inst [concat [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] \
+                     [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells -flat]] {
+  if {![string match ICG* [get_property $inst ref_name]]} {
+    dict set port_ends [sta::sta_to_db_inst $inst] 1
+  }
+}
+set gates [dict create]
+foreach inst [dict keys $port_ends] {
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  # Up through the buffers below a gate
+  set driver [[$clock getNet] getFirstOutput]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]] && [lsearch -exact $tree_instances [$driver getInst]] < 0} {
+    set above [[[$driver getInst] findITerm A] getNet]
+    set driver [expr {$above eq "NULL" ? "NULL" : [$above getFirstOutput]}]
+  }
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend gates [[$driver getInst] getName] [pin_of $clock]
+  }
+}
+set port_groups {}
+dict for {name sinks} $gates {
+  lappend port_groups [dict create input [[$block findInst $name] findITerm CLK] sinks $sinks \
+    scene WC target $mean_register]
+}
+puts [format "backend: %d gates clock port registers; mean register clock %.1f ps at SS" \
+  [llength $port_groups] $mean_register]
+set groups [concat $groups $port_groups]
 retap $groups $taps
 fix_transition
 
@@ -435,6 +562,22 @@ foreach group $groups {
       [mean_arrival $sinks $scene] $target]
   }
 }
+
+# Port registers against the mean, for the record
+set port_pins {}
+foreach inst [dict keys $port_ends] {
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+    lappend port_pins [pin_of [$inst findITerm CLK]]
+  }
+}
+set mean_register [mean_arrival [lmap register $registers {lindex $register 1}] WC]
+set offsets [lmap pin $port_pins {
+  set arrival [clock_arrival $pin WC]
+  if {$arrival eq ""} continue
+  expr {$arrival - $mean_register}
+}]
+puts [format "backend: %d port registers from %.1f to %.1f ps of the mean at SS" [llength $offsets] \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # Legalise the tree and the drivers
 detailed_placement

@@ -8,6 +8,13 @@ read_timing
 estimate_parasitics -placement
 report_stage 4_1_tree
 
+# Slew and load
+# The chains are restitched after the tree, and a scan input far from the stage before
+# it loads that stage's output with a long wire (265 ps edges out of SDFHx1 in run t8).
+repair_design -verbose
+detailed_placement
+estimate_parasitics -placement
+
 # Setup repair on the tree
 # Capped, because a clock-gate enable that repair cannot reach held it for hundreds of
 # passes on one endpoint while the rest waited.
