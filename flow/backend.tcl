@@ -178,3 +178,86 @@ proc report_stage {stage} {
     puts "backend: $stage $line"
   }
 }
+
+# Clock tree helpers, shared by the tree and the later stages
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc worst_load_slew {net scene} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [pin_slew [pin_of $iterm] $scene])}]
+    }
+  }
+  return $worst
+}
+
+# A buffer or clock gate at the top size whose loads still see a slow edge gets a twin on
+# the same inputs, which takes the half of its loads on the far side of their median. Both stay at
+# the same level of the tree, so the split moves little delay. A net is split once, since
+# splits that went on into the parents spread the register clocks by 70 ps more, and only
+# a net that drives no buffer is split: with the clock gates sized up, splits that climbed
+# the tree strung five single-load BUFx24 twins between the port and the register roots
+# (run t8).
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "flow: [$inst getName] has no output"
+}
+
+proc split_driver {inst {tag split}} {
+  set block [ord::get_db_block]
+  set output [output_iterm $inst]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[pin_centre $iterm]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return ""
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+  # A clock gate's twin shares its clock, enable and test enable
+  incr ::split_count
+  set prefix [expr {[is_buffer $inst] ? "clkbuf_$tag" : "clkgate_$tag"}]
+  set twin [odb::dbInst_create $block [$inst getMaster] ${prefix}_$::split_count]
+  set twin_net [odb::dbNet_create $block clknet_${tag}_$::split_count]
+  $twin_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [output_iterm $twin] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  return $twin
+}
+set split_count 0

@@ -4,6 +4,24 @@ source [file dirname [info script]]/backend.tcl
 load_stage 4_cts
 read_timing
 
+# Slow clock edges
+# A gate of port registers retapped to a trunk net for the port budgets can leave that
+# net's far loads with a slow edge (130.9 ps at clkbuf_leaf_7_clk/A in run t8). A buffer
+# whose loads see more than 55 ps at SS on placement estimates gets, once, a twin for the
+# far half of them, legalised before routing. Hold repair below covers the change.
+estimate_parasitics -placement
+set edges 0
+foreach net [sta::find_all_clk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+  if {[worst_load_slew $net WC] > 55.0 && [split_driver [$driver getInst] edge] ne ""} {
+    incr edges
+  }
+}
+puts "backend: $edges clock drivers split for slow edges"
+detailed_placement
+estimate_parasitics -placement
+
 # Clock trunk rule
 # Every clock net above the leaf level gets double spacing and three times the minimum
 # width on M6 and M7. Twice the width is what we want, but the kit's deck forbids any
