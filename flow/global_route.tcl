@@ -40,10 +40,16 @@ puts "backend: clock_trunk rule on [llength $trunks] nets"
 
 # Layer capacity
 # The datapath runs west to east on M2 to M4 and the ring crosses on M5, so the lower
-# layers keep a larger reserve for the detailed router.
+# layers keep a larger reserve for the detailed router. M6 keeps none: over the write
+# buffer columns the macros block M2 and M4, so every net that crosses them west to
+# east, the trunks of the window clocks among them, takes M6 there. With 0.2 on M6
+# global route left 282 overflows, all over bank 0, while M6 was 22% used overall
+# (run t9).
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment M4-M5 0.2
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.2
 
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file [file join $report_dir 5_1_congestion.rpt] -verbose
