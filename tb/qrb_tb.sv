@@ -2223,6 +2223,20 @@ module qrb_tb;
       send(port, 1'(write), shape(30, base | 40'h40, 7, 3, 2, 4 * port, 1));
       send(port, 1'(write), shape(31, base | 40'h80, 15, 2, 2, 4 * port, 2));
       send(port, 1'(write), shape(32, {28'hFFF_FFFF, 12'h000}, 0, 4, 1, 4 * port, 0));
+      // INCR crossings at sizes 2 and 3 whose carry rises from the lowest bit through
+      // every bit of the page offset
+      send(port, 1'(write), shape(33, base | 40'hFFC, 1, 2, 1, 4 * port, 1));
+      send(port, 1'(write), shape(34, base | 40'hFF8, 1, 3, 1, 4 * port, 2));
+    end
+    // INCR reads on port 1 that cross 4 KB with the carry generated at each bit of the
+    // page offset, at every size: the address units above the bit are all ones, the
+    // ones below it zero, and len is that bit alone
+    for (int size = 0; size < 5; size++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        logic [11:0] offset;
+        offset = (12'hFFF << (size + 8)) | (12'((8'hFF << bit_index) & 8'hFF) << size);
+        send(1, 1'b0, shape(20 + (size * 8 + bit_index) % 40, base | 40'(offset), 1 << bit_index, size, 1, 4, bit_index % 4));
+      end
     end
     wait_idle(6000, "rule cases on ports 1 and 2");
 
