@@ -50,7 +50,7 @@ ci: bench checks-selftest gpl early check-floorplan flow-selftest
 # in both modes. RECORD=1 renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/qrb
 
-signoff: gds views
+signoff: gds views $(FLOW_DIR)/route.png
 	@$(MAKE) own-checks; checks=$$?; $(MAKE) signoff-run || exit 1; exit $$checks
 
 own-checks:

@@ -78,5 +78,8 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_3_resize.odb flow/detail_place.tcl $(FLOW
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -gui -exit flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1
 
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/6_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) IMAGE_STAGE=6_final openroad -no_init -no_splash -gui -exit flow/image.tcl > $(FLOW_DIR)/logs/image_route.log 2>&1
+
 flow-clean:
 	rm -rf $(ORFS_WORK) $(FLOW_DIR)/logs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/place.png

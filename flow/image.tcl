@@ -1,15 +1,28 @@
-# Layout picture of the placed design: macros over the placement density map
-read_db $::env(FLOW_DIR)/3_place.odb
+# Layout picture: the placed design as macros over the placement density map, or the
+# routed design (IMAGE_STAGE=6_final) with its wires
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+set name [expr {$stage eq "3_place" ? "place" : "route"}]
+read_db $::env(FLOW_DIR)/$stage.odb
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 
-# Single cells are below a pixel at this size, so their density is drawn instead
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_heatmap Placement rebuild
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+if {$name eq "place"} {
+  # Single cells are below a pixel at this size, so their density is drawn instead
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_heatmap Placement rebuild
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+} else {
+  # Signal wires on M6 and M7 and the clock nets; the supply grid is left out
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Layers/M6" visible true
+  gui::set_display_controls "Layers/M7" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 
 # Without an explicit area the offscreen view has no size and nothing is written
-save_image -area $area -width 480 $::env(FLOW_DIR)/place.png
+save_image -area $area -width 480 $::env(FLOW_DIR)/$name.png

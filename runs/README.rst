@@ -90,3 +90,23 @@ or fill.
      - not run
      - as t6
      - ``t7-global-route-stopped.rst``
+   * - t8
+     - a52af9e, trees of 1a7c652 and two variants
+     - clock tree (three variants), repair of t8a
+     - -121.3 to -154.7 before repair
+     - -21,795 (t8b) before repair
+     - -67.1 at SS (t8b) before repair
+     - not run
+     - not run
+     - 12,820 placed
+     - ``t8-tree-variants.rst``
+   * - t9
+     - a52af9e, t8b tree, scripts of 9b4fbbb
+     - global route; detailed route not finished
+     - -17.6
+     - -34.9
+     - +0.6 at FF, +13.0 at SS
+     - none (trunk rule off 26 nets)
+     - not finished
+     - 14,825.5 (``vt_hold``)
+     - ``t9-route.rst``
