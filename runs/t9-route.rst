@@ -52,9 +52,11 @@ Figures of ``5_1_grt`` (global-route parasitics)::
     register clock spread (ps)        134.2       78.2
 
 Before its repairs the stage read -87.2 ps setup and -84.4 ps hold at SS.
-Hold repair stopped improving at -44.8 ps on the AXI input register
-``u_port2.u_aw_skid.main_data[64]`` for several hundred passes and then met
-hold after the incremental route. Antenna check: no violation. The stage took
+Hold repair reported -44.8 ps on the AXI input register
+``u_port2.u_aw_skid.main_data[64]`` as its worst for several hundred passes;
+the stage's final report, on the estimates after the incremental route, shows
+hold met at both corners. Which of the two sign-off agrees with is not known
+until it runs on extracted wires. Antenna check: no violation. The stage took
 63 minutes.
 
 The worst clock edge (163.9 ps) is the leaf net
