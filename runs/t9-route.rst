@@ -78,10 +78,16 @@ pass        violations at its end     elapsed (minutes)
 =========== ========================= ========================
 0           32,125                    about 25
 1           8,532                     34.8
-2           still running
+2           6,488                     28.2
+3           still running
 =========== ========================= ========================
 
-The session ended while pass 2 ran, which stopped the run, so no routed
-database, DRC report, antenna repair or extracted timing exists yet. The next
+The session ended while pass 3 ran, which stopped the run, so no routed
+database, DRC report, antenna repair or extracted timing exists yet. The
+violations fell by only a quarter in pass 2, which points at a crowded
+region; the router writes its first DRC report at pass 10, so where they lie
+was not seen. At this pace the route needs well over the two hours that the
+flow's notes allow for it, and the next run should judge the crowding from
+``5_1_grt``'s congestion map before it starts. The next
 run starts again from ``5_1_grt``, which the flow rebuilds from the committed
 scripts.
