@@ -86,8 +86,7 @@ The session ended while pass 3 ran, which stopped the run, so no routed
 database, DRC report, antenna repair or extracted timing exists yet. The
 violations fell by only a quarter in pass 2, which points at a crowded
 region; the router writes its first DRC report at pass 10, so where they lie
-was not seen. At this pace the route needs well over the two hours that the
-flow's notes allow for it, and the next run should judge the crowding from
-``5_1_grt``'s congestion map before it starts. The next
+was not seen. At this pace the route needs several more hours, so the next run should
+judge the crowding from ``5_1_grt``'s congestion map before it starts. The next
 run starts again from ``5_1_grt``, which the flow rebuilds from the committed
 scripts.
