@@ -179,7 +179,7 @@ proc report_stage {stage} {
   }
 }
 
-# Clock tree helpers, shared by the tree and the later stages
+# Clock tree procedures, shared by the tree and the later stages
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

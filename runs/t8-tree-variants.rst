@@ -4,7 +4,7 @@ Run t8: placement of a52af9e and three clock-tree variants
 Commit a52af9e (RTL of 4be2651 with the flat carry lookahead in the request
 checks) was synthesized and placed by the committed flow with eight threads.
 Three variants of ``flow/cts.tcl`` were then built on that placement; the
-second is the one committed (1a7c652, with its helpers moved to
+second is the one committed (1a7c652, with its procedures moved to
 ``flow/backend.tcl`` in ea81071). The record keeps what each showed, since
 each change in the script answers one of them.
 
@@ -79,7 +79,7 @@ Port reference
 --------------
 
 The flow reads the SDC before it estimates wires, because OpenSTA crashes when
-an SDC is read while parasitics exist (the session stopped on it once more in
+an SDC is read while parasitics exist (the OpenROAD session stopped on it once more in
 this run). ``at_mean_arrival`` therefore picks its reference register without
 wires: on the t8b tree it picked ``u_window1.slot_command[158]``, clocked at
 441.6 ps at SS against a register mean of 408.0 ps, so the flow timed the

@@ -82,7 +82,7 @@ pass        violations at its end     elapsed (minutes)
 3           still running
 =========== ========================= ========================
 
-The session ended while pass 3 ran, which stopped the run, so no routed
+The run was stopped while pass 3 ran, so no routed
 database, DRC report, antenna repair or extracted timing exists yet. The
 violations fell by only a quarter in pass 2, which points at a crowded
 region; the router writes its first DRC report at pass 10, so where they lie

@@ -72,7 +72,7 @@ Closed:
   `make vt-hold` on the global-routed database of run t9.
 
 Open:
-- detailed route of run t9 did not finish before the session ended, so there
+- detailed route of run t9 was stopped in its fourth pass, so there
   is no routed database, GDS, hand-off views, clock-layer report or whole
   sign-off run yet (`make signoff`); every check that needs them stands in
   `signoff/pending`;
