@@ -20,11 +20,12 @@ VIEWS = $(VIEWS_DIR)/qrb.gds $(VIEWS_DIR)/qrb.v $(VIEWS_DIR)/qrb.lef \
         $(foreach corner,$(CORNERS),$(VIEWS_DIR)/qrb_$(corner).lib $(VIEWS_DIR)/qrb_$(corner).spef $(VIEWS_DIR)/qrb_$(corner).sdc) \
         $(foreach edge,$(EDGES),$(VIEWS_DIR)/pins_$(edge).csv)
 
-.PHONY: cts groute route finish gds views clock-layers clock-layers-selftest backend-clean
+.PHONY: cts groute route eco finish gds views clock-layers clock-layers-selftest backend-clean
 
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 views: $(VIEWS)
@@ -42,7 +43,10 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(BACKEND_T
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_TCL)
 	$(call flow_stage,detail_route,5_2_route)
 
-$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl $(BACKEND_TCL)
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_TCL)
+	$(call flow_stage,eco,5_3_eco)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(BACKEND_TCL)
 	$(call flow_stage,finish,6_final)
 
 # Stream

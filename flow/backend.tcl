@@ -258,6 +258,16 @@ proc split_driver {inst {tag split}} {
   }
   $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $twin setPlacementStatus PLACED
+
+  # The halves are cut by position, so a driver at one end of its loads can keep the
+  # half that lies away from it. It then moves to that half.
+  set near [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+  set near_x [expr {[tcl::mathop::+ {*}[lmap load $near {lindex $load 1}]] / [llength $near]}]
+  set near_y [expr {[tcl::mathop::+ {*}[lmap load $near {lindex $load 2}]] / [llength $near]}]
+  lassign [pin_centre $output] x y
+  if {[um [expr {abs($near_x - $x) + abs($near_y - $y)}]] > 20.0} {
+    $inst setLocation $near_x $near_y
+  }
   return $twin
 }
 set split_count 0

@@ -1,7 +1,7 @@
 # Fill, final database, DEF and netlist, and the final reports
 source [file dirname [info script]]/backend.tcl
 
-load_stage 5_2_route
+load_stage 5_3_eco
 
 # Fill
 # Every free site gets a filler or a decap, so that the wells and rails run unbroken.
