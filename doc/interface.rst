@@ -301,7 +301,7 @@ granted slot is gone, the bucket and usage have been charged, and a slot that
 was waiting behind the granted one is a candidate.
 
 With queues empty, credits available and the source eligible, an AR taken at
-edge *n* is in the flit of cycle *n* + 5.
+edge *n* is in the flit of cycle *n* + 6.
 
 Commands reach the windows within these bounds, which the bench relies on:
 

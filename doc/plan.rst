@@ -20,23 +20,29 @@ corner (SS, 0.63 V, 100 C) with end-of-life derates.
 Data flow
 ---------
 
-A read goes through five registers on its way out:
+A read goes through six registers on its way out:
 
 ======= =====================================================================
 cycle   step
 ======= =====================================================================
 *n*     AR handshake on the port
-*n* + 1 port input register (skid), legality checks
-*n* + 2 enqueue into the class queue, bypassed into the empty class window
-*n* + 3 candidate key register
-*n* + 4 grant and tag
-*n* + 5 flit register, ``d2d_flit_valid``
+*n* + 1 pin register, legality checks
+*n* + 2 port input register (skid)
+*n* + 3 enqueue into the class queue, bypassed into the empty class window
+*n* + 4 candidate key register
+*n* + 5 grant and tag
+*n* + 6 flit register, ``d2d_flit_valid``
 ======= =====================================================================
 
-That is five cycles of the ten allowed. A write's AW leaves the input register
-for its port's list of accepted writes and waits there for its W beats. It joins
-the class queue at the enqueue step only once its last beat is at the write
-buffer, so nothing in a class queue or window ever waits for W data:
+That is six cycles of the ten allowed. A write's AW takes the same first two
+steps and then leaves the input register for its port's list of accepted
+writes, where it waits for its W beats. An AW taken at edge *a* is in the list
+from cycle *a* + 3 at the earliest. Its first beat can be taken at edge *a* + 2
+at the earliest, because ``wready`` counts an AW only from the cycle after its
+handshake, so the beat reaches the W input register just as the AW reaches the
+list. The write joins the class queue at the enqueue step only once its last
+beat is at the write buffer, so nothing in a class queue or window ever waits
+for W data:
 
 ======= =====================================================================
 cycle   step
@@ -60,9 +66,10 @@ Units
 =================== ======================================================================
 unit                job
 =================== ======================================================================
-``qrb_axi_port``    input registers on AR, AW and W, legality checks, byte parity of W,
-(four)              the list of accepted writes that steers W beats, register-window decode
-                    on port 0, the wait-at-head rule and the sideband hold
+``qrb_axi_port``    pin and input registers on AR and AW, input register on W, legality
+(four)              checks, byte parity of W, the list of accepted writes that steers W
+                    beats, register-window decode on port 0, the wait-at-head rule and the
+                    sideband hold
 ``qrb_enqueue``     one command per class per cycle from the four AR heads and the four
                     lists, round robin, write-buffer chunk reservation for the AW heads,
                     and the per-source order across ports
@@ -84,6 +91,50 @@ unit                job
 ``qrb_sram_2p``,    wrappers for the macro and the ICG cell
 ``qrb_clock_gate``
 =================== ======================================================================
+
+Input registers
+~~~~~~~~~~~~~~~
+
+Every AR and AW input pin goes straight into a flop, the pin register. It takes
+the pins at every edge at which the channel's ready is high, behind a clock
+gate enabled by the valid and the ready. We decode the request checks from the
+pin register into flags that are registered with the request as it moves into
+the channel's two-entry skid, so the flags of the head, and the requests to the
+enqueue unit formed from them, start at flops. W beats need no checks and land
+in a skid directly.
+
+================ ============================== ==========================================
+entry            loaded from                    left when
+================ ============================== ==========================================
+pin register     the pins, while the ready is   the skid's own ready is high
+                 high
+main entry       the pin register (W: the pins) the head is taken, or into the spare
+spare entry      the main entry, if not taken   the head is taken
+================ ============================== ==========================================
+
+On AR and AW both readies are registered, and neither looks at a valid pin. The
+skid's ready for the next cycle is high when its spare entry will then be free.
+The pin register holds its request while the skid's ready is low, so it is a
+third entry of the channel, and its ready (``arready`` or ``awready``) for the
+next cycle is
+
+``ready_next = skid_ready_next | !(ready | pin_valid & !skid_ready)``
+
+which counts the pin register as full after every cycle in which its ready was
+high. A channel whose head is taken in every cycle still takes a request in
+every cycle, and a stalled channel holds three.
+
+A request can wait in a pin register while a later request of the same source
+and class on another port moves on, so the order between ports covers the pin
+registers too. The enqueue unit keeps one age matrix of the twelve AR entries
+and one of the twelve AW entries. A pin register becomes the youngest entry at
+every edge at which its ready is high, and the main and spare entries take
+the bits of the entry below them at every edge at which the skid's ready is
+high. Both strobes come from flops, and each bit is at most a 4:1 mux of the
+old bits behind the young-entry override. An entry emptied this way
+keeps stale bits, which are never read because the compare looks at valid
+entries only. A pin register entry is never a head, since it has no flags yet,
+but a head of another port waits behind it.
 
 The grant loop
 ~~~~~~~~~~~~~~
@@ -351,8 +402,9 @@ see too slow an edge gets a twin on the same clock and enables, which takes the
 far half of them.
 
 Port budgets count from the mean register clock. The gates of the registers on
-port paths (the AXI input registers and the flit register) are tapped from the
-tree where their registers come nearest that mean at SS.
+port paths (the AR and AW pin registers, the W input registers and the flit
+register) are tapped from the tree where their registers come nearest that mean
+at SS.
 
 Reset
 -----

@@ -1,5 +1,6 @@
-// One AXI request port with input registers on AR, AW and W. A memory read at the AR
-// head goes to the enqueue unit. A memory write at the AW head leaves with a buffer chunk
+// One AXI request port, in which AR and AW take the pins into a pin register ahead of
+// their input registers and W lands in its input register directly. A memory read at the
+// AR head goes to the enqueue unit. A memory write at the AW head leaves with a buffer chunk
 // into the list of accepted writes, whose W beats fill the chunks in AW order, and the
 // oldest complete write of the list goes to the enqueue unit. A request that the bridge
 // answers itself waits at the head until the port has no memory request of its direction
@@ -114,21 +115,24 @@ module qrb_axi_port
   assign w_in = '{data: wdata, strb: wstrb, last: wlast};
 
   // input registers
-  logic [1:0]           ar_entry_valid;
-  request_t [1:0]       ar_entry_data;
-  logic [1:0]           aw_entry_valid;
-  request_t [1:0]       aw_entry_data;
+  logic [INPUT_ENTRIES-1:0]     ar_entry_valid;
+  request_t [INPUT_ENTRIES-1:0] ar_entry_data;
+  logic [INPUT_ENTRIES-1:0]     aw_entry_valid;
+  request_t [INPUT_ENTRIES-1:0] aw_entry_data;
+  request_t                     ar_load;
+  request_t                     aw_load;
   /* verilator lint_off UNUSEDSIGNAL */
   // the W entries need no ordering
   logic [1:0]           w_entry_valid;
   wbeat_t [1:0]         w_entry_data;
   logic                 w_entry_arrive;
   logic                 w_entry_shift;
+  wbeat_t               w_load;
   logic                 w_flags;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Request checks on the pins, registered with the entry. They are a few gates deep,
-  // and take the enqueue decision off the checks' adders.
+  // Request checks on the pin register, registered with the main entry. They take the
+  // enqueue decision off the checks' adders.
   logic ar_in_memory;
   logic aw_in_memory;
   logic aw_in_packet;
@@ -139,16 +143,17 @@ module qrb_axi_port
   always_comb begin
     logic aw_in_legal;
     logic aw_in_window;
-    ar_in_memory = request_legal(ar_in, 1'b0) && !(PORT == 0 && register_window(ar_in.addr));
-    aw_in_legal = request_legal(aw_in, 1'b1);
-    aw_in_window = PORT == 0 && register_window(aw_in.addr);
+    ar_in_memory = request_legal(ar_load, 1'b0) && !(PORT == 0 && register_window(ar_load.addr));
+    aw_in_legal = request_legal(aw_load, 1'b1);
+    aw_in_window = PORT == 0 && register_window(aw_load.addr);
     aw_in_memory = aw_in_legal && !aw_in_window;
-    aw_in_packet = aw_in_legal && aw_in_window && aw_in.len == 8'd0 && register_known(aw_in.addr[11:4]);
+    aw_in_packet = aw_in_legal && aw_in_window && aw_load.len == 8'd0 && register_known(aw_load.addr[11:4]);
   end
 
   qrb_skid #(
     .WIDTH($bits(request_t)),
-    .FLAGS(1)
+    .FLAGS(1),
+    .PIN(1'b1)
   ) u_ar_skid (
     .clk(clk),
     .rst_n(rst_n),
@@ -165,13 +170,15 @@ module qrb_axi_port
     .entry_data(ar_entry_data),
     .entry_arrive(ar_arrive),
     .entry_shift(ar_shift),
+    .load_data(ar_load),
     .in_flags(ar_in_memory),
     .out_flags(ar_memory)
   );
 
   qrb_skid #(
     .WIDTH($bits(request_t)),
-    .FLAGS(2)
+    .FLAGS(2),
+    .PIN(1'b1)
   ) u_aw_skid (
     .clk(clk),
     .rst_n(rst_n),
@@ -188,6 +195,7 @@ module qrb_axi_port
     .entry_data(aw_entry_data),
     .entry_arrive(aw_arrive),
     .entry_shift(aw_shift),
+    .load_data(aw_load),
     .in_flags({aw_in_packet, aw_in_memory}),
     .out_flags({aw_packet, aw_memory})
   );
@@ -211,6 +219,7 @@ module qrb_axi_port
     .entry_data(w_entry_data),
     .entry_arrive(w_entry_arrive),
     .entry_shift(w_entry_shift),
+    .load_data(w_load),
     .in_flags(1'b0),
     .out_flags(w_flags)
   );
@@ -219,7 +228,7 @@ module qrb_axi_port
   always_comb begin
     ar_entries.valid = ar_entry_valid;
     aw_entries.valid = aw_entry_valid;
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < INPUT_ENTRIES; e++) begin
       ar_entries.src[e] = ar_entry_data[e].src;
       ar_entries.cos[e] = ar_entry_data[e].cos;
       aw_entries.src[e] = aw_entry_data[e].src;
@@ -574,34 +583,33 @@ module qrb_axi_port
     end
   end
 
-  // Beats still owed by taken AWs. An AW counts from the cycle after its handshake,
-  // and wready for the next cycle assumes that an offered beat is taken now.
+  // Beats still owed by taken AWs. An AW counts from the cycle after its handshake, when
+  // its length is in the pin register, and wready for the next cycle assumes that an
+  // offered beat is taken now. aw_arrived has no reset, so that awvalid is one gate from
+  // its flop. awready is low at every edge in reset, which clears it all the same.
   logic        aw_arrived;
-  logic [7:0]  aw_arrived_len;
   logic        w_arrived;
   logic [10:0] owed;
   logic [10:0] owed_next;
 
   always_ff @(posedge clk) begin
+    aw_arrived <= awvalid & awready;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_arrived <= 1'b0;
       w_arrived <= 1'b0;
       owed <= 11'd0;
     end else begin
-      aw_arrived <= awvalid & awready;
       w_arrived <= wvalid & wready;
       owed <= owed_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    aw_arrived_len <= awlen;
-  end
-
   always_comb begin
     owed_next = owed - {10'd0, w_arrived};
     if (aw_arrived) begin
-      owed_next = owed_next + {3'd0, aw_arrived_len} + 11'd1;
+      owed_next = owed_next + {3'd0, aw_load.len} + 11'd1;
     end
   end
 

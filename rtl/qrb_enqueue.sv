@@ -56,23 +56,31 @@ module qrb_enqueue
     end
   end
 
-  // Age of the input register entries, per direction. Entry x is 2 * port + e, where
-  // e is 0 for the main register and 1 for the spare, and older[d][x][y] is set when x
-  // was taken before y.
-  logic [1:0][7:0][7:0] older;
-  logic [1:0][7:0][7:0] older_next;
-  logic [CHANNELS-1:0]  behind;
+  // Age of the input register entries, per direction. Entry x is 3 * port + e, with e
+  // as in entries_t, and older[d][x][y] is set when x was taken before y. A port's pin
+  // register is refilled at every edge at which arrive is high, and its other entries
+  // take the one below at every edge at which shift is high. Both come from flops, and
+  // an entry emptied that way keeps stale bits, which are never read while it is empty.
+  localparam int AGED = PORTS * INPUT_ENTRIES;
+
+  logic [1:0][AGED-1:0][AGED-1:0] older;
+  logic [1:0][AGED-1:0][AGED-1:0] older_next;
+  logic [CHANNELS-1:0]            behind;
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      logic [7:0]      fresh;
-      logic [7:0][2:0] from;
-      for (int x = 0; x < 8; x++) begin
-        fresh[x] = x % 2 == 0 && arrive[2 * (x / 2) + d];
-        from[x] = (x % 2 == 1 && shift[2 * (x / 2) + d]) ? 3'(x - 1) : 3'(x);
+      logic [AGED-1:0]      fresh;
+      logic [AGED-1:0][3:0] from;
+      for (int x = 0; x < AGED; x++) begin
+        int port;
+        int e;
+        port = x / INPUT_ENTRIES;
+        e = x % INPUT_ENTRIES;
+        fresh[x] = e == 0 && arrive[2 * port + d];
+        from[x] = (e != 0 && shift[2 * port + d]) ? 4'(x - 1) : 4'(x);
       end
-      for (int x = 0; x < 8; x++) begin
-        for (int y = 0; y < 8; y++) begin
+      for (int x = 0; x < AGED; x++) begin
+        for (int y = 0; y < AGED; y++) begin
           if (x == y || fresh[x]) begin
             older_next[d][x][y] = 1'b0;
           end else if (fresh[y]) begin
@@ -93,28 +101,29 @@ module qrb_enqueue
     end
   end
 
-  // A head waits behind an older entry of another port with the same source and class.
-  // The check is formed for both entries of the channel and the head picks one, so that
-  // the spare's valid flag only selects.
+  // A head waits behind an older entry of another port with the same source and class,
+  // pin registers included. The check is formed for the main and the spare entry of the
+  // channel and the head picks one, so that the spare's valid flag only selects.
   always_comb begin
     for (int k = 0; k < CHANNELS; k++) begin
       int         d;
       int         port;
-      logic [1:0] waits;
+      logic [2:1] waits;
       d = k % 2;
       port = k / 2;
-      for (int head = 0; head < 2; head++) begin
+      for (int head = 1; head < INPUT_ENTRIES; head++) begin
         waits[head] = 1'b0;
         for (int q = 0; q < PORTS; q++) begin
-          for (int e = 0; e < 2; e++) begin
+          for (int e = 0; e < INPUT_ENTRIES; e++) begin
             if (q != port && entries[2 * q + d].valid[e] && entries[2 * q + d].src[e] == entries[k].src[head] &&
-                entries[2 * q + d].cos[e] == entries[k].cos[head] && older[d][2 * q + e][2 * port + head]) begin
+                entries[2 * q + d].cos[e] == entries[k].cos[head] &&
+                older[d][INPUT_ENTRIES * q + e][INPUT_ENTRIES * port + head]) begin
               waits[head] = 1'b1;
             end
           end
         end
       end
-      behind[k] = entries[k].valid[1] ? waits[1] : waits[0];
+      behind[k] = entries[k].valid[2] ? waits[2] : waits[1];
     end
   end
 

@@ -72,12 +72,14 @@ package qrb_pkg;
     logic [127:0] data;
   } stored_beat_t;
 
-  // the two entries of an AR or AW input register, for the order between ports
-  // (entry 0 is the main register, entry 1 the spare, which is the older)
+  // Entries of an AR or AW input register, for the order between ports. Entry 0 is the
+  // pin register, 1 the main register and 2 the spare, from the youngest to the oldest.
+  localparam int INPUT_ENTRIES = 3;
+
   typedef struct packed {
-    logic [1:0]      valid;
-    logic [1:0][3:0] src;
-    logic [1:0][1:0] cos;
+    logic [INPUT_ENTRIES-1:0]      valid;
+    logic [INPUT_ENTRIES-1:0][3:0] src;
+    logic [INPUT_ENTRIES-1:0][1:0] cos;
   } entries_t;
 
   // sideband answer waiting in a channel
@@ -114,7 +116,7 @@ package qrb_pkg;
   // Rules 1 to 7 of the request checks. An INCR burst crosses 4 KB when the address in
   // units of its size, plus len, carries out of the page: that is the carry of an 8-bit
   // add, with the address bits above it all ones, formed for each size in parallel.
-  // The checks decode the pins into the input register, so they are kept shallow.
+  // The checks decode the pin register into the main register, so they are kept shallow.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic request_legal(request_t request, logic write);
     logic [11:0] size_mask;

@@ -1201,7 +1201,7 @@ module qrb_tb;
     $display("testbench: idle AR to flit latency %0d to %0d cycles over %0d reads", best, worst, latency_samples.size());
     $display("FIGURE ar_to_flit_cycles %0d", worst);
     if (worst > 10) bench_fail($sformatf("AR to flit latency %0d cycles, over the limit of 10", worst));
-    if (worst != 5 || best != 5) bench_fail($sformatf("idle AR to flit latency %0d to %0d cycles, the interface gives n + 5", best, worst));
+    if (worst != 6 || best != 6) bench_fail($sformatf("idle AR to flit latency %0d to %0d cycles, the interface gives n + 6", best, worst));
     finish_run();
   endtask
 
