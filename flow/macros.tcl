@@ -45,31 +45,43 @@ proc snap_y {y} {
   return [expr {2.16 * round($y / 2.16)}]
 }
 
-# Stack a column from the north down, abutted
-proc place_column {insts x orientation} {
+# Stack a column from the north down, with a gap between neighbours
+proc place_column {insts x orientation {gap 0.0}} {
   set count [llength $insts]
-  set top [snap_y [expr {($::core_y0 + $::core_y1 + $count * $::macro_height) / 2}]]
+  set height [expr {$count * $::macro_height + ($count - 1) * $gap}]
+  set top [snap_y [expr {($::core_y0 + $::core_y1 + $height) / 2}]]
   set y $top
   foreach inst $insts {
     set y [expr {$y - $::macro_height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+    set y [expr {$y - $gap}]
   }
+  set y [expr {$y + $gap}]
   puts [format "flow: column of %d at x %.3f, y %.3f to %.3f, %s" $count $x $y $top $orientation]
 }
+
+# Macro columns
+# The macros block M1 to M4, so an abutted column leaves M6 as the only horizontal
+# layer across it. Run t9 routed globally with no overflow only with M6 at full
+# capacity, and the detailed route of run t10 stalled at 672 violations, 512 of them
+# on M6, over the command column and the banks. Gaps of 8.64 um (four rows of M4
+# track groups of 2.16 um) between the macros of each column let M2 and M4 cross as
+# well. The gaps are kept free of cells.
+set column_gap 8.64
 
 # Command column
 # Mirrored about the y axis, so the pins (all on the macro's west edge) face east.
 set command [macros_matching *u_cmdq*u_sram*u_macro]
 set command_x [snap_x [expr {$core_x0 + $west_band}]]
-place_column $command $command_x MY
+place_column $command $command_x MY $column_gap
 
 # Data columns
 # Bank 0 is mirrored to face east and bank 1 faces west, both into the channel.
 set bank1_x [snap_x [expr {$core_x1 - $east_band - $macro_width}]]
 set bank0_x [snap_x [expr {$bank1_x - $channel - $macro_width}]]
-place_column [macros_matching *u_wbuf*u_bank0_mem*u_macro] $bank0_x MY
-place_column [macros_matching *u_wbuf*u_bank1_mem*u_macro] $bank1_x R0
+place_column [macros_matching *u_wbuf*u_bank0_mem*u_macro] $bank0_x MY $column_gap
+place_column [macros_matching *u_wbuf*u_bank1_mem*u_macro] $bank1_x R0 $column_gap
 
 # Row segments beside the macros
 set segments [list \
@@ -93,6 +105,16 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
     [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
+}
+
+# Column gaps, for routing only
+foreach pattern {*u_cmdq*u_sram*u_macro *u_wbuf*u_bank0_mem*u_macro *u_wbuf*u_bank1_mem*u_macro} {
+  set boxes [lmap inst [macros_matching $pattern] {$inst getBBox}]
+  set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+  foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+    odb::dbBlockage_create $block \
+      [expr {[$lower xMin] - [dbu $halo]}] [$lower yMax] [expr {[$lower xMax] + [dbu $halo]}] [$upper yMin]
+  }
 }
 
 check_macros
