@@ -108,12 +108,42 @@ foreach inst [$block getInsts] {
 }
 
 # Column gaps, for routing only
+# The rows across a gap are cut as well as blocked, since the tap inserter would
+# otherwise put taps inside the blockage, which legalization then rejects.
+proc cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    set sites [$row getSiteCount]
+    lassign [$row getOrigin] origin_x origin_y
+    set west [expr {max(0, ($x0 - $origin_x) / $step)}]
+    set east_first [expr {min($sites, ($x1 - $origin_x + $step - 1) / $step)}]
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $direction $west $spacing
+    }
+    if {$east_first < $sites} {
+      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east_first * $step}] $origin_y \
+        $orient $direction [expr {$sites - $east_first}] $spacing
+    }
+  }
+}
+
 foreach pattern {*u_cmdq*u_sram*u_macro *u_wbuf*u_bank0_mem*u_macro *u_wbuf*u_bank1_mem*u_macro} {
   set boxes [lmap inst [macros_matching $pattern] {$inst getBBox}]
   set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
   foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
-    odb::dbBlockage_create $block \
-      [expr {[$lower xMin] - [dbu $halo]}] [$lower yMax] [expr {[$lower xMax] + [dbu $halo]}] [$upper yMin]
+    set x0 [expr {[$lower xMin] - [dbu $halo]}]
+    set x1 [expr {[$lower xMax] + [dbu $halo]}]
+    odb::dbBlockage_create $block $x0 [$lower yMax] $x1 [$upper yMin]
+    cut_rows $x0 [$lower yMax] $x1 [$upper yMin]
   }
 }
 
