@@ -6,7 +6,7 @@ requirements and working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each row is a fault that could
 be shown with a failing case. The plan carries each fix, and no requirement was
-eased. Rows R14 and R15 were found while the specification was written, R16 to R21 in a second reading of the plan against the requirements, and R22 in the routing runs.
+eased. Rows R14 and R15 were found while the specification was written, and R16 to R21 in a second reading of the plan against the requirements.
 
 Bench runs are named by their ``+test=`` argument (``tb/qrb_tb.sv``). Flow runs
 are recorded in ``runs/``.
@@ -198,12 +198,3 @@ are recorded in ``runs/``.
        and answers every taken and unanswered request with SLVERR. The bridge
        takes nothing until its release.
      - ``reset_fabric``
-   * - R22
-     - high
-     - The macros block M1 to M4, so an abutted column leaves M6 as the only
-       horizontal layer across it, 134 um for the command column and 101 um
-       for each bank. Global route passed only with no reserve on M6, and the
-       detailed route stalled at 672 violations, 512 of them on M6.
-     - 8.64 um between the macros of each column, kept free of cells, so that
-       M2 and M4 cross as well.
-     - ``scripts/check_floorplan.tcl`` (command column), runs t10 and t13

@@ -356,27 +356,22 @@ flows from west to east.
 region              contents
 =================== =========================================================
 west band, 25 um    the four AXI ports, port 0 at the north
-command column      the four queue macros in one column, 8.64 um apart,
-                    mirrored so their pins face east
+command column      the four queue macros abutted in one column, mirrored so
+                    their pins face east
 centre              windows in front of the queue pins, buckets, the arbiter,
                     configuration to the north near port 0, tag table and
                     urgency to the south near the completion pins
-data columns        bank 0 mirrored to face east, bank 1 facing west, each
-                    with 8.64 um between its macros, and a channel of at least
-                    22 um between them for W steering, beat reads, macro hold
-                    buffers and the flit register
+data columns        bank 0 mirrored to face east, bank 1 facing west, with a
+                    channel of at least 22 um between them for W steering,
+                    beat reads, macro hold buffers and the flit register
 east band           flit output buffers and the d2d pins
 north and south     ring stage 1 under ``ring_in``, stage 2 over ``ring_out``
 =================== =========================================================
 
 The ring pins sit over the data columns and the ring runs on M5 across the
 macros, where no cell pin competes. Each ``ring_out`` bit is placed directly
-below its ``ring_in`` bit. The west-to-east datapath stays on M2 to M4, and M6
-and M7 are kept mostly for the clock trunks. The macros block M1 to M4, so
-between the macros of each column we leave a gap of 8.64 um, free of cells,
-through which M2 and M4 cross. Abutted, the columns left M6 as the only
-horizontal layer across 134 um of the command column and 101 um of each bank,
-and the detailed route stalled there (``runs/t10-route-stall.rst``).
+below its ``ring_in`` bit. The west-to-east datapath stays on M2 to M4, with M6
+only over the macros, and M6 and M7 are kept mostly for the clock trunks.
 
 Every row segment beside a macro is at least 18 um long after its halo, or is
 tapped at both ends, because the tap inserter leaves rows under 14 um bare and

@@ -20,7 +20,7 @@ VIEWS = $(VIEWS_DIR)/qrb.gds $(VIEWS_DIR)/qrb.v $(VIEWS_DIR)/qrb.lef \
         $(foreach corner,$(CORNERS),$(VIEWS_DIR)/qrb_$(corner).lib $(VIEWS_DIR)/qrb_$(corner).spef $(VIEWS_DIR)/qrb_$(corner).sdc) \
         $(foreach edge,$(EDGES),$(VIEWS_DIR)/pins_$(edge).csv)
 
-.PHONY: cts groute route eco finish gds views clock-layers clock-layers-selftest backend-clean
+.PHONY: congestion cts groute route eco finish gds views clock-layers clock-layers-selftest backend-clean
 
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
@@ -29,6 +29,10 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 views: $(VIEWS)
+
+# Trial global route of the placement, for the floorplan
+congestion: $(FLOW_DIR)/3_place.odb flow/congestion.tcl
+	$(call flow_stage,congestion,3_congestion)
 
 # Stages
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(BACKEND_TCL)

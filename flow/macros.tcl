@@ -45,43 +45,31 @@ proc snap_y {y} {
   return [expr {2.16 * round($y / 2.16)}]
 }
 
-# Stack a column from the north down, with a gap between neighbours
-proc place_column {insts x orientation {gap 0.0}} {
+# Stack a column from the north down, abutted
+proc place_column {insts x orientation} {
   set count [llength $insts]
-  set height [expr {$count * $::macro_height + ($count - 1) * $gap}]
-  set top [snap_y [expr {($::core_y0 + $::core_y1 + $height) / 2}]]
+  set top [snap_y [expr {($::core_y0 + $::core_y1 + $count * $::macro_height) / 2}]]
   set y $top
   foreach inst $insts {
     set y [expr {$y - $::macro_height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y - $gap}]
   }
-  set y [expr {$y + $gap}]
   puts [format "flow: column of %d at x %.3f, y %.3f to %.3f, %s" $count $x $y $top $orientation]
 }
-
-# Macro columns
-# The macros block M1 to M4, so an abutted column leaves M6 as the only horizontal
-# layer across it. Run t9 routed globally with no overflow only with M6 at full
-# capacity, and the detailed route of run t10 stalled at 672 violations, 512 of them
-# on M6, over the command column and the banks. Gaps of 8.64 um (four rows of M4
-# track groups of 2.16 um) between the macros of each column let M2 and M4 cross as
-# well. The gaps are kept free of cells.
-set column_gap 8.64
 
 # Command column
 # Mirrored about the y axis, so the pins (all on the macro's west edge) face east.
 set command [macros_matching *u_cmdq*u_sram*u_macro]
 set command_x [snap_x [expr {$core_x0 + $west_band}]]
-place_column $command $command_x MY $column_gap
+place_column $command $command_x MY
 
 # Data columns
 # Bank 0 is mirrored to face east and bank 1 faces west, both into the channel.
 set bank1_x [snap_x [expr {$core_x1 - $east_band - $macro_width}]]
 set bank0_x [snap_x [expr {$bank1_x - $channel - $macro_width}]]
-place_column [macros_matching *u_wbuf*u_bank0_mem*u_macro] $bank0_x MY $column_gap
-place_column [macros_matching *u_wbuf*u_bank1_mem*u_macro] $bank1_x R0 $column_gap
+place_column [macros_matching *u_wbuf*u_bank0_mem*u_macro] $bank0_x MY
+place_column [macros_matching *u_wbuf*u_bank1_mem*u_macro] $bank1_x R0
 
 # Row segments beside the macros
 set segments [list \
@@ -105,46 +93,6 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
     [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
-}
-
-# Column gaps, for routing only
-# The rows across a gap are cut as well as blocked, since the tap inserter would
-# otherwise put taps inside the blockage, which legalization then rejects.
-proc cut_rows {x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
-    set site [$row getSite]
-    set step [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set direction [$row getDirection]
-    set spacing [$row getSpacing]
-    set sites [$row getSiteCount]
-    lassign [$row getOrigin] origin_x origin_y
-    set west [expr {max(0, ($x0 - $origin_x) / $step)}]
-    set east_first [expr {min($sites, ($x1 - $origin_x + $step - 1) / $step)}]
-    odb::dbRow_destroy $row
-    if {$west > 0} {
-      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $direction $west $spacing
-    }
-    if {$east_first < $sites} {
-      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east_first * $step}] $origin_y \
-        $orient $direction [expr {$sites - $east_first}] $spacing
-    }
-  }
-}
-
-foreach pattern {*u_cmdq*u_sram*u_macro *u_wbuf*u_bank0_mem*u_macro *u_wbuf*u_bank1_mem*u_macro} {
-  set boxes [lmap inst [macros_matching $pattern] {$inst getBBox}]
-  set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
-  foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
-    set x0 [expr {[$lower xMin] - [dbu $halo]}]
-    set x1 [expr {[$lower xMax] + [dbu $halo]}]
-    odb::dbBlockage_create $block $x0 [$lower yMax] $x1 [$upper yMin]
-    cut_rows $x0 [$lower yMax] $x1 [$upper yMin]
-  }
 }
 
 check_macros

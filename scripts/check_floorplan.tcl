@@ -110,7 +110,7 @@ foreach inst $macros {
 result macros [expr {[llength $macros] == 10 && ![llength $wrong]}] \
   [expr {[llength $wrong] ? [lindex $wrong 0] : "[llength $macros] macros, command column and bank 0 MY, bank 1 R0, all FIRM"}]
 
-# Command column, one x and 8.64 um between neighbours
+# Command column abutted
 set column {}
 foreach inst $macros {
   if {[string match *u_cmdq* [$inst getName]]} {
@@ -118,14 +118,13 @@ foreach inst $macros {
   }
 }
 set column [lsort -integer -index 1 $column]
-set stacked [expr {[llength $column] == 4}]
+set abutted [expr {[llength $column] == 4}]
 for {set i 1} {$i < [llength $column]} {incr i} {
-  if {[lindex $column $i 0] != [lindex $column 0 0] || \
-      [lindex $column $i 1] - [lindex $column [expr {$i - 1}] 2] != round(8.64 * $units)} {
-    set stacked 0
+  if {[lindex $column $i 0] != [lindex $column 0 0] || [lindex $column $i 1] != [lindex $column [expr {$i - 1}] 2]} {
+    set abutted 0
   }
 }
-result command_column $stacked "four queue macros in one column, 8.64 um apart"
+result command_column $abutted "four queue macros in one abutted column"
 
 # Keep-outs
 proc bank_box {pattern} {
