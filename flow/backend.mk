@@ -31,8 +31,8 @@ gds: $(FLOW_DIR)/6_final.gds
 views: $(VIEWS)
 
 # Trial global route of the placement, for the floorplan
-congestion: $(FLOW_DIR)/3_place.odb flow/congestion.tcl
-	$(call flow_stage,congestion,3_congestion)
+congestion: $(FLOW_DIR)/$(or $(CONGESTION_STAGE),3_place).odb flow/congestion.tcl
+	$(call flow_stage,congestion,congestion,CONGESTION_STAGE=$(or $(CONGESTION_STAGE),3_place))
 
 # Stages
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(BACKEND_TCL)

@@ -1,9 +1,10 @@
-# Trial global route of the placed database, for congestion only
+# Trial global route of the placed database (or CONGESTION_STAGE), for congestion only
 # Three iterations with the layer reserves of the routing stage and 0.2 on M6, and
 # overflow allowed, so that a floorplan can be judged before the clock tree.
 source [file dirname [info script]]/common.tcl
 
-load_stage 3_place
+set stage [expr {[info exists ::env(CONGESTION_STAGE)] ? $::env(CONGESTION_STAGE) : "3_place"}]
+load_stage $stage
 read_corners
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2 0.45
@@ -13,7 +14,7 @@ set_global_routing_layer_adjustment M6 0.2
 set_global_routing_layer_adjustment M7 0.2
 
 file mkdir [file join $flow_dir reports]
-set report [file join $flow_dir reports 3_congestion.rpt]
+set report [file join $flow_dir reports ${stage}_congestion.rpt]
 global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $report -verbose
 
 # Overflow by region: the three macro columns and the rest

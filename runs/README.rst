@@ -110,3 +110,43 @@ or fill.
      - not finished
      - 14,825.5 (``vt_hold``)
      - ``t9-route.rst``
+   * - t10
+     - t9's global route, scripts of 9b4fbbb
+     - detailed route, stopped in pass 8
+     - as t9
+     - as t9
+     - as t9
+     - none
+     - 672 after pass 7 (512 on M6)
+     - as t9
+     - ``t10-route-stall.rst``
+   * - t11
+     - 32f02d6 (RTL freeze)
+     - placement, trial global route
+     - +2.0
+     - 0.0
+     - -16.7, ideal clocks
+     - 146 on M6 (trial, 0.2 reserve)
+     - not run
+     - 13,278.9
+     - ``t11-t14-macro-columns.rst``
+   * - t13
+     - 32f02d6, gapped columns of 19ceef4
+     - placement, trial global route
+     - +0.7
+     - 0.0
+     - -16.5, ideal clocks
+     - 445, 405 on M6 (trial, 0.2 reserve)
+     - not run
+     - 13,344.9
+     - ``t11-t14-macro-columns.rst``
+   * - t14
+     - 32f02d6, gaps open to cells
+     - global placement, trial global route, stopped in repair
+     - not reached
+     - not reached
+     - not reached
+     - 266, 264 on M6 (trial on ``3_2_scan``)
+     - not run
+     - not reached
+     - ``t11-t14-macro-columns.rst``

@@ -44,8 +44,8 @@ above, the router's 64 passes of about 7 minutes would have ended after this
 session, with violations left, so the run was stopped in pass 8. There is still
 no routed database.
 
-The fix goes into the floorplan (run t12): gaps of 8.64 um between the macros of
-each bank, kept free of cells, let M2 and M4 cross the banks too.
+Gaps between the macros of each column, through which M2 and M4 could cross as
+well, were tried next (``runs/t11-t14-macro-columns.rst``).
 
 ECO stage, tried at global route
 --------------------------------
