@@ -71,10 +71,7 @@ Closed:
   global route in run t9) and adds one cycle of idle latency;
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
-- the derate check (`make check-derates`);
-- the timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`),
-  tried on the global-routed database of run t9 with its own parasitics
-  (setup -29.5 to +0.2 ps, hold at FF +5.1 ps; `runs/t10-route-stall.rst`).
+- the derate check (`make check-derates`).
 
 Open:
 - detailed route: the abutted macro columns leave M6 as the only horizontal
@@ -85,6 +82,11 @@ Open:
   Gaps between the macros made the trial route worse (run t13), since the
   centre's logic spills east of bank 0 and its nets cross the bank; that
   spill is the next thing to fix (`runs/t11-t14-macro-columns.rst`);
+- the timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`)
+  has not run on a routed database. It was tried only on the global-routed
+  database of run t9 with that stage's own parasitics in place of extracted
+  ones and without its router (setup -29.5 to +0.2 ps, hold at FF +5.1 ps;
+  `runs/t10-route-stall.rst`);
 - the clock tree: on run t9's global route one leaf net at 163.9 ps, register
   clocks spread over 134 ps at SS, and 26 clock nets without the double width
   and spacing. The ECO stage moves, upsizes or splits slow clock drivers, and
@@ -105,9 +107,10 @@ Open:
 - the 60 ps clock transition is not checked by the sign-off command, since
   OpenSTA holds a clock-path slew limit only on ideal clocks; the clock-layer
   report (`make clock-layers`) measures it on the layout instead;
-- CI took CI_MINUTES minutes on a clean checkout of CI_COMMIT, against an aim
-  of 20, because timing-driven global placement of the whole block takes most
-  of it.
+- CI took 58 minutes on a clean checkout of 02705ba (with other runs on the
+  same machine), against an aim of 20, because timing-driven global placement
+  of the whole block takes most of it. The later commits change the back-end
+  target `congestion`, documents and run records, which CI does not run.
 
 
 ## Building and testing
