@@ -26,10 +26,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid
 # Two pairs of M5 straps across each macro's horizontal M4 supply stripes.
+# Over the macros M6 is the only horizontal routing layer, and every net that crosses a
+# column west to east takes it. A full via stack from an M5 strap to a 1.6 um M8 strap
+# blocks 1.6 um of M6 at that x, so full stacks closed 3.2 um of every 10.8 um of M6
+# tracks across each column, and the global router does not count them (its M6 capacity
+# was the same with and without them). The detailed route of run t10 stalled on M6 there.
+# Three rows of cuts (0.21 um) carry a macro's 2 mW and close 0.42 um of every 10.8.
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3
 
 pdngen
 
