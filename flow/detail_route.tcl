@@ -9,6 +9,11 @@ if {![grt::have_routes]} {
 set_backend_layers
 set drc_report [file join $report_dir 5_2_route_drc.rpt]
 set route_args [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
+# QRB_DROUTE_END_ITER bounds the router's passes (its own limit is 64), so that a run
+# whose violations stop falling still reaches a database; the count left is reported.
+if {[info exists ::env(QRB_DROUTE_END_ITER)] && $::env(QRB_DROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(QRB_DROUTE_END_ITER)
+}
 detailed_route {*}$route_args
 
 # Antennas
