@@ -433,3 +433,9 @@ straps joined to M5 by via stacks, with no straps on M6 or M7, which stay free
 for the clock trunks. The M9 straps are the block's supply pins. Each macro's
 M4 supply stripes are reached by M5 straps over it. Static IR drop must stay
 within 3% per rail with 2 mW per macro.
+
+Over the macros M6 is the only horizontal signal layer, so the via stacks
+there are kept short: each stack from a macro's M5 strap to M8 has three rows
+of cuts (0.21 um), and closes 0.42 um of every 10.8 um of M6 tracks across a
+column, where a full stack under a 1.6 um M8 strap closed 3.2 um. The global
+router does not count these stacks in its capacity.

@@ -8,7 +8,7 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 # Databases
 # The latest stitched database serves the scan shift and the cell figures. Until the
 # flow reaches routing that is the placed one, which has no hold buffers yet.
-CHECKS_STAGES = 6_final 5_route 4_cts 3_place 3_2_scan
+CHECKS_STAGES = 6_final 5_3_eco 5_2_route 5_1_grt 4_cts 3_place 3_2_scan
 CHECKS_LATEST = $(firstword $(wildcard $(CHECKS_STAGES:%=$(FLOW_DIR)/%.odb)) $(FLOW_DIR)/6_final.odb)
 SCAN_DB      ?= $(CHECKS_LATEST)
 VT_HOLD_DB   ?= $(CHECKS_LATEST)
