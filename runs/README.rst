@@ -150,3 +150,23 @@ or fill.
      - not run
      - not reached
      - ``t11-t14-macro-columns.rst``
+   * - t15
+     - 32f02d6, bank 1 at the east edge (not committed)
+     - placement, trial global route
+     - +0.8
+     - 0.0
+     - -14.2, ideal clocks
+     - 134 on M6 (trial on ``3_2_scan``, against 73 for t11)
+     - not run
+     - 13,164.8
+     - ``t15-t16-m6-over-macros.rst``
+   * - t16
+     - t11's placement, macro grid of 0d91a22, scripts of 25ed1b9
+     - detailed route (``5_2_route``), flow extraction
+     - -50.5
+     - -517.5
+     - -12.2 at FF, +11.3 at SS
+     - none
+     - 0 after 8 passes
+     - 15,446.1 (``vt_hold`` on ``5_1_grt``)
+     - ``t15-t16-m6-over-macros.rst``

@@ -12,37 +12,39 @@ The specification is `doc/plan.rst` (structure, floorplan, clocking and
 budgets) and `doc/interface.rst` (ports, registers, ordering). The review of the
 plan is `doc/design_review.rst`, and runs are recorded in `runs/`.
 
-![placed layout, run t11: cell density over the core, the command column on the left and the two write-buffer banks on the right](runs/t11-place.png)
+![routed layout, run t16: M6 wires (blue, west to east) and M7 wires (pink) over the core; the command column and the two write-buffer banks are the three bands of dense M6](runs/t16-route.png)
 
-The picture is the placement density of run t11 (`runs/t11-t14-macro-columns.rst`),
-the frozen RTL of 32f02d6 on the committed floorplan.
+The picture is the detailed-routed database of run t16
+(`runs/t15-t16-m6-over-macros.rst`), the frozen RTL of 32f02d6 on the
+committed floorplan, with its M6 and M7 wires and the clock nets.
 
 ## Results against targets
 
 Figures come from the bench and sign-off's function checks at commit 32f02d6
-(RTL freeze), from run t9 (placement, tree and global route of the RTL of
-a52af9e with the scripts of 9b4fbbb), from run t10 (its detailed route,
-stopped) and from run t11 (placement of 32f02d6, with ideal clocks). Timing
-after the tree is on placement parasitics, and at global route on its
-estimates; nothing has been extracted from routed wires yet. SRAM timing rests on the
-macro's typical-only Liberty, so every path through a macro is an estimate.
+(RTL freeze) and from run t16 (`runs/t15-t16-m6-over-macros.rst`): the
+placement of run t11 (RTL of 32f02d6) on the macro grid of 0d91a22, its clock
+tree, repair, global route and detailed route with the scripts of 25ed1b9.
+Timing is the flow's own, on OpenROAD's extraction of the routed wires
+(`5_2_route`), before the ECO stage; sign-off has not timed it. SRAM timing
+rests on the macro's typical-only Liberty, so every path through a macro is an
+estimate.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | write throughput | at least 13.6 GB/s | 13.602 GB/s | bench `workload`, 32f02d6 |
 | idle AR to flit | at most 10 cycles | 6 cycles | bench `credits,latency`, 32f02d6 |
-| setup at SS, 850 MHz, end of life | slack at least 0 | -17.6 ps, TNS -34.9 ps, on the AXI request checks, which 32f02d6 removed; +2.0 ps on the frozen RTL with ideal clocks | run t9, global route; run t11, placement |
-| hold at FF and SS | slack at least 0 | +0.6 ps at FF, +13.0 ps at SS | run t9, global route |
-| clock transition | at most 60 ps, every corner | 163.9 ps at SS, 162.5 ps at FF, on one leaf net across bank 0 | run t9, global route |
-| register clock spread | under 40 ps (plan's aim) | 134.2 ps at SS, 78.2 ps at FF | run t9, global route |
-| outline | height 1.5 x width | 136.08 x 204.12 um, 1.500 | run t11, `check_floorplan` in CI |
-| starting utilization | 52% | 52.0% | run t11, `check_floorplan` in CI |
-| SLVT share | at most 32% | 3.55% of cells | run t9, `vt_hold` |
-| hold buffers | under 8% of cell area | 6.32% (9,533 buffers and delay cells) | run t9, `vt_hold` |
-| global route | no overflow | none with no reserve on M6 (run t9); the trial route of the frozen RTL with 0.2 on M6 leaves 146 on M6 | run t9; run t11, `make congestion` |
-| detailed route | no violation | 672 violations after 8 passes, 512 on M6, then stopped | run t10 |
-| static IR drop | at most 3% per rail | not run | |
-| clock trunks on M6 and M7 | all non-leaf clock nets | not measured: no routed database | |
+| setup at SS, 850 MHz, end of life | slack at least 0 | -50.5 ps, TNS -517.5 ps | run t16, detailed route, flow extraction |
+| hold at FF and SS | slack at least 0 | -12.2 ps at FF (TNS -48.8 ps), +11.3 ps at SS | run t16, detailed route, flow extraction |
+| clock transition | at most 60 ps, every corner | 175.7 ps at SS (on a twin that global route added), 107.3 ps at FF | run t16, detailed route |
+| register clock spread | under 40 ps (plan's aim) | 177.8 ps at SS, 120.3 ps at FF | run t16, detailed route |
+| outline | height 1.5 x width | 136.08 x 204.12 um, 1.500 | run t16, `vt_hold` and `check_floorplan` |
+| starting utilization | 52% | 51.98% | run t16, `vt_hold` |
+| SLVT share | at most 32% | 3.33% of cells | run t16, `vt_hold` on `5_1_grt` |
+| hold buffers | under 8% of cell area | 6.70% (10,301 buffers and delay cells) | run t16, `vt_hold` on `5_1_grt` |
+| global route | no overflow | none, with no reserve on M6 | run t16 |
+| detailed route | no violation | none after 8 passes; no antenna violation | run t16 |
+| static IR drop | at most 3% per rail | estimate 3.9% on VDD at a command macro, with 4.7 mW a macro (the Liberty's) against the 2 mW counted; sign-off not run | run t16, flow analysis on `5_1_grt` |
+| clock trunks on M6 and M7 | all non-leaf clock nets | not measured: no final database | |
 | aging derates, 60 ps clock limit in the SDC | 1.11 late at SS, 1.09 clock at FF | 36 of 36 items measured as written | `make check-derates`, 1_synth of cfaed1c |
 | size | about 50,000 instances | 79,313 synthesized cells and 10 macros | run t11 (synthesis of 32f02d6) |
 | mutants | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | signoff `mutants`, 32f02d6 |
@@ -50,9 +52,9 @@ macro's typical-only Liberty, so every path through a macro is an estimate.
 
 ## Status
 
-The design is not signed off. No routed database exists yet, so no whole
-sign-off run has been made, and `signoff/pending` lists every check that needs
-it.
+The design is not signed off. Run t16 reached a detailed route without violations (`5_2_route`), but the ECO stage, the final database, GDS and hand-off views have not been made from it yet. No whole sign-off run
+has been made, and `signoff/pending` lists every check that needs the final
+database.
 
 RTL freeze is declared at 32f02d6. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -67,30 +69,41 @@ Closed:
   coverage reaches 100% of lines and branches;
 - every AXI input pin goes straight into a flop: AR and AW land in a pin
   register, and the request checks decode it into the input register
-  (32f02d6). This removed the setup miss of the request checks (-29.5 ps at
-  global route in run t9) and adds one cycle of idle latency;
+  (32f02d6);
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
-- the derate check (`make check-derates`).
+- the derate check (`make check-derates`);
+- global and detailed route of the frozen RTL without overflow or violation
+  (run t16), once the macro grid's via stacks no longer close M6 over the
+  macro columns (0d91a22).
 
 Open:
-- detailed route: the abutted macro columns leave M6 as the only horizontal
-  layer across them, and the detailed route of run t10 stalled there at 672
-  violations (512 on M6) and was stopped. So there is no routed database,
-  GDS, hand-off views, clock-layer report or whole sign-off run
-  (`make signoff`); every check that needs them stands in `signoff/pending`.
-  Gaps between the macros made the trial route worse (run t13), since the
-  centre's logic spills east of bank 0 and its nets cross the bank; that
-  spill is the next thing to fix (`runs/t11-t14-macro-columns.rst`);
+- the ECO stage, the final database, GDS, hand-off views, clock-layer report
+  and the whole sign-off run (`make signoff`) on the routed database of run
+  t16. Its flow timing misses setup by 50.5 ps at SS, on window slot commands
+  launched by the latest register clocks, and hold by 12.2 ps at FF;
+- the macro grid's via stacks: full stacks from M5 to M8 closed about 30% of
+  the M6 tracks across each macro column, which the global router does not
+  count, and the detailed route of run t10 stalled there. Since 0d91a22 the
+  stacks over the macros have three rows of cuts. Run t16 took the new grid
+  onto run t11's placement by a script that swapped the supply shapes, which
+  matched the stage's own output shape for shape, so t16 does not repeat
+  exactly from `make`. The flow's supply analysis puts the worst drop at a
+  command macro, 3.9% with the Liberty's 4.7 mW a macro against 1.9% with full
+  stacks; the requirement counts 2 mW, and sign-off's `ir` has not run;
+- moving bank 1 to the east edge of the core, which widened the centre from 38
+  to 60 um, made the trial route worse, not better (run t15), and was not
+  kept;
 - the timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`)
   has not run on a routed database. It was tried only on the global-routed
   database of run t9 with that stage's own parasitics in place of extracted
   ones and without its router (setup -29.5 to +0.2 ps, hold at FF +5.1 ps;
   `runs/t10-route-stall.rst`);
-- the clock tree: on run t9's global route one leaf net at 163.9 ps, register
-  clocks spread over 134 ps at SS, and 26 clock nets without the double width
-  and spacing. The ECO stage moves, upsizes or splits slow clock drivers, and
-  the split now moves a driver to its own half of the loads;
+- the clock tree of the frozen RTL: on the routed wires of run t16 one clock
+  edge at 175.7 ps at SS, and register clocks spread over 177.8 ps at SS, with
+  the window slot registers latest behind a buffer level under their gates.
+  The ECO stage moves, upsizes or splits slow clock drivers, but the spread
+  needs a change to the tree itself;
 - the flow's port reference: the SDC is read before wires are estimated,
   since OpenSTA crashes when it is read with parasitics present, so the flow
   picks its reference register without wires, 34 ps from the mean on the t8b
@@ -109,9 +122,7 @@ Open:
   report (`make clock-layers`) measures it on the layout instead;
 - CI took 58 minutes on a clean checkout of 02705ba (with other runs on the
   same machine), against an aim of 20, because timing-driven global placement
-  of the whole block takes most of it. The later commits change the back-end
-  target `congestion`, documents and run records, which CI does not run.
-
+  of the whole block takes most of it.
 
 ## Building and testing
 
