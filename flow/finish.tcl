@@ -3,6 +3,22 @@ source [file dirname [info script]]/backend.tcl
 
 load_stage 5_3_eco
 
+# Names
+# Verilog forbids a net and an instance of one name in a module. The scan_en tree of
+# resize.tcl before it named its nets apart (run t16) gave each net its buffer's name,
+# so such a net is renamed here, before the netlist and the final extraction.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    set new_name [$net getName]_y
+    if {[[ord::get_db_block] findNet $new_name] ne "NULL" || ![$net rename $new_name]} {
+      error "flow: net [$net getName] shares its name with an instance and cannot take $new_name"
+    }
+    incr renamed
+  }
+}
+puts "flow: $renamed nets renamed apart from instances of the same name"
+
 # Fill
 # Every free site gets a filler or a decap, so that the wells and rails run unbroken.
 set fillers {}

@@ -41,7 +41,9 @@ proc buffer_tree {net_name master leaf branch} {
         set members [lrange $column $first [expr {$first + $group - 1}]]
         set name ${net_name}_tree_${level}_[llength $next]
         set inst [odb::dbInst_create $block $buffer $name]
-        set net [odb::dbNet_create $block $name]
+        # The net takes a name of its own: Verilog forbids a net and an instance of one
+        # name in a module, and SPEF then reads the net's nodes as the cell's pins.
+        set net [odb::dbNet_create $block ${name}_y]
         set sum_x 0
         set sum_y 0
         foreach member $members {

@@ -188,3 +188,17 @@ So the short stacks triple the drop inside the macro grid. At the 2 mW that
 the requirements count, the macro's share would scale to about 10 mV (1.7%),
 below the cells' 1.9%, but that is a scaling, not a measurement. Sign-off's
 ``ir`` check, with its own power, decides; it has not run.
+
+Net names
+~~~~~~~~~
+
+``make scan-shift SCAN_DB=build/flow/5_2_route.odb`` failed: Icarus rejected
+the netlist written from the routed database, since the scan_en tree of
+``flow/resize.tcl`` gave each of its nets the name of the buffer that drives
+it (``scan_en_tree_0_0`` is both). The same clash made the extraction's SPEF
+name those nets' nodes as pins of the buffers, and OpenSTA could not place
+them (``STA-1652`` in ``5_2_route.log``), so the scan_en tree's wires carry no
+parasitics in the figures above. ``flow/resize.tcl`` now names the nets
+apart, and ``flow/finish.tcl`` renames any net that shares an instance's name
+before it writes the netlist. On ``5_2_route`` of t16 that rename covers 958
+nets. The scan shift has not run on a routed netlist yet.
