@@ -82,6 +82,11 @@ Open:
   and the whole sign-off run (`make signoff`) on the routed database of run
   t16. Its flow timing misses setup by 50.5 ps at SS, on window slot commands
   launched by the latest register clocks, and hold by 12.2 ps at FF;
+- the scan shift (`make scan-shift`) failed on the routed database of run
+  t16: its scan_en tree named 958 nets as their buffers, which Icarus rejects
+  and which left those nets without parasitics in the flow's timing. The tree
+  and the final netlist now name them apart (fe3a147); the check has not run
+  again;
 - the macro grid's via stacks: full stacks from M5 to M8 closed about 30% of
   the M6 tracks across each macro column, which the global router does not
   count, and the detailed route of run t10 stalled there. Since 0d91a22 the
