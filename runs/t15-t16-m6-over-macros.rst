@@ -202,3 +202,24 @@ parasitics in the figures above. ``flow/resize.tcl`` now names the nets
 apart, and ``flow/finish.tcl`` renames any net that shares an instance's name
 before it writes the netlist. On ``5_2_route`` of t16 that rename covers 958
 nets. The scan shift has not run on a routed netlist yet.
+
+ECO stage, started
+~~~~~~~~~~~~~~~~~~
+
+``make eco`` (``flow/eco.tcl``) started on ``5_2_route`` with fourteen threads
+and its extracted SPEF. Its log, as far as it went before this record was
+written:
+
+- clock edges: three passes moved 3 buffers, upsized 24, 12 and 4 drivers,
+  and split 17;
+- ``repair_design``: 343 slew violations, 216 cells resized and 193 buffers
+  inserted on 341 nets;
+- setup repair on the extracted parasitics of the unchanged nets: 28
+  endpoints, from -50.5 ps to -9.1 ps at SS (TNS -23.6 ps), 293 cells resized;
+- the incremental global route then took the trunk rule off some clock nets
+  to ease congestion (``GRT-0273``, for example
+  ``u_port3.u_w_skid.spare_clk``).
+
+The stage had not reached its detailed route when the run ended, so there is
+no ``5_3_eco`` database and none of these figures has been routed or
+extracted.

@@ -81,7 +81,9 @@ Open:
 - the ECO stage, the final database, GDS, hand-off views, clock-layer report
   and the whole sign-off run (`make signoff`) on the routed database of run
   t16. Its flow timing misses setup by 50.5 ps at SS, on window slot commands
-  launched by the latest register clocks, and hold by 12.2 ps at FF;
+  launched by the latest register clocks, and hold by 12.2 ps at FF. The ECO
+  stage was started on it and repaired setup to -9.1 ps on the unchanged
+  nets' parasitics, but it had not routed its changes when the run ended;
 - the scan shift (`make scan-shift`) failed on the routed database of run
   t16: its scan_en tree named 958 nets as their buffers, which Icarus rejects
   and which left those nets without parasitics in the flow's timing. The tree
