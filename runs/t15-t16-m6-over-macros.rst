@@ -220,6 +220,8 @@ written:
   to ease congestion (``GRT-0273``, for example
   ``u_port3.u_w_skid.spare_clk``).
 
-The stage had not reached its detailed route when the run ended, so there is
+The stage then destroyed the wires of 7,803 nets whose pins had changed or
+moved, for the router to route again. It had not finished that detailed route
+when the run ended, so there is
 no ``5_3_eco`` database and none of these figures has been routed or
 extracted.
