@@ -122,7 +122,13 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "backend: $touched nets to route again"
-global_route -end_incremental -congestion_report_file [file join $report_dir 5_3_congestion.rpt]
+# The incremental route is capped and may end congested: uncapped, it was still in its
+# maze passes after 80 minutes on run t16's 7,803 nets, and the detailed router resolves
+# what it leaves. The database is saved with its guides, so that the detailed route can
+# start again from here.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file [file join $report_dir 5_3_congestion.rpt]
+save_stage 5_3_eco_grt
 
 set drc_report [file join $report_dir 5_3_eco_drc.rpt]
 set route_args [list -output_drc $drc_report -verbose 1]
