@@ -19,11 +19,63 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "flow: $renamed nets renamed apart from instances of the same name"
 
+# Dead port drivers
+# The RTL ties each scan_out low through a buffer, and the scan stitch of scan.tcl takes
+# the port over for its chain after placement. The tie and its buffer are left driving a
+# net that keeps the port's name and has no load. In the netlist that net and the port
+# are one name, so the tie fought every chain's output: the scan shift of run t16 read
+# X at each scan_out bit that should have been 1, and sign-off's structure check found
+# 16 nets with drivers that can fight. A net that bears a port's name without being on
+# that port, and has no load, goes with its driver and any tie cell behind it.
+set block [ord::get_db_block]
+set dead_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]] || [$block findBTerm [$net getName]] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      error "flow: net [$net getName] bears a port's name, is not on that port, and has loads"
+    }
+  }
+  lappend dead_nets $net
+}
+set dead_cells 0
+foreach net $dead_nets {
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  foreach inst $drivers {
+    set inputs [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    odb::dbInst_destroy $inst
+    incr dead_cells
+    # A net that only a tie cell now drives goes with the tie
+    foreach input $inputs {
+      set left [$input getITerms]
+      if {[llength [$input getBTerms]] || ![llength $left]} continue
+      set ties [lmap iterm $left {
+        expr {[string match TIE* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+      }]
+      if {[llength $ties] == [llength $left]} {
+        foreach tie $ties {
+          odb::dbInst_destroy $tie
+          incr dead_cells
+        }
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+  odb::dbNet_destroy $net
+}
+puts "flow: [llength $dead_nets] dead nets named as ports removed with $dead_cells cells"
+
 # Fill
 # Every free site gets a filler or a decap, so that the wells and rails run unbroken.
+# The filler takes the threshold flavour of its neighbours, so both flavours that repair
+# uses are offered (with LVT alone the placer stops at DPL-0050 on the SLVT cells).
 set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_L
+foreach flavour {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$flavour
+  }
 }
 filler_placement $fillers
 check_placement
