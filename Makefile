@@ -57,7 +57,8 @@ own-checks:
 	$(MAKE) -k scan-shift reset-x vt-hold check-derates clock-layers clock-layers-selftest
 
 signoff-run:
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D flow=$(FLOW_DIR) -D synth=$(FLOW_DIR)/1_synth.v \
+	  --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 
 clean:
 	rm -rf build/*

@@ -1,14 +1,16 @@
 include = "signoff/qrb.limits.toml"
 design = "design.json"
 
-# -D synth=FILE times another netlist, for an early run
+# -D synth=FILE times another netlist, for an early run; -D flow=DIR judges the
+# final database and GDS of another flow folder (make passes its FLOW_DIR)
 [vars]
 synth = "build/flow/1_synth.v"
+flow = "build/flow"
 
 [files]
 synth = "$synth"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,6 +32,11 @@ what = "constant_output"
 names = ["d2d_flit[79]", "d2d_flit[255]", "d2d_flit[254]", "d2d_flit[253]", "d2d_flit[252]",
          "d2d_flit[251]", "d2d_flit[250]", "d2d_flit[249]", "d2d_flit[248]"]
 reason = "reserved bits of the flit, driven 0 as doc/interface.rst (Flit format) specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["sb_resp[0]"]
+reason = "sb_resp is 0 (OKAY) or 2 (SLVERR) only, as doc/interface.rst (south edge) specifies, so bit 0 is driven 0"
 
 [[inserted]]
 hold = { scan_en = 0 }
