@@ -156,12 +156,25 @@ set split_nets [dict create]
 # move must gain 5 ps, and a tap takes no more loads once it drives the cap, so that the
 # groups don't pile up on one buffer.
 proc retap {groups taps} {
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 5} {incr round} {
     update_timing
     set arrivals [dict create]
     foreach scene {WC BC} {
       foreach tap $taps {
         dict set arrivals $scene [lindex $tap 0] [clock_arrival [lindex $tap 2] $scene]
+      }
+    }
+    # A group may hang on a net that is no tap, such as a twin that the transition pass
+    # split off after an earlier retap; it may stay there
+    set candidates $taps
+    foreach group $groups {
+      set net [[dict get $group input] getNet]
+      if {![dict exists $arrivals WC $net]} {
+        set output [$net getFirstOutput]
+        lappend candidates [list $net [pin_centre $output] [pin_of $output]]
+        foreach scene {WC BC} {
+          dict set arrivals $scene $net [clock_arrival [pin_of $output] $scene]
+        }
       }
     }
     # Offsets from tap to sinks, all measured before any move of this round, since each
@@ -177,13 +190,16 @@ proc retap {groups taps} {
       dict with group {
         set current [$input getNet]
         set best ""
-        foreach tap $taps {
+        foreach tap $candidates {
           set net [lindex $tap 0]
           set gap [distance [lindex $tap 1] [pin_centre $input]]
           if {$gap > 60.0 || ($net ne $current && [llength [$net getITerms]] > $::tap_fanout)} continue
           set cost [expr {abs([dict get $arrivals $scene $net] + $offset - $target) + 0.2 * $gap}]
+          # Each round asks more of a move, since every move retimes the taps that the
+          # others chose by (with a flat 5 ps, run t17 still moved 303 of 469 gates in
+          # its third round)
           if {$net eq $current} {
-            set cost [expr {$cost - 5.0}]
+            set cost [expr {$cost - 5.0 - 3.0 * $round}]
           }
           if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net]
@@ -238,6 +254,64 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Spread gated branches
+# Under a clock gate the tree builder makes a branch of its own, and where the gate's
+# registers lie far apart that branch has long wires: in run t16 a window slot's 78
+# registers lay up to 130 um apart, and its farthest leaves were clocked 80 ps after its
+# nearest (545 ps against a mean of 456 ps at SS, placement parasitics). Before the tree,
+# a gate whose registers span more than clone_span um (half perimeter) gets a twin on
+# the same clock, enable and test enable for the far half of them, and each half again,
+# until every gate's registers lie within the span. The twins are cells of the same
+# function on the same inputs, so the registers see the same gated clock.
+set clone_span 60.0
+proc clone_spread_gates {} {
+  set block [ord::get_db_block]
+  set work {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend work $inst
+    }
+  }
+  set clones 0
+  set skipped 0
+  while {[llength $work]} {
+    set inst [lindex $work 0]
+    set work [lrange $work 1 end]
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set plain 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![get_property [pin_of $iterm] is_register_clock]} {
+        set plain 0
+      }
+      lassign [pin_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= $::clone_span} continue
+    # A gate that drives anything but register clock pins is left to the tree builder
+    if {!$plain} {
+      incr skipped
+      continue
+    }
+    set twin [split_driver $inst clone]
+    if {$twin ne ""} {
+      incr clones
+      lappend work $inst $twin
+    }
+  }
+  puts "backend: $clones clock gate twins for spread registers, $skipped spread gates left whole"
+}
+clone_spread_gates
+detailed_placement
+estimate_parasitics -placement
 
 # Tree
 # The tree builder stops its H-tree at 15 sinks a branch unless the design has a fanout
@@ -471,8 +545,52 @@ dict for {name sinks} $gates {
 }
 puts [format "backend: %d gates clock port registers; mean register clock %.1f ps at SS" \
   [llength $port_groups] $mean_register]
-set groups [concat $groups $port_groups]
+# Every other gate
+# The tree builder hangs each gate where its clustering puts it, which clocked the tag
+# table's collapsed gates from 372 ps and the window slots' branches up to 490 ps on
+# average at SS in run t16, against a mean of 456 ps. Every other gate is moved the same
+# way, to the tap that brings its registers nearest the mean.
+set other_groups {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $gates [$inst getName]]} continue
+  set sinks [sinks_behind [[$inst findITerm GCLK] getNet]]
+  if {[llength $sinks]} {
+    lappend other_groups [dict create input [$inst findITerm CLK] sinks $sinks scene WC target $mean_register]
+  }
+}
+puts "backend: [llength $other_groups] other gates balanced against the mean"
+set groups [concat $groups $port_groups $other_groups]
 retap $groups $taps
+fix_transition
+retap $groups $taps
+
+# Early gates
+# A gate whose registers still come early, where no later tap lies in reach below the
+# fanout cap (the tag table's twins at 55 ps before the mean in run t17), gets a buffer
+# of its own ahead of its clock pin, up to two in a row.
+proc delay_early_gates {groups} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    update_timing
+    set added 0
+    foreach group $groups {
+      dict with group {
+        set inst [$input getInst]
+        if {$scene ne "WC" || ![string match ICG* [[$inst getMaster] getName]]} continue
+        if {$target - [mean_arrival $sinks WC] <= 15.0} continue
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list [pin_of $input]] \
+          -location [list [um $x] [um $y]] -buffer_name clkbuf_delay -net_name clknet_delay
+        [$input getNet] setSigType CLOCK
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+    puts "backend: delay pass $pass put a buffer ahead of $added early gates"
+    if {!$added} break
+  }
+}
+delay_early_gates $groups
 fix_transition
 
 foreach group $groups {
