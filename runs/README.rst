@@ -170,3 +170,23 @@ or fill.
      - 0 after 8 passes
      - 15,446.1 (``vt_hold`` on ``5_1_grt``)
      - ``t15-t16-m6-over-macros.rst``
+   * - t17
+     - t16's placement, gate twins and retap of every gate (work tree of fea6fe4)
+     - clock tree and repair (``4_cts``), not routed
+     - -22.2
+     - -122.4
+     - +9.0 at FF, +18.6 at SS
+     - not run
+     - not run
+     - not measured
+     - ``t17-t18-gate-twins.rst``
+   * - t18
+     - t16's placement, tree of 7c2b01f
+     - clock tree and repair (``4_cts``), not routed
+     - -21.3
+     - -181.3
+     - +9.0 at FF, +21.8 at SS
+     - not run
+     - not run
+     - not measured
+     - ``t17-t18-gate-twins.rst``
