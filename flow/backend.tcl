@@ -271,3 +271,18 @@ proc split_driver {inst {tag split}} {
   return $twin
 }
 set split_count 0
+
+# Layer capacity for global route, the same in the route and ECO stages
+# The datapath runs west to east on M2 to M4 and the ring crosses on M5, so the lower
+# layers keep a larger reserve for the detailed router. M6 keeps none: over the write
+# buffer columns the macros block M2 and M4, so every net that crosses them west to
+# east, the trunks of the window clocks among them, takes M6 there. With 0.2 on M6
+# global route left 282 overflows, all over bank 0, while M6 was 22% used overall
+# (run t9).
+proc layer_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M5 0.2
+  set_global_routing_layer_adjustment M6 0.0
+  set_global_routing_layer_adjustment M7 0.2
+}

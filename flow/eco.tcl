@@ -30,6 +30,7 @@ foreach net [$block getNets] {
   }
 }
 
+layer_adjustments
 global_route -start_incremental
 
 # Slow clock edges on extracted wires

@@ -38,18 +38,8 @@ foreach net $trunks {
 }
 puts "backend: clock_trunk rule on [llength $trunks] nets"
 
-# Layer capacity
-# The datapath runs west to east on M2 to M4 and the ring crosses on M5, so the lower
-# layers keep a larger reserve for the detailed router. M6 keeps none: over the write
-# buffer columns the macros block M2 and M4, so every net that crosses them west to
-# east, the trunks of the window clocks among them, takes M6 there. With 0.2 on M6
-# global route left 282 overflows, all over bank 0, while M6 was 22% used overall
-# (run t9).
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M5 0.2
-set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.2
+# Layer capacity (layer_adjustments in backend.tcl)
+layer_adjustments
 
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file [file join $report_dir 5_1_congestion.rpt] -verbose
@@ -57,14 +47,20 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_initial
 
 # Repair on routed estimates
-repair_design -verbose
+# The routed wires of run t16 left 974 pins over the SDC's 90 ps data slew at SS (worst
+# 206.6 ps behind a hold buffer), repaired here on estimates with no margin. Slews get
+# a 20% margin, and a second pass after hold repair covers the hold buffers' loads.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_congestion_design.rpt]
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Hold at FF read 22 ps worse on the extracted wires of run t16 than on these estimates,
+# with a margin of 10 ps (-12.2 ps in the flow, -9.0 ps in sign-off).
+repair_timing -hold -hold_margin 15 -verbose
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_congestion_timing.rpt]
