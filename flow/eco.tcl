@@ -31,7 +31,6 @@ foreach net [$block getNets] {
 }
 
 layer_adjustments
-global_route -start_incremental
 
 # Slow clock edges on extracted wires
 # The limit is 60 ps. A driver whose loads see more than 55 ps at SS steps up its size
@@ -123,11 +122,15 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "backend: $touched nets to route again"
-# The incremental route is capped and may end congested: uncapped, it was still in its
-# maze passes after 80 minutes on run t16's 7,803 nets, and the detailed router resolves
-# what it leaves. The database is saved with its guides, so that the detailed route can
-# start again from here.
-global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+# Guides for every net come from a full global route after the repairs, in place of an
+# incremental one. The incremental route of run t16's 7,803 nets was still in its maze
+# passes after 80 minutes, and capped at 10 passes it then spent 2.5 hours taking the
+# trunk rule off clock nets one at a time; in run t19's route stage an incremental
+# route after hold repair ran over 30 minutes where a full route of every net took
+# five. The untouched nets' wires stay in the database for the detailed router (this
+# form of the stage has not yet run on a routed database). Congestion left here is the
+# detailed router's to resolve, and the database is saved with its guides.
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file [file join $report_dir 5_3_congestion.rpt]
 save_stage 5_3_eco_grt
 

@@ -51,9 +51,12 @@ report_stage 5_1_grt_initial
 # 206.6 ps behind a hold buffer), repaired here on estimates with no margin. Slews get
 # a 20% margin, and a second pass after hold repair covers the hold buffers' loads.
 repair_design -slew_margin 20 -cap_margin 10 -verbose
-global_route -start_incremental
+# After each repair the placement is legalised and the whole design routed again. The
+# incremental route (-start_incremental, -end_incremental) took over 30 minutes in its
+# maze passes after the second repair of run t19, where a full route of every net took
+# five.
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_congestion_design.rpt]
+global_route -congestion_iterations 30 -congestion_report_file [file join $report_dir 5_1_congestion_design.rpt]
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
@@ -61,9 +64,8 @@ repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
 # with a margin of 10 ps (-12.2 ps in the flow, -9.0 ps in sign-off).
 repair_timing -hold -hold_margin 15 -verbose
 repair_design -slew_margin 20 -cap_margin 10 -verbose
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_congestion_timing.rpt]
+global_route -congestion_iterations 30 -congestion_report_file [file join $report_dir 5_1_congestion_timing.rpt]
 check_placement
 
 # Antennas
