@@ -190,3 +190,13 @@ or fill.
      - not run
      - not measured
      - ``t17-t18-gate-twins.rst``
+   * - t19
+     - clean checkout of f180cc1 (gate twins, seven-row stacks, slew margin)
+     - clock tree and repair (``4_cts``); global route running again
+     - -0.8
+     - -1.6
+     - +8.6 at FF, +23.0 at SS
+     - 0 (first global route)
+     - not run
+     - 13,276.7 (placement)
+     - ``t19-clean-rebuild.rst``

@@ -1,0 +1,91 @@
+Run t19: the whole flow again from a clean checkout
+===================================================
+
+Run t19 is ``make signoff FLOW_THREADS=14 THREADS=14 RECORD=1`` on a clean
+checkout, on a new machine, from synthesis on. It takes what runs t16 to t18
+left to change (``t16-final-signoff.rst``, ``t17-t18-gate-twins.rst``):
+
+- the clock tree of 7c2b01f: clock gate twins over spread registers, and every
+  gate balanced against the mean register clock;
+- seven rows of cuts in every via stack from M5 to M8, in the core grid and
+  over the macros (77f0ef1), against full stacks in the core and three rows
+  over the macros in run t16;
+- in the route stage, electrical repair with a 20% slew margin and 10% load
+  margin, a second electrical repair after hold repair, and 15 ps of hold
+  margin in place of 10 (77f0ef1).
+
+Unlike run t16, whose placement came from run t11 with the grid swapped by a
+script, every stage of t19 ran from ``make`` at fourteen threads.
+
+Stage times::
+
+    synthesis                      6 min
+    floorplan to power grid        2 min
+    global placement (3_1_gpl)    31 min, mostly the timing mode's
+                                          single-thread repair_design
+    scan stitch, repair, legalise 10 min
+    clock tree (4_1_tree)         33 min
+    tree repair (4_2_cts_repair)  23 min
+
+Power grid
+----------
+
+A script of the run (not committed) listed the M6 and M7 shapes of every
+supply via in ``2_6_pdn``: the M6 pads are 0.50 and 0.52 um tall (957 each),
+under M6's maximum width of 0.64 um, where run t16's core stacks had pads as
+tall as the 1.6 um M8 straps. The DRC deck has not run on the new grid.
+
+Placement
+---------
+
+``3_place.rpt``: 93,878 cells without taps, cell area 13,276.7 um2, 57.9% of
+the core with the macros, setup +2.5 ps at SS with ideal clocks. Scan: 16
+chains of 848 or 847 flops. ``t19-place.png`` is its density map.
+
+Clock tree and repair
+---------------------
+
+``4_1_tree_summary.rpt`` and ``4_cts_summary.rpt`` (placement parasitics),
+against run t16's tree of the same stage::
+
+    figure                          tree SS   tree FF   repaired SS  repaired FF  t16 repaired SS
+    setup WNS (ps)                   -128.3     233.2          -0.8        233.2            -44.5
+    setup TNS (ps)                -32,769.6       0.0          -1.6          0.0           -941.1
+    hold WNS (ps)                     -75.3     -65.9         +23.0         +8.6            +11.2
+    register clock min (ps)           357.7     226.0         358.1        226.3            369.8
+    register clock max (ps)           464.6     297.0         464.6        297.0            544.8
+    clock transition (ps)              89.5      78.3          89.5         78.3            164.5
+    register clock spread (ps)        106.9      70.9         106.5         70.7            175.0
+
+The 1,989 port registers lie from -16.7 to +38.3 ps of the mean register clock
+at SS. The worst clock edge at SS is at the clock pin of a gate twin,
+``clkgate_clone_27``.
+
+Global route
+------------
+
+The stage split 24 clock drivers with slow edges and put 590 clock nets on the
+trunk rule. The first global route ended without overflow in five minutes::
+
+    M6              768008        149344           19.45%             0 /  0 /  0
+    Total          3932650       1584663           40.30%             0 /  0 /  0
+
+``5_1_grt_initial_summary.rpt`` (global-route estimates)::
+
+    figure                               SS         FF
+    setup WNS (ps)                    -66.6      246.5
+    setup TNS (ps)                  -2877.3        0.0
+    hold WNS (ps)                      -0.2       -7.7
+    register clock spread (ps)        112.1       67.8
+    clock transition (ps)             102.2       79.3
+
+The electrical repair with its margin found 2,049 slew misses and inserted
+2,194 buffers in 1,216 nets and resized 1,146 cells; setup then read -102.6 ps.
+Setup repair brought it to -30.7 ps (3 endpoints, on the arbiter's candidates
+and a write-buffer macro's data), and hold repair at a 15 ps margin left
++10.8 ps. The second electrical repair ended, but the incremental global route
+after it was still in FastRoute's maze passes (``mazeRouteMSMD`` under
+``updateDirtyRoutes``) 30 minutes later, and the stage was stopped. f180cc1
+routes the whole design again after each repair in place of the incremental
+route, in this stage and in the ECO stage, and the stage was started again
+from ``4_cts``.

@@ -21,40 +21,53 @@ committed floorplan, with its M6 and M7 wires and the clock nets.
 ## Results against targets
 
 Figures come from the bench and sign-off's function checks at commit 32f02d6
-(RTL freeze) and from run t16 (`runs/t15-t16-m6-over-macros.rst`): the
-placement of run t11 (RTL of 32f02d6) on the macro grid of 0d91a22, its clock
-tree, repair, global route and detailed route with the scripts of 25ed1b9.
-Timing is the flow's own, on OpenROAD's extraction of the routed wires
-(`5_2_route`), before the ECO stage; sign-off has not timed it. SRAM timing
-rests on the macro's typical-only Liberty, so every path through a macro is an
-estimate.
+(RTL freeze), and from the final database of run t16
+(`runs/t16-final-signoff.rst`): the detailed route of run t16
+(`runs/t15-t16-m6-over-macros.rst`) taken to fill, GDS and views without its
+ECO stage, with the own checks and the sign-off checks that finished before
+that session ended. Sign-off's timing audits and its verdict were not reached
+on it. SRAM timing and the supply drop rest on the macro's typical-only
+Liberty, so every path through a macro and the IR figure are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | write throughput | at least 13.6 GB/s | 13.602 GB/s | bench `workload`, 32f02d6 |
 | idle AR to flit | at most 10 cycles | 6 cycles | bench `credits,latency`, 32f02d6 |
-| setup at SS, 850 MHz, end of life | slack at least 0 | -50.5 ps, TNS -517.5 ps | run t16, detailed route, flow extraction |
-| hold at FF and SS | slack at least 0 | -12.2 ps at FF (TNS -48.8 ps), +11.3 ps at SS | run t16, detailed route, flow extraction |
-| clock transition | at most 60 ps, every corner | 175.7 ps at SS (on a twin that global route added), 107.3 ps at FF | run t16, detailed route |
-| register clock spread | under 40 ps (plan's aim) | 177.8 ps at SS, 120.3 ps at FF | run t16, detailed route |
-| outline | height 1.5 x width | 136.08 x 204.12 um, 1.500 | run t16, `vt_hold` and `check_floorplan` |
-| starting utilization | 52% | 51.98% | run t16, `vt_hold` |
-| SLVT share | at most 32% | 3.33% of cells | run t16, `vt_hold` on `5_1_grt` |
-| hold buffers | under 8% of cell area | 6.70% (10,301 buffers and delay cells) | run t16, `vt_hold` on `5_1_grt` |
+| setup at SS, 850 MHz, end of life | slack at least 0 | -50.5 ps in func, 28 endpoints, TNS -517.5 ps | run t16 final, sign-off `slack` |
+| hold at FF and SS | slack at least 0 | -9.0 ps at FF in func and shift, 6 endpoints | run t16 final, sign-off `slack` |
+| data slew | SDC's 90 ps | 974 pins over it at SS (206.6 ps), 113 at TT, 64 at FF | run t16 final, sign-off `electrical` |
+| clock transition | at most 60 ps, every corner | 175.7 ps at SS (223 pins over), 107.3 ps at FF (109 pins) | run t16 final, clock-layer report |
+| register clock spread | under 40 ps (plan's aim) | 177.8 ps at SS, 120.3 ps at FF | run t16 final, flow report |
+| clock trunks on M6 and M7 | all non-leaf clock nets | 69 of 570 nets with wire off M6 and M7 beyond pin access (worst 7.58 um on M4) | run t16 final, clock-layer report |
+| static IR drop | at most 3% per rail | 4.53% on VDD at a command macro, 3.16% on VSS (estimate, macros at the Liberty's 4.7 mW) | run t16 final, sign-off `ir` |
+| DRC | no violation | M6.W.2 205 markers and V7.M7.EN.1 41 markers at the core grid's via stacks, in 59 of 294 windows | run t16 final, sign-off `drc` |
+| outline | height 1.5 x width | 136.08 x 204.12 um, 1.500 | run t16 final, `vt_hold` |
+| starting utilization | 52% | 51.98% | run t16 final, `vt_hold` |
+| SLVT share | at most 32% | 3.33% of cells | run t16 final, `vt_hold` |
+| hold buffers | under 8% of cell area | 6.70% | run t16 final, `vt_hold` |
 | global route | no overflow | none, with no reserve on M6 | run t16 |
-| detailed route | no violation | none after 8 passes; no antenna violation | run t16 |
-| static IR drop | at most 3% per rail | estimate 3.9% on VDD at a command macro, with 4.7 mW a macro (the Liberty's) against the 2 mW counted; sign-off not run | run t16, flow analysis on `5_1_grt` |
-| clock trunks on M6 and M7 | all non-leaf clock nets | not measured: no final database | |
-| aging derates, 60 ps clock limit in the SDC | 1.11 late at SS, 1.09 clock at FF | 36 of 36 items measured as written | `make check-derates`, 1_synth of cfaed1c |
+| detailed route | no violation | none after 8 passes; no antenna violation | run t16, sign-off `routing`, `antenna` |
+| scan | 16 equal chains that shift | 16 chains of 847 or 848 flops, shift passes | run t16 final, `scan_shift` |
+| aging derates, 60 ps clock limit in the SDC | 1.11 late at SS, 1.09 clock at FF | 36 of 36 items measured as written | `make check-derates` |
 | size | about 50,000 instances | 79,313 synthesized cells and 10 macros | run t11 (synthesis of 32f02d6) |
 | mutants | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | signoff `mutants`, 32f02d6 |
 | coverage | 90% lines and branches | 100% (1,073 lines) and 100% (305 branches) | signoff `coverage`, 32f02d6 |
 
 ## Status
 
-The design is not signed off. Run t16 reached a detailed route without violations (`5_2_route`), but the ECO stage, the final database, GDS and hand-off views have not been made from it yet. No whole sign-off run
-has been made, and `signoff/pending` lists every check that needs the final
-database.
+The design is not signed off, and no whole sign-off run has reached its
+verdict. Run t16 was taken to a final database, GDS and hand-off views without
+its ECO stage; its own checks and most of sign-off's checks ran on it, and the
+session ended during the timing audits (`runs/t16-final-signoff.rst`).
+`signoff/pending` lists every miss measured there with its figure. The
+machine that held run t16's databases was replaced, so `make signoff` is
+running again from a clean checkout as run t19, with the fixes below.
+Run t19 (`runs/t19-clean-rebuild.rst`) reached the clock tree and its repair
+with setup -0.8 ps and hold +23.0 ps at SS and +8.6 ps at FF on placement
+parasitics, and register clocks spread over 106.5 ps at SS; its global route
+stage is running again with a full route after each repair (f180cc1), since
+the incremental route stalled. It has not reached detailed route, the final
+database or sign-off.
 
 RTL freeze is declared at 32f02d6. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -75,42 +88,37 @@ Closed:
 - the derate check (`make check-derates`);
 - global and detailed route of the frozen RTL without overflow or violation
   (run t16), once the macro grid's via stacks no longer close M6 over the
-  macro columns (0d91a22).
+  macro columns (0d91a22);
+- fill, GDS, hand-off views and the scan shift on a final database (run t16):
+  16 chains of 847 or 848 flops shift end to end once the RTL's tie cells on
+  the `scan_out` ports are removed (749b96b), and sign-off's `structure`,
+  `equiv`, `gatesim`, `crossings`, `placement`, `macros`, `grid`, `routing`,
+  `antenna`, `lvs` (traced), `parasitics`, `corners`, `power` and `rtl`
+  checks found nothing on it.
 
-Open:
-- the ECO stage, the final database, GDS, hand-off views, clock-layer report
-  and the whole sign-off run (`make signoff`) on the routed database of run
-  t16. Its flow timing misses setup by 50.5 ps at SS, on window slot commands
-  launched by the latest register clocks, and hold by 12.2 ps at FF. The ECO
-  stage was started on it and repaired setup to -9.1 ps on the unchanged
-  nets' parasitics, but it had not routed its changes when the run ended;
-- the scan shift (`make scan-shift`) failed on the routed database of run
-  t16: its scan_en tree named 958 nets as their buffers, which Icarus rejects
-  and which left those nets without parasitics in the flow's timing. The tree
-  and the final netlist now name them apart (fe3a147); the check has not run
-  again;
-- the macro grid's via stacks: full stacks from M5 to M8 closed about 30% of
-  the M6 tracks across each macro column, which the global router does not
-  count, and the detailed route of run t10 stalled there. Since 0d91a22 the
-  stacks over the macros have three rows of cuts. Run t16 took the new grid
-  onto run t11's placement by a script that swapped the supply shapes, which
-  matched the stage's own output shape for shape, so t16 does not repeat
-  exactly from `make`. The flow's supply analysis puts the worst drop at a
-  command macro, 3.9% with the Liberty's 4.7 mW a macro against 1.9% with full
-  stacks; the requirement counts 2 mW, and sign-off's `ir` has not run;
-- moving bank 1 to the east edge of the core, which widened the centre from 38
-  to 60 um, made the trial route worse, not better (run t15), and was not
-  kept;
-- the timing ECO stage on the routed database (`make eco`, `flow/eco.tcl`)
-  has not run on a routed database. It was tried only on the global-routed
-  database of run t9 with that stage's own parasitics in place of extracted
-  ones and without its router (setup -29.5 to +0.2 ps, hold at FF +5.1 ps;
-  `runs/t10-route-stall.rst`);
-- the clock tree of the frozen RTL: on the routed wires of run t16 one clock
-  edge at 175.7 ps at SS, and register clocks spread over 177.8 ps at SS, with
-  the window slot registers latest behind a buffer level under their gates.
-  The ECO stage moves, upsizes or splits slow clock drivers, but the spread
-  needs a change to the tree itself;
+Open (figures of run t16's final database unless a run is named):
+- setup -50.5 ps at SS in func (28 endpoints), window slot commands to the
+  arbiter's candidates, launched by the latest register clocks; hold -9.0 ps
+  at FF on six scan inputs. The clock tree of 7c2b01f (gate twins, every gate
+  balanced against the mean) cut the spread after the tree from 175.1 to
+  97.4 ps on run t16's placement (runs t17 and t18), and is in run t19;
+- the ECO stage: on run t16 its repairs reached -9.1 ps of setup, but its
+  incremental global route of 7,803 nets did not finish in 2.5 hours. Most
+  of those nets came from the repair of 974 slow data pins, which the route
+  stage now repairs with a 20% slew margin before the wires are drawn
+  (77f0ef1), so that the ECO stage has less to do;
+- data slews over the SDC's 90 ps (974 pins at SS);
+- clock transition over 60 ps (175.7 ps at SS) and 69 non-leaf clock nets with
+  wire off M6 and M7 (`clock_transition`, `clock_layers` in `signoff/pending`);
+- DRC: the core grid's full via stacks from M5 to M8 under the 1.6 um M8
+  straps drew 1.6 um tall M6 pads against a 0.64 um maximum width (M6.W.2,
+  205 markers) and 41 V7.M7.EN.1 markers. Since 77f0ef1 every such stack
+  has seven rows of cuts (M6 pads 0.50 and 0.52 um tall in run t19's grid);
+  the deck has not run on it;
+- IR drop 4.53% on VDD at a command macro, over 3% (estimate with the
+  Liberty's 4.7 mW a macro; the requirement counts 2 mW). The macro stacks
+  have seven rows of cuts in place of three since 77f0ef1;
+- the whole sign-off run, its timing audits and `runs/signoff.csv`;
 - the flow's port reference: the SDC is read before wires are estimated,
   since OpenSTA crashes when it is read with parasitics present, so the flow
   picks its reference register without wires, 34 ps from the mean on the t8b
@@ -124,9 +132,12 @@ Open:
   (`instance_count` in `signoff/pending`);
 - write throughput is 13.602 GB/s at the bench's seed, 0.002 GB/s above the
   requirement, so the margin rests on the run's random class mix;
-- the 60 ps clock transition is not checked by the sign-off command, since
-  OpenSTA holds a clock-path slew limit only on ideal clocks; the clock-layer
-  report (`make clock-layers`) measures it on the layout instead;
+- the 60 ps clock transition is measured by the clock-layer report
+  (`make clock-layers`) on the layout, since OpenSTA holds a clock-path slew
+  limit only on ideal clocks;
+- a whole `make signoff` from a clean checkout takes longer than one working
+  session: run t19 spent 31 minutes in timing-driven global placement and 33
+  in the clock tree, and run t16's detailed route took 130 minutes;
 - CI took 58 minutes on a clean checkout of 02705ba (with other runs on the
   same machine), against an aim of 20, because timing-driven global placement
   of the whole block takes most of it.
