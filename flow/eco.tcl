@@ -127,11 +127,12 @@ puts "backend: $touched nets to route again"
 # passes after 80 minutes, and capped at 10 passes it then spent 2.5 hours taking the
 # trunk rule off clock nets one at a time; in run t19's route stage an incremental
 # route after hold repair ran over 30 minutes where a full route of every net took
-# five. The untouched nets' wires stay in the database for the detailed router (this
-# form of the stage has not yet run on a routed database). Congestion left here is the
-# detailed router's to resolve, and the database is saved with its guides.
-global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file [file join $report_dir 5_3_congestion.rpt]
+# five. As in the route stage, the route is not timing-driven. The untouched nets'
+# wires stay in the database for the detailed router (this form of the stage has not
+# yet run on a routed database). Congestion left here is the detailed router's to
+# resolve, and the database is saved with its guides.
+global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
+  -congestion_report_file [file join $report_dir 5_3_congestion.rpt] -verbose
 save_stage 5_3_eco_grt
 
 set drc_report [file join $report_dir 5_3_eco_drc.rpt]

@@ -53,10 +53,13 @@ report_stage 5_1_grt_initial
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 # After each repair the placement is legalised and the whole design routed again. The
 # incremental route (-start_incremental, -end_incremental) took over 30 minutes in its
-# maze passes after the second repair of run t19, where a full route of every net took
-# five.
+# maze passes after the second repair of run t19, where the first full route of every
+# net took five. A full route after the first repair then also ran over 15 minutes,
+# and four stack samples all found its maze passes in OpenSTA's required times, called
+# for the slack of the timing-critical nets (CalculatePartialSlack). The routes after
+# a repair are therefore not timing-driven (-critical_nets_percentage 0).
 detailed_placement
-global_route -congestion_iterations 30 -congestion_report_file [file join $report_dir 5_1_congestion_design.rpt]
+global_route -congestion_iterations 30 -critical_nets_percentage 0 -congestion_report_file [file join $report_dir 5_1_congestion_design.rpt] -verbose
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
@@ -65,7 +68,7 @@ repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 detailed_placement
-global_route -congestion_iterations 30 -congestion_report_file [file join $report_dir 5_1_congestion_timing.rpt]
+global_route -congestion_iterations 30 -critical_nets_percentage 0 -congestion_report_file [file join $report_dir 5_1_congestion_timing.rpt] -verbose
 check_placement
 
 # Antennas
