@@ -191,8 +191,8 @@ or fill.
      - not measured
      - ``t17-t18-gate-twins.rst``
    * - t19
-     - clean checkout of f180cc1 (gate twins, seven-row stacks, slew margin)
-     - clock tree and repair (``4_cts``); global route running again
+     - clean checkout of 4d57723 with 77f0ef1 and f180cc1 (gate twins, seven-row stacks, slew margin)
+     - clock tree and repair (``4_cts``); the route stage stopped twice after its first route
      - -0.8
      - -1.6
      - +8.6 at FF, +23.0 at SS

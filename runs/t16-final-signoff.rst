@@ -6,7 +6,7 @@ taken to a final database without its ECO stage: the routed database was
 copied as ``5_3_eco``, and ``flow/finish.tcl`` of 749b96b (fill in both
 threshold flavours, dead port drivers removed) made ``6_final``, the GDS, the
 hand-off views and the layout picture. The own checks and ``signoff run`` were
-run on it with the configuration of 2ee7ebe. That session ended while the
+run on it with the configuration of 2ee7ebe. The run was cut off while the
 whole sign-off run was in its timing audits, so no verdict, ``report.json`` or
 ``runs/signoff.csv`` came of it; the figures below are from the checks that
 had finished, and from earlier ``--only`` runs of the same database. The
@@ -17,7 +17,7 @@ The ECO stage
 
 ``make eco`` on ``5_2_route`` repaired timing on the extracted wires (setup
 -9.1 ps at SS on the unchanged nets' parasitics) and left 7,803 nets to route
-again. Its incremental global route, in a session that had not routed
+again. Its incremental global route, in an OpenROAD session that had not routed
 globally itself, was still in its maze passes after 80 minutes; a second try
 capped at 10 congestion passes (4aaf72b) then took the trunk rule off clock
 nets one at a time (GRT-0273, 13 times) and was stopped after 2.5 hours. Most
@@ -83,7 +83,7 @@ at SS and -12.2 ps at FF, register clock spread 177.8 ps at SS and 120.3 ps at
 FF, and a supply drop of 3.93% on VDD and 2.76% on VSS.
 
 Not run: the timing audits of the whole run (``clocks``, ``sdc``,
-``constrained``, ``exceptions``) and ``record``, since the session ended
+``constrained``, ``exceptions``) and ``record``, since the run was cut off
 during them.
 
 What the next run takes

@@ -89,3 +89,19 @@ after it was still in FastRoute's maze passes (``mazeRouteMSMD`` under
 routes the whole design again after each repair in place of the incremental
 route, in this stage and in the ECO stage, and the stage was started again
 from ``4_cts``.
+
+Second try of the route stage
+-----------------------------
+
+The stage started again from ``4_cts`` with f180cc1. Its first global route
+and electrical repair repeated the first try's figures exactly (same setup,
+hold, spread and the same 2,049 slew misses, 2,194 buffers). The full global
+route after the repair was then still running after 15 minutes, against five
+for the first route. Four stack samples of the router, taken minutes apart,
+all stood in ``CalculatePartialSlack`` inside FastRoute's maze passes, that is
+in OpenSTA's required times for the slack of the timing-critical nets, and the
+log filled with EST-0026 (missing route to a pin), which the parasitic
+estimate prints for the partly routed nets. The routes after a repair are now
+not timing-driven (``-critical_nets_percentage 0``, in the route and ECO
+stages); that form has not run yet. The run was stopped with the second try
+still in that route, so run t19 has no global-routed database.

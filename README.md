@@ -25,7 +25,7 @@ Figures come from the bench and sign-off's function checks at commit 32f02d6
 (`runs/t16-final-signoff.rst`): the detailed route of run t16
 (`runs/t15-t16-m6-over-macros.rst`) taken to fill, GDS and views without its
 ECO stage, with the own checks and the sign-off checks that finished before
-that session ended. Sign-off's timing audits and its verdict were not reached
+the run was cut off. Sign-off's timing audits and its verdict were not reached
 on it. SRAM timing and the supply drop rest on the macro's typical-only
 Liberty, so every path through a macro and the IR figure are estimates.
 
@@ -58,16 +58,18 @@ Liberty, so every path through a macro and the IR figure are estimates.
 The design is not signed off, and no whole sign-off run has reached its
 verdict. Run t16 was taken to a final database, GDS and hand-off views without
 its ECO stage; its own checks and most of sign-off's checks ran on it, and the
-session ended during the timing audits (`runs/t16-final-signoff.rst`).
+run was cut off during the timing audits (`runs/t16-final-signoff.rst`).
 `signoff/pending` lists every miss measured there with its figure. The
-machine that held run t16's databases was replaced, so `make signoff` is
-running again from a clean checkout as run t19, with the fixes below.
+machine that held run t16's databases was replaced, so `make signoff` was
+started again from a clean checkout as run t19, with the fixes below.
 Run t19 (`runs/t19-clean-rebuild.rst`) reached the clock tree and its repair
 with setup -0.8 ps and hold +23.0 ps at SS and +8.6 ps at FF on placement
-parasitics, and register clocks spread over 106.5 ps at SS; its global route
-stage is running again with a full route after each repair (f180cc1), since
-the incremental route stalled. It has not reached detailed route, the final
-database or sign-off.
+parasitics, and register clocks spread over 106.5 ps at SS. Its first global
+route ended without overflow in five minutes, but each route after a repair,
+incremental or full, ran for over 15 minutes in the router's timing-driven
+maze passes, and the run was stopped there: run t19 has no global-routed
+database. The routes after a repair are no longer timing-driven (a151b65);
+that form has not run yet.
 
 RTL freeze is declared at 32f02d6. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -135,9 +137,10 @@ Open (figures of run t16's final database unless a run is named):
 - the 60 ps clock transition is measured by the clock-layer report
   (`make clock-layers`) on the layout, since OpenSTA holds a clock-path slew
   limit only on ideal clocks;
-- a whole `make signoff` from a clean checkout takes longer than one working
-  session: run t19 spent 31 minutes in timing-driven global placement and 33
-  in the clock tree, and run t16's detailed route took 130 minutes;
+- a whole `make signoff` from a clean checkout takes about eight hours: run
+  t19 spent 31 minutes in timing-driven global placement and 56 in the clock
+  tree and its repair, run t16's route stage took 55 minutes and its detailed
+  route 130, and the whole sign-off run over an hour;
 - CI took 58 minutes on a clean checkout of 02705ba (with other runs on the
   same machine), against an aim of 20, because timing-driven global placement
   of the whole block takes most of it.
