@@ -140,7 +140,8 @@ Open (figures of run t16's final database unless a run is named):
 - a whole `make signoff` from a clean checkout takes about eight hours: run
   t19 spent 31 minutes in timing-driven global placement and 56 in the clock
   tree and its repair, run t16's route stage took 55 minutes and its detailed
-  route 130, and the whole sign-off run over an hour;
+  route 130, and the whole sign-off run of run t16 had not ended after 45
+  minutes in its timing audits;
 - CI took 58 minutes on a clean checkout of 02705ba (with other runs on the
   same machine), against an aim of 20, because timing-driven global placement
   of the whole block takes most of it.
