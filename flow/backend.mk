@@ -50,8 +50,15 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKE
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_TCL)
 	$(call flow_stage,eco,5_3_eco)
 
-$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(BACKEND_TCL)
-	$(call flow_stage,finish,6_final)
+# FINISH_FROM=5_2_route finishes the detailed route without the ECO stage, for a
+# sign-off run of the routed database while the ECO stage runs in another folder.
+FINISH_FROM ?= 5_3_eco
+ifeq ($(filter $(FINISH_FROM),5_3_eco 5_2_route),)
+$(error FINISH_FROM must be 5_3_eco or 5_2_route, not '$(FINISH_FROM)')
+endif
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(BACKEND_TCL)
+	$(call flow_stage,finish,6_final,QRB_FINISH_FROM=$(FINISH_FROM))
 
 # Stream
 # The technology file names its LEFs relative to the DEF's folder, else the GDS loses

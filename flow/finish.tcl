@@ -1,7 +1,16 @@
 # Fill, final database, DEF and netlist, and the final reports
 source [file dirname [info script]]/backend.tcl
 
-load_stage 5_3_eco
+# The ECO stage's database, or the detailed route's where make's FINISH_FROM names it
+set finish_from 5_3_eco
+if {[info exists ::env(QRB_FINISH_FROM)] && $::env(QRB_FINISH_FROM) ne ""} {
+  set finish_from $::env(QRB_FINISH_FROM)
+}
+if {$finish_from ni {5_3_eco 5_2_route}} {
+  error "flow: finish starts from 5_3_eco or 5_2_route, not $finish_from"
+}
+puts "flow: finish from $finish_from"
+load_stage $finish_from
 
 # Names
 # Verilog forbids a net and an instance of one name in a module. The scan_en tree of

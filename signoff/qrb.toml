@@ -1,5 +1,7 @@
 include = "signoff/qrb.limits.toml"
 design = "design.json"
+# 94,000 cells and ten macros: every tool of the run gets four times its time-out
+patience = 4
 
 # -D synth=FILE times another netlist, for an early run; -D flow=DIR judges the
 # final database and GDS of another flow folder (make passes its FLOW_DIR)
