@@ -20,9 +20,10 @@ VIEWS = $(VIEWS_DIR)/qrb.gds $(VIEWS_DIR)/qrb.v $(VIEWS_DIR)/qrb.lef \
         $(foreach corner,$(CORNERS),$(VIEWS_DIR)/qrb_$(corner).lib $(VIEWS_DIR)/qrb_$(corner).spef $(VIEWS_DIR)/qrb_$(corner).sdc) \
         $(foreach edge,$(EDGES),$(VIEWS_DIR)/pins_$(edge).csv)
 
-.PHONY: congestion cts groute route eco finish gds views clock-layers clock-layers-selftest backend-clean
+.PHONY: congestion cts grt-repair groute route eco finish gds views clock-layers clock-layers-selftest backend-clean
 
 cts: $(FLOW_DIR)/4_cts.odb
+grt-repair: $(FLOW_DIR)/5_1_repair.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
@@ -41,7 +42,10 @@ $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(BACKEND_TCL)
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb flow/cts_repair.tcl $(BACKEND_TCL)
 	$(call flow_stage,cts_repair,4_2_cts_repair)
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(BACKEND_TCL)
+$(FLOW_DIR)/5_1_repair.odb: $(FLOW_DIR)/4_cts.odb flow/grt_repair.tcl $(BACKEND_TCL)
+	$(call flow_stage,grt_repair,5_1_repair)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_repair.odb flow/global_route.tcl $(BACKEND_TCL)
 	$(call flow_stage,global_route,5_1_grt)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_TCL)
