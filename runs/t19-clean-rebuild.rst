@@ -105,3 +105,52 @@ estimate prints for the partly routed nets. The routes after a repair are now
 not timing-driven (``-critical_nets_percentage 0``, in the route and ECO
 stages); that form has not run yet. The run was stopped with the second try
 still in that route, so run t19 has no global-routed database.
+
+Third try of the route stage
+----------------------------
+
+The stage started again from ``4_cts`` with a151b65, whose routes after a
+repair are not timing-driven, and ran 109 minutes (6,546 s) at fourteen
+threads. The first route and the first electrical repair repeated the earlier
+figures. Where the time went:
+
+- the first electrical repair (2,049 slew misses, 2,194 buffers) took about 35
+  minutes; stack samples found it in FastRoute's runs under
+  ``updateDirtyRoutes``, the incremental update of the global-route
+  parasitics after each repaired net;
+- the full route after it ended in 3 minutes 18 seconds (GRT-0303) with no
+  overflow: 41.65% of the capacity in use, 1,136,889 um of wire;
+- on that route setup read -299.8 ps at SS (351 endpoints), against -102.6 ps
+  on the first try's timing-driven incremental route: the arbiter's candidate
+  paths lost their short routes. Setup repair (939 threshold swaps, 37
+  upsizes, 17 buffers removed and 7 inserted) left -23.4 ps on 3 endpoints
+  (``u_arbiter.candidate[1]``), against -30.7 ps on the first try;
+- hold repair at a 15 ps margin (2,549 endpoints under it) added 1.0% of area
+  and left +10.8 ps, again in FastRoute's incremental updates, about 30
+  minutes;
+- the second electrical repair found 693 slew misses and inserted 510 buffers
+  in 370 nets;
+- the last full route then overflowed by one track in 17 gcells (M2 7, M4 1,
+  M6 8, M7 1; 43.26% in use, 1,176,627 um), the router advised less reserve
+  (GRT-0704) and stopped the stage (GRT-0116). Every one of the 17 gcells lies
+  within x 6.3 to 10.3 um and y 0 to 19.4 um, at the west edge beside
+  ``u_port3``'s write skid buffer and the ``axi3`` write-data pins.
+
+Nothing of that stage was saved. 1f73820 splits the stage: ``grt_repair.tcl``
+does the trunk rule, the routes and the repairs and saves ``5_1_repair``
+before the last route; ``global_route.tcl`` draws that route and repairs
+antennas. If the last route overflows at the stage's capacities it is drawn
+once more with 0.40 of reserve on M2 and 0.16 on M4 and M5, in place of 0.45
+and 0.2; overflow after that stops the stage. The repair stage is
+deterministic at fourteen threads, so its fourth try repeats the third up to
+the last route.
+
+Supply drop of the seven-row stacks, flow estimate
+--------------------------------------------------
+
+A scratch script (not committed) ran the flow's ``analyze_power_grid`` on
+``4_cts`` at the slow corner, with placement parasitics and the power of the
+flow's default activity, as ``flow/finish.tcl`` does on the final database:
+VDD 2.35% (14.8 mV), VSS 2.29% (14.4 mV). On run t16's three-row macro stacks
+the same analysis of the final database read 3.93% and 2.76%, and sign-off
+read 4.53% and 3.16%. Sign-off has not read the new grid.
