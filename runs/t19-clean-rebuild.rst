@@ -114,7 +114,7 @@ repair are not timing-driven, and ran 109 minutes (6,546 s) at fourteen
 threads. The first route and the first electrical repair repeated the earlier
 figures. Where the time went:
 
-- the first electrical repair (2,049 slew misses, 2,194 buffers) took about 35
+- the first electrical repair (2,049 slew misses, 2,194 buffers) took about 32
   minutes; stack samples found it in FastRoute's runs under
   ``updateDirtyRoutes``, the incremental update of the global-route
   parasitics after each repaired net;
