@@ -141,9 +141,18 @@ does the trunk rule, the routes and the repairs and saves ``5_1_repair``
 before the last route; ``global_route.tcl`` draws that route and repairs
 antennas. If the last route overflows at the stage's capacities it is drawn
 once more with 0.40 of reserve on M2 and 0.16 on M4 and M5, in place of 0.45
-and 0.2; overflow after that stops the stage. The repair stage is
-deterministic at fourteen threads, so its fourth try repeats the third up to
-the last route.
+and 0.2; overflow after that stops the stage.
+
+Fourth try of the route stage
+-----------------------------
+
+``make groute`` with 1f73820, from ``4_cts`` at fourteen threads. The first
+route and the first electrical repair repeated the third try's figures, but
+the route after that repair did not: 1,638,377 of capacity in use and
+1,137,627 um of wire, against 1,637,962 and 1,136,889 um, and setup before
+the setup repair read -313.8 ps on 342 endpoints, against -299.8 ps on 351.
+The stages before this one repeated exactly at fourteen threads; this route
+did not, so the stage's later figures are its own.
 
 Supply drop of the seven-row stacks, flow estimate
 --------------------------------------------------
