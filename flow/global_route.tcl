@@ -10,12 +10,13 @@ layer_adjustments
 pin_access
 
 # The route is not timing-driven, as after each repair in grt_repair.tcl. Run t19's
-# route after the hold and second electrical repairs overflowed by one track in 17
-# gcells (M2 7, M4 1, M6 8, M7 1), all at the west edge beside u_port3's write skid
-# buffer and the axi3 write-data pins, where the route before them had none, and the
-# router advised less reserve (GRT-0704). If the route overflows at the stage's
-# capacities, it is drawn again once with the reserve on M2 at 0.40 and on M4-M5 at
-# 0.16 in place of 0.45 and 0.2; overflow after that stops the stage.
+# route after the hold and second electrical repairs overflowed at the stage's
+# capacities, in 17 gcells on its third try and 97 (139 tracks) on its fourth, all
+# within 13 um of the west edge and 23 um of the south, beside u_port3's write skid
+# buffer and the axi3 write-data pins, where the route before those repairs had none;
+# the router advised less reserve (GRT-0704). Such a route is drawn again once with
+# the reserve on M2 at 0.40 and on M4-M5 at 0.16 in place of 0.45 and 0.2, which
+# routed the fourth try with no overflow; overflow after that stops the stage.
 set route_args [list -congestion_iterations 30 -critical_nets_percentage 0 -verbose]
 if {[catch {global_route {*}$route_args -congestion_report_file [file join $report_dir 5_1_congestion_timing.rpt]} message]} {
   puts "backend: the last route overflowed ($message); routing again with less reserve on M2 and M4-M5"

@@ -163,3 +163,52 @@ flow's default activity, as ``flow/finish.tcl`` does on the final database:
 VDD 2.35% (14.8 mV), VSS 2.29% (14.4 mV). On run t16's three-row macro stacks
 the same analysis of the final database read 3.93% and 2.76%, and sign-off
 read 4.53% and 3.16%. Sign-off has not read the new grid.
+
+The repair stage (``5_1_repair``) took 107 minutes (6,439 s). Setup repair
+(986 threshold swaps, 31 upsizes, 20 buffers removed, 12 inserted, one clone)
+left -12.2 ps on 5 endpoints (``u_arbiter.candidate[3]``); hold repair at the
+15 ps margin (2,529 endpoints under it) added 1.0% of area and left +5.5 ps
+within the margin; the second electrical repair found 702 slew misses and
+inserted 538 buffers in 390 nets.
+
+``global_route.tcl`` took 22 minutes (1,349 s). Its route at the stage's
+capacities overflowed by 139 tracks in 97 gcells (M2 39, M4 26, M6 74), every
+one within x 6.3 to 12.5 um and y 0 to 22.2 um of the core's south-west corner,
+as on the third try. Drawn again with 0.40 of reserve on M2 and 0.16 on M4 and
+M5, it routed in 2 minutes 36 seconds with no overflow::
+
+    M2              488012        266545           54.62%             0 /  0 /  0
+    M3              738078        514682           69.73%             0 /  0 /  0
+    M4              758526        235942           31.11%             0 /  0 /  0
+    M5              768973        389678           50.68%             0 /  0 /  0
+    M6              768008        150846           19.64%             0 /  0 /  0
+    M7              601960        122863           20.41%             0 /  0 /  0
+    Total          4123557       1680556           40.76%             0 /  0 /  0
+
+1,165,329 um of wire; antenna check clean. ``5_1_grt_summary.rpt``
+(global-route estimates)::
+
+    figure                               SS         FF
+    setup WNS (ps)                    -65.1      248.7
+    setup TNS (ps)                   -343.0        0.0
+    hold WNS (ps)                      -1.1       -7.7
+    hold TNS (ps)                      -1.1      -18.1
+    register clock spread (ps)        111.8       67.4
+    clock transition (ps)             102.3       52.5
+
+Setup lost 53 ps from the repair's -12.2 ps to the last route: that route is
+drawn afresh and not timing-driven, so the nets that the repair judged on the
+route before it took other ways. The worst path runs from
+``u_flit_out.credit_in`` through 36 cells, three of them buffers that the
+electrical repair put on long wires, to ``u_arbiter.candidate[1]``. Hold at
+FF is -7.7 ps on the estimates. The ECO stage repairs both on the extracted
+wires.
+
+The south-west corner is where the ``axi3`` port's pins enter on M4 and the
+south edge's sideband pins on M5, beside ``u_port3``'s skid buffers; the route
+before the hold and second electrical repairs had no overflow there, so the
+1,000 or so cells that those repairs added around it fill the last tracks.
+Less reserve on M2 and M4 gives the detailed router less room there; whether
+it routes clean is the detailed route's answer.
+
+Detailed route started at 23:27 from ``5_1_grt`` with fourteen threads.
