@@ -207,7 +207,8 @@ wires.
 The south-west corner is where the ``axi3`` port's pins enter on M4 and the
 south edge's sideband pins on M5, beside ``u_port3``'s skid buffers; the route
 before the hold and second electrical repairs had no overflow there, so the
-1,000 or so cells that those repairs added around it fill the last tracks.
+hold buffers and the 538 buffers of the second electrical repair are the
+likely cause; how many of them stand in that corner has not been counted.
 Less reserve on M2 and M4 gives the detailed router less room there; whether
 it routes clean is the detailed route's answer.
 
