@@ -207,9 +207,14 @@ wires.
 The south-west corner is where the ``axi3`` port's pins enter on M4 and the
 south edge's sideband pins on M5, beside ``u_port3``'s skid buffers; the route
 before the hold and second electrical repairs had no overflow there, so the
-hold buffers and the 538 buffers of the second electrical repair are the
-likely cause; how many of them stand in that corner has not been counted.
-Less reserve on M2 and M4 gives the detailed router less room there; whether
+repairs of this stage add to a corner that was already full. A scratch
+script (not committed) summed the cells whose origin lies within 13 um of the
+west edge and 23 um of the south edge (299 um2 with the strip outside the
+core): 175.5 um2 in ``3_place``, 259.6 um2 in ``4_cts`` and 263.5 um2 in
+``5_1_grt``. The tree's repair put 566 hold buffers there, which drive
+``u_port3.u_w_skid.main_data`` data inputs (133 loads), the scan inputs of
+``u_w_skid.spare_data`` and ``main_data`` (68 and 41), ``u_aw_skid`` and the
+input buffers of the ``axi3`` pins. Less reserve on M2 and M4 gives the detailed router less room there; whether
 it routes clean is the detailed route's answer.
 
 Detailed route started at 23:27 from ``5_1_grt`` with fourteen threads.
