@@ -64,12 +64,17 @@ machine that held run t16's databases was replaced, so `make signoff` was
 started again from a clean checkout as run t19, with the fixes below.
 Run t19 (`runs/t19-clean-rebuild.rst`) reached the clock tree and its repair
 with setup -0.8 ps and hold +23.0 ps at SS and +8.6 ps at FF on placement
-parasitics, and register clocks spread over 106.5 ps at SS. Its first global
-route ended without overflow in five minutes, but each route after a repair,
-incremental or full, ran for over 15 minutes in the router's timing-driven
-maze passes, and the run was stopped there: run t19 has no global-routed
-database. The routes after a repair are no longer timing-driven (a151b65);
-that form has not run yet.
+parasitics, and register clocks spread over 106.5 ps at SS. Its route stage
+ran four times: twice its routes after a repair stalled in the router's
+timing-driven maze passes, and once its last route overflowed. The stage is
+now in two (1f73820): `5_1_repair` (routes and repairs, 107 minutes) and
+`5_1_grt` (the last route, drawn a second time with less reserve on M2 and
+M4-M5 when it overflows, and antenna repair, 22 minutes). On its fourth try
+the last route overflowed by 139 tracks, all in the core's south-west corner,
+where the tree's hold repair had put 566 buffers beside `u_port3`'s skid
+buffers, and routed with no overflow at the second draw. Setup on its
+estimates is -65.1 ps at SS and hold -7.7 ps at FF, left to the ECO stage.
+Its detailed route is the next stage.
 
 RTL freeze is declared at 32f02d6. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -119,7 +124,10 @@ Open (figures of run t16's final database unless a run is named):
   the deck has not run on it;
 - IR drop 4.53% on VDD at a command macro, over 3% (estimate with the
   Liberty's 4.7 mW a macro; the requirement counts 2 mW). The macro stacks
-  have seven rows of cuts in place of three since 77f0ef1;
+  have seven rows of cuts in place of three since 77f0ef1; the flow's own
+  analysis of run t19's `4_cts` (placement parasitics) reads 2.35% on VDD and
+  2.29% on VSS, where the same analysis read 3.93% and 2.76% on run t16's
+  final database. Sign-off has not read the new grid;
 - the whole sign-off run, its timing audits and `runs/signoff.csv`;
 - the flow's port reference: the SDC is read before wires are estimated,
   since OpenSTA crashes when it is read with parasitics present, so the flow
@@ -138,13 +146,20 @@ Open (figures of run t16's final database unless a run is named):
   (`make clock-layers`) on the layout, since OpenSTA holds a clock-path slew
   limit only on ideal clocks;
 - a whole `make signoff` from a clean checkout takes about eight hours: run
-  t19 spent 31 minutes in timing-driven global placement and 56 in the clock
-  tree and its repair, run t16's route stage took 55 minutes and its detailed
-  route 130, and the whole sign-off run of run t16 had not ended after 45
+  t19 spent 31 minutes in timing-driven global placement, 56 in the clock
+  tree and its repair and 129 in the route stage (107 of them in repairs whose
+  parasitics follow each change through the global router), run t16's
+  detailed route took 130, and the whole sign-off run of run t16 had not ended after 45
   minutes in its timing audits;
-- CI took 58 minutes on a clean checkout of 02705ba (with other runs on the
-  same machine), against an aim of 20, because timing-driven global placement
-  of the whole block takes most of it.
+- CI took 52 minutes on a clean clone of 1f73820 (with run t19's route stage
+  on the same machine), against an aim of 20, because timing-driven global
+  placement of the whole block takes most of it;
+- the core's south-west corner, where the `axi3` pins enter: the tree's hold
+  repair puts 566 hold buffers there (on `u_port3.u_w_skid`'s data and scan
+  inputs and the pins' input buffers), which took its cell area within 13 um
+  of the west edge and 23 um of the south from 175.5 to 259.6 um2, and the
+  route stage's last route overflowed there until drawn with less reserve on
+  M2 and M4-M5 (run t19).
 
 ## Building and testing
 
