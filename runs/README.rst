@@ -200,3 +200,13 @@ or fill.
      - not run
      - 13,276.7 (placement)
      - ``t19-clean-rebuild.rst``
+   * - t19, route stage
+     - ``4_cts`` of t19, route stage of 1f73820 (fourth try)
+     - global route (``5_1_grt``); detailed route stopped before its end
+     - -65.1
+     - -343.0
+     - -7.7 at FF, -1.1 at SS
+     - 0 at the second draw of the last route (139 at the first)
+     - not finished
+     - 15,787.7 (111,663 cells)
+     - ``t19-clean-rebuild.rst``
