@@ -217,4 +217,33 @@ core): 175.5 um2 in ``3_place``, 259.6 um2 in ``4_cts`` and 263.5 um2 in
 input buffers of the ``axi3`` pins. Less reserve on M2 and M4 gives the detailed router less room there; whether
 it routes clean is the detailed route's answer.
 
-Detailed route started at 23:27 from ``5_1_grt`` with fourteen threads.
+Detailed route
+--------------
+
+``make route`` started from ``5_1_grt`` with fourteen threads. Pin access took
+10.3 minutes. The router's passes, against run t16's::
+
+    pass  t19 violations  t16 violations  t19 elapsed (min)
+    0     43,912          37,770          23.2
+    1     13,258           7,018          27.2
+    2     11,930           5,317          24.1
+
+After pass 2 (``5_2_route.log``)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    369      0    354      0     62      0     65      0
+    EOL                  0    409      0    235      0    352      0     97      0     27      0      8
+    Metal Spacing      161    197      0    997      0    278      0     80      0    278      0     46
+    Recheck             15    255      0    160      0     22      0      6      0      1      0      0
+    Rect Only            0      0      0      0      0      0      0      0      0     84      0     62
+    Short                0    637     38    395      5    657     19    129      2    161      5     14
+    eolKeepOut           0   2016      0    764      0   1778      0    510      0    150      0     30
+
+The route was stopped in pass 3, about 95 minutes in, so run t19 has no
+detailed-routed database. Its passes fell more slowly than run t16's: after
+pass 2 it had more than twice the violations, most of them end-of-line
+keep-outs and shorts on M2 and M4, with 146 "Rect Only" markers on M6 and M7,
+where only the clock trunks' wider wires run. Where the violations stand has
+not been mapped: no DRC report had been written when the route was stopped.
+The less reserve on M2 and M4 that the last global route took is one
+candidate cause, the south-west corner another.
