@@ -227,6 +227,8 @@ Detailed route
     0     43,912          37,770          23.2
     1     13,258           7,018          27.2
     2     11,930           5,317          24.1
+    3      4,146             238          15.2
+    4      3,030              10           8.8
 
 After pass 2 (``5_2_route.log``)::
 
@@ -239,9 +241,9 @@ After pass 2 (``5_2_route.log``)::
     Short                0    637     38    395      5    657     19    129      2    161      5     14
     eolKeepOut           0   2016      0    764      0   1778      0    510      0    150      0     30
 
-The route was stopped in pass 3, about 95 minutes in, so run t19 has no
-detailed-routed database. Its passes fell more slowly than run t16's: after
-pass 2 it had more than twice the violations, most of them end-of-line
+The route was stopped in pass 5, 110 minutes in, so run t19 has no
+detailed-routed database. Its passes fell more slowly than run t16's, which
+was clean after pass 7: after pass 2 it had more than twice the violations, most of them end-of-line
 keep-outs and shorts on M2 and M4, with 146 "Rect Only" markers on M6 and M7,
 where only the clock trunks' wider wires run. Where the violations stand has
 not been mapped: no DRC report had been written when the route was stopped.

@@ -74,8 +74,9 @@ the last route overflowed by 139 tracks, all in the core's south-west corner,
 where the tree's hold repair had put 566 buffers beside `u_port3`'s skid
 buffers, and routed with no overflow at the second draw. Setup on its
 estimates is -65.1 ps at SS and hold -7.7 ps at FF, left to the ECO stage.
-Its detailed route was stopped in its fourth pass with 11,930 violations
-after the third (5,317 in run t16), so run t19 has no routed database yet.
+Its detailed route was stopped in its sixth pass, 110 minutes in, with
+3,030 violations after the fifth (10 in run t16, which was clean after its
+eighth), so run t19 has no routed database yet.
 
 RTL freeze is declared at 32f02d6. Later RTL changes need a reason from a
 report, a review or a failing test.
