@@ -202,11 +202,11 @@ or fill.
      - ``t19-clean-rebuild.rst``
    * - t19, route stage
      - ``4_cts`` of t19, route stage of 1f73820 (fourth try)
-     - global route (``5_1_grt``); detailed route stopped before its end
+     - global route (``5_1_grt``); detailed route capped at 14 passes
      - -65.1
      - -343.0
      - -7.7 at FF, -1.1 at SS
      - 0 at the second draw of the last route (139 at the first)
-     - not finished
+     - 917 after the router's 14th pass, most in the south-west corner
      - 15,787.7 (111,663 cells)
      - ``t19-clean-rebuild.rst``

@@ -249,3 +249,59 @@ where only the clock trunks' wider wires run. Where the violations stand has
 not been mapped: no DRC report had been written when the route was stopped.
 The less reserve on M2 and M4 that the last global route took is one
 candidate cause, the south-west corner another.
+
+Detailed route, second try
+--------------------------
+
+``make route`` again from the same ``5_1_grt``, at fourteen threads, with
+``QRB_DROUTE_END_ITER=14`` so that the router stops after its fourteenth pass
+whatever is left. Its first five passes repeated the first try's counts
+exactly. The passes, with each pass's elapsed time and the threads that the
+router kept busy (its CPU time over elapsed time)::
+
+    pass  violations  elapsed (min)  busy threads
+    0     43,912      17.9           12.5
+    1     13,258      26.1           12.6
+    2     11,930      28.2           11.6
+    3      4,146      19.8           10.7
+    4      3,030      12.0            6.7
+    5      2,685      11.2            4.7
+    6      2,178       8.9            4.7
+    7      1,983      11.1            3.5
+    8      1,837      15.6            2.7
+    9      1,679      17.9            2.1
+    10     1,214      17.9            1.6
+    11     1,101      22.6            1.3
+    12       938      26.0            1.3
+    13       917      34.1            1.2
+
+After the fourteenth pass (``5_2_route.log``)::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0     42      0     27      0      3      0      3      0
+    EOL                 29      0     22      0     35      0      8      0      2      0      1
+    Metal Spacing       26      0     33      0     16      0      5      0      4      0      2
+    Rect Only            0      0      0      0      0      0      0      0      0      0      8
+    Short               91      6     48      0     62      1     11      1      7      0      0
+    eolKeepOut          93      0     81      0    189      0     42      0     16      0      3
+
+Where the violations stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router wrote its report after the tenth pass (``-drc_report_iter_step
+10``). A scratch script (not committed) binned its 1,214 markers by place:
+1,069 of them lie in one patch of 8 by 17 um, x 5.3 to 13.4 um and y 3.2 to
+19.9 um from the core's south-west corner, and 70 more in a patch of 3.3 by
+2.4 um at x 6.6 to 9.9 um, y 185.3 to 187.7 um, by the north-west corner; the
+other 75 are spread over the die. The south-west patch is where the last
+global route overflowed at the stage's capacities and where the tree's hold
+repair had put 566 buffers beside ``u_port3``'s skid buffers and the ``axi3``
+pins (above). That is also why the later passes took longer while their counts
+fell: each pass waits for the few workers whose boxes cover the patch, so from
+the eighth pass on fewer than three of the fourteen threads were busy.
+
+So the route does not fail for lack of tracks over the die, but for cells
+crowded into one corner. The next route needs that corner thinned before the
+tree's repair fills it: the AXI inputs' hold there comes from registers that the
+tree clocks later than the port's reference clock, and from scan inputs of
+registers that sit side by side with their chain neighbours.

@@ -74,9 +74,19 @@ the last route overflowed by 139 tracks, all in the core's south-west corner,
 where the tree's hold repair had put 566 buffers beside `u_port3`'s skid
 buffers, and routed with no overflow at the second draw. Setup on its
 estimates is -65.1 ps at SS and hold -7.7 ps at FF, left to the ECO stage.
-Its detailed route was stopped in its sixth pass, 110 minutes in, with
+Its first detailed route was stopped in its sixth pass, 110 minutes in, with
 3,030 violations after the fifth (10 in run t16, which was clean after its
-eighth), so run t19 has no routed database yet.
+eighth). The second, capped at fourteen passes, repeated those counts and
+fell to 1,101 violations after its twelfth pass; from the fifth pass on a
+few of the router's workers held each pass (22.6 minutes for the twelfth,
+with 1.3 threads busy of fourteen). It ended after its fourteenth pass with 917
+violations. Of the 1,214 markers after its tenth pass, 1,069 lie in one patch
+of 8 by 17 um at the core's south-west corner, where the tree's hold repair
+crowded the `axi3` port's registers, and 70 in a patch by the north-west
+corner, and 75 over the rest of the die. Finish, GDS, views and the
+whole sign-off run were not reached on run t19. The function checks of
+sign-off (`lock`, `design`, `bench`, `coverage`, `mutants`) passed again with
+signoff 1.6d on the frozen RTL.
 
 RTL freeze is declared at 32f02d6. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -131,6 +141,12 @@ Open (figures of run t16's final database unless a run is named):
   2.29% on VSS, where the same analysis read 3.93% and 2.76% on run t16's
   final database. Sign-off has not read the new grid;
 - the whole sign-off run, its timing audits and `runs/signoff.csv`;
+- the detailed route of run t19: 917 violations after fourteen passes
+  (capped), nearly all in the core's south-west corner beside `u_port3`'s
+  skid buffers, where the tree's hold repair put 566 buffers; the next route
+  needs that corner thinned before the tree's repair, by clocking the `axi3`
+  input registers no later than the port's reference clock or by keeping the
+  repair's buffers out of the patch (`runs/t19-clean-rebuild.rst`);
 - the flow's port reference: the SDC is read before wires are estimated,
   since OpenSTA crashes when it is read with parasitics present, so the flow
   picks its reference register without wires, 34 ps from the mean on the t8b
