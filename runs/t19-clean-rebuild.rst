@@ -300,6 +300,12 @@ pins (above). That is also why the later passes took longer while their counts
 fell: each pass waits for the few workers whose boxes cover the patch, so from
 the eighth pass on fewer than three of the fourteen threads were busy.
 
+The router's final report (``5_2_route_drc.rpt``, written after its
+post-processing) holds 780 markers: 736 in the south-west patch (x 2.8 to
+13.9 um, y 3.2 to 20.3 um), 29 in the north-west one and 15 elsewhere. The
+antenna check found no violation, and the stage saved ``5_2_route`` 5 hours
+8 minutes after it started.
+
 So the route does not fail for lack of tracks over the die, but for cells
 crowded into one corner. The next route needs that corner thinned before the
 tree's repair fills it: the AXI inputs' hold there comes from registers that the

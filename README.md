@@ -80,7 +80,8 @@ eighth). The second, capped at fourteen passes, repeated those counts and
 fell to 1,101 violations after its twelfth pass; from the fifth pass on a
 few of the router's workers held each pass (22.6 minutes for the twelfth,
 with 1.3 threads busy of fourteen). It ended after its fourteenth pass with 917
-violations. Of the 1,214 markers after its tenth pass, 1,069 lie in one patch
+violations, 780 markers in its final report, 736 of them in the core's
+south-west corner, and no antenna violation; `5_2_route` is saved. Of the 1,214 markers after its tenth pass, 1,069 lie in one patch
 of 8 by 17 um at the core's south-west corner, where the tree's hold repair
 crowded the `axi3` port's registers, and 70 in a patch by the north-west
 corner, and 75 over the rest of the die. Finish, GDS, views and the
