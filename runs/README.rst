@@ -202,10 +202,10 @@ or fill.
      - ``t19-clean-rebuild.rst``
    * - t19, route stage
      - ``4_cts`` of t19, route stage of 1f73820 (fourth try)
-     - global route (``5_1_grt``); detailed route capped at 14 passes
-     - -65.1
-     - -343.0
-     - -7.7 at FF, -1.1 at SS
+     - detailed route capped at 14 passes (``5_2_route``); figures on the flow's extraction
+     - -60.4
+     - -381.0
+     - -6.6 at FF, +5.8 at SS
      - 0 at the second draw of the last route (139 at the first)
      - 917 after the router's 14th pass, most in the south-west corner
      - 15,787.7 (111,663 cells)

@@ -306,6 +306,23 @@ post-processing) holds 780 markers: 736 in the south-west patch (x 2.8 to
 antenna check found no violation, and the stage saved ``5_2_route`` 5 hours
 8 minutes after it started.
 
+Timing on the flow's extraction of ``5_2_route`` (``5_2_route_summary.rpt``;
+the router's shorts are extracted as drawn)::
+
+    figure                               SS         FF
+    setup WNS (ps)                    -60.4      260.5
+    setup TNS (ps)                   -381.0        0.0
+    hold WNS (ps)                       5.8       -6.6
+    hold TNS (ps)                       0.0      -15.4
+    register clock spread (ps)        138.5       93.4
+    clock transition (ps)             117.9      126.4
+
+The worst setup path runs from ``u_flit_out.d2d_flit_valid`` to
+``u_arbiter.candidate[1]``, as on the global-route estimates (-65.1 ps). The
+slowest clock edge at both corners is on
+``clkbuf_5_8__f_u_port3.u_w_skid.spare_clk``, a leaf buffer of the same
+south-west corner.
+
 So the route does not fail for lack of tracks over the die, but for cells
 crowded into one corner. The next route needs that corner thinned before the
 tree's repair fills it: the AXI inputs' hold there comes from registers that the

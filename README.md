@@ -81,7 +81,11 @@ fell to 1,101 violations after its twelfth pass; from the fifth pass on a
 few of the router's workers held each pass (22.6 minutes for the twelfth,
 with 1.3 threads busy of fourteen). It ended after its fourteenth pass with 917
 violations, 780 markers in its final report, 736 of them in the core's
-south-west corner, and no antenna violation; `5_2_route` is saved. Of the 1,214 markers after its tenth pass, 1,069 lie in one patch
+south-west corner, and no antenna violation; `5_2_route` is saved. On the flow's extraction
+of it, setup is -60.4 ps at SS (TNS -381.0 ps) and hold -6.6 ps at FF,
+register clocks spread over 138.5 ps at SS, and the slowest clock edge
+(126.4 ps at FF) is on a leaf buffer of `u_port3.u_w_skid` in the same
+corner. Of the 1,214 markers after its tenth pass, 1,069 lie in one patch
 of 8 by 17 um at the core's south-west corner, where the tree's hold repair
 crowded the `axi3` port's registers, and 70 in a patch by the north-west
 corner, and 75 over the rest of the die. Finish, GDS, views and the
