@@ -328,3 +328,51 @@ crowded into one corner. The next route needs that corner thinned before the
 tree's repair fills it: the AXI inputs' hold there comes from registers that the
 tree clocks later than the port's reference clock, and from scan inputs of
 registers that sit side by side with their chain neighbours.
+
+Finish, views and sign-off by groups
+------------------------------------
+
+``make finish gds views FINISH_FROM=5_2_route`` took ``5_2_route`` to fill,
+``6_final``, the GDS and the hand-off views without the ECO stage (finish 548
+s, GDS 27 s). The flow's drop analysis of ``6_final`` reads 16.8 mV on VDD
+(2.67% of 0.63 V) and 16.1 mV on VSS (2.56%). The layout picture is
+``t19-route.png`` (``flow/image.tcl``, reduced to 16 colours with ImageMagick).
+
+There was no time left for one whole sign-off run, so ``signoff run`` ran in
+five ``--only`` groups side by side, each with its own ``--out``, on this
+database; no verdict and no ``runs/signoff.csv`` came of them::
+
+    lock design bench coverage mutants    PASS (29 of 30 and 20 of 20 mutants)
+    size structure crossings equiv
+    gatesim rtl                           PASS; frozen N/A
+    placement grid macros power           PASS; antenna N/A (the kit has no
+                                          antenna rules)
+    ir                                    the pending row qrb:ir has nothing
+                                          under it: the drop is within 3%
+    routing                               FAIL, 27 of 31 items: the router's
+                                          markers (Cut Short, CutSpacingTable,
+                                          EolKeepOut, SpacingEndOfLine ...),
+                                          nearly all at x 6 to 14, y 7 to 23 um
+    lvs (traced)                          FAIL: 75 shorts, the router's
+    drc                                   1 marker, V1.S.2 at (19.71, 138.07);
+                                          M6.W.2 and V7.M7.EN.1 gone
+    corners parasitics sdc constrained
+    exceptions                            PASS
+    slack                                 setup -60.4 ps func SS (29 of 28,346
+                                          endpoints, -381 ps), hold -3.7 ps FF
+                                          func and shift (3 endpoints, axi1_awaddr)
+    clocks                                port skew 64.0 ps at SS against
+                                          58.8 (u_port3.u_w_skid.spare_data[1]),
+                                          1 of 2,018 port registers
+    electrical                            slew over 90 ps: 800 pins at SS
+                                          (268.4 ps), 167 at TT, 71 at FF
+
+Own checks on ``6_final``: ``scan_shift`` PASS (16 chains, 847 to 848 flops),
+``reset_x`` PASS (22 outputs), ``vt_hold`` PASS (hold buffers 7.18% of cell
+area, SLVT 3.00% of cells, aspect 1.500, utilization 51.98%),
+``check-derates`` PASS (36 of 36). ``clock-layers`` FAIL: 142 clock faults,
+50 nets with wire off M6 and M7 beyond pin access, clock transition 117.9 ps
+at SS (95 pins over 60 ps) and 126.4 ps at FF (43 pins).
+``clock-layers-selftest`` FAIL: building its bad case stopped on a SPEF
+syntax error (STA-1670) in the case's own extraction, so the report's
+failure on a bad input was not seen on this database; not yet looked into.

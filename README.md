@@ -88,8 +88,15 @@ register clocks spread over 138.5 ps at SS, and the slowest clock edge
 corner. Of the 1,214 markers after its tenth pass, 1,069 lie in one patch
 of 8 by 17 um at the core's south-west corner, where the tree's hold repair
 crowded the `axi3` port's registers, and 70 in a patch by the north-west
-corner, and 75 over the rest of the die. Finish, GDS, views and the
-whole sign-off run were not reached on run t19. The function checks of
+corner, and 75 over the rest of the die. Run t19's routed database was then finished without the ECO stage, to GDS
+and views, and sign-off ran on it in five `--only` groups, since no time was
+left for one whole run: routing (the router's markers) and traced LVS (75
+shorts) fail, DRC leaves one V1.S.2 marker, setup is -60.4 ps at SS, hold
+-3.7 ps at FF, 800 pins exceed the 90 ps slew at SS, one port register's
+clock is 64.0 ps from the mean (limit 58.8), and the supply drop is within
+3%; the rest passed (`runs/t19-clean-rebuild.rst`). The clock-layer report
+fails (50 nets off M6 and M7, 126.4 ps clock transition) and its self-test
+could not build its bad case (STA-1670). The function checks of
 sign-off (`lock`, `design`, `bench`, `coverage`, `mutants`) passed again with
 signoff 1.6d on the frozen RTL.
 
