@@ -21,33 +21,32 @@ committed floorplan, with its M6 and M7 wires and the clock nets.
 ## Results against targets
 
 Figures come from the bench and sign-off's function checks at commit 32f02d6
-(RTL freeze), and from the final database of run t16
-(`runs/t16-final-signoff.rst`): the detailed route of run t16
-(`runs/t15-t16-m6-over-macros.rst`) taken to fill, GDS and views without its
-ECO stage, with the own checks and the sign-off checks that finished before
-the run was cut off. Sign-off's timing audits and its verdict were not reached
-on it. SRAM timing and the supply drop rest on the macro's typical-only
+(RTL freeze), and from the final database of run t19
+(`runs/t19-clean-rebuild.rst`, flow of 1f73820): its detailed route, capped at
+14 passes, taken to fill, GDS and views without the ECO stage, with the own
+checks and sign-off run in five `--only` groups (no verdict). Rows not named
+t19 keep run t16's figures. SRAM timing and the supply drop rest on the macro's typical-only
 Liberty, so every path through a macro and the IR figure are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | write throughput | at least 13.6 GB/s | 13.602 GB/s | bench `workload`, 32f02d6 |
 | idle AR to flit | at most 10 cycles | 6 cycles | bench `credits,latency`, 32f02d6 |
-| setup at SS, 850 MHz, end of life | slack at least 0 | -50.5 ps in func, 28 endpoints, TNS -517.5 ps | run t16 final, sign-off `slack` |
-| hold at FF and SS | slack at least 0 | -9.0 ps at FF in func and shift, 6 endpoints | run t16 final, sign-off `slack` |
-| data slew | SDC's 90 ps | 974 pins over it at SS (206.6 ps), 113 at TT, 64 at FF | run t16 final, sign-off `electrical` |
-| clock transition | at most 60 ps, every corner | 175.7 ps at SS (223 pins over), 107.3 ps at FF (109 pins) | run t16 final, clock-layer report |
-| register clock spread | under 40 ps (plan's aim) | 177.8 ps at SS, 120.3 ps at FF | run t16 final, flow report |
-| clock trunks on M6 and M7 | all non-leaf clock nets | 69 of 570 nets with wire off M6 and M7 beyond pin access (worst 7.58 um on M4) | run t16 final, clock-layer report |
-| static IR drop | at most 3% per rail | 4.53% on VDD at a command macro, 3.16% on VSS (estimate, macros at the Liberty's 4.7 mW) | run t16 final, sign-off `ir` |
-| DRC | no violation | M6.W.2 205 markers and V7.M7.EN.1 41 markers at the core grid's via stacks, in 59 of 294 windows | run t16 final, sign-off `drc` |
+| setup at SS, 850 MHz, end of life | slack at least 0 | -60.4 ps in func, 29 endpoints, TNS -381 ps | run t19 final, sign-off `slack` (group run) |
+| hold at FF and SS | slack at least 0 | -3.7 ps at FF in func and shift, 3 endpoints | run t19 final, sign-off `slack` (group run) |
+| data slew | SDC's 90 ps | 800 pins over it at SS (268.4 ps), 167 at TT, 71 at FF | run t19 final, sign-off `electrical` (group run) |
+| clock transition | at most 60 ps, every corner | 117.9 ps at SS (95 pins over), 126.4 ps at FF (43 pins) | run t19 final, clock-layer report |
+| register clock spread | under 40 ps (plan's aim) | 138.5 ps at SS, 93.4 ps at FF | run t19 final, flow report |
+| clock trunks on M6 and M7 | all non-leaf clock nets | 50 nets with wire off M6 and M7 beyond pin access | run t19 final, clock-layer report |
+| static IR drop | at most 3% per rail | within 3% (sign-off `ir`); flow analysis 2.67% VDD, 2.56% VSS (estimate, typical-only macro model) | run t19 final |
+| DRC | no violation | 1 V1.S.2 marker; routing check: 780 router markers, LVS (traced) 75 shorts, nearly all in the south-west corner | run t19 final, sign-off `drc`, `routing`, `lvs` |
 | outline | height 1.5 x width | 136.08 x 204.12 um, 1.500 | run t16 final, `vt_hold` |
 | starting utilization | 52% | 51.98% | run t16 final, `vt_hold` |
-| SLVT share | at most 32% | 3.33% of cells | run t16 final, `vt_hold` |
-| hold buffers | under 8% of cell area | 6.70% | run t16 final, `vt_hold` |
+| SLVT share | at most 32% | 3.00% of cells | run t19 final, `vt_hold` |
+| hold buffers | under 8% of cell area | 7.18% | run t19 final, `vt_hold` |
 | global route | no overflow | none, with no reserve on M6 | run t16 |
-| detailed route | no violation | none after 8 passes; no antenna violation | run t16, sign-off `routing`, `antenna` |
-| scan | 16 equal chains that shift | 16 chains of 847 or 848 flops, shift passes | run t16 final, `scan_shift` |
+| detailed route | no violation | 780 markers after 14 passes (capped); no antenna violation | run t19 |
+| scan | 16 equal chains that shift | 16 chains of 847 or 848 flops, shift passes | run t19 final, `scan_shift` |
 | aging derates, 60 ps clock limit in the SDC | 1.11 late at SS, 1.09 clock at FF | 36 of 36 items measured as written | `make check-derates` |
 | size | about 50,000 instances | 79,313 synthesized cells and 10 macros | run t11 (synthesis of 32f02d6) |
 | mutants | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | signoff `mutants`, 32f02d6 |
@@ -146,7 +145,8 @@ Open (figures of run t16's final database unless a run is named):
   205 markers) and 41 V7.M7.EN.1 markers. Since 77f0ef1 every such stack
   has seven rows of cuts (M6 pads 0.50 and 0.52 um tall in run t19's grid);
   the deck has not run on it;
-- IR drop 4.53% on VDD at a command macro, over 3% (estimate with the
+- IR drop: within 3% on run t19's final database (sign-off `ir`, group run);
+  run t16's figure was 4.53% on VDD at a command macro, over 3% (estimate with the
   Liberty's 4.7 mW a macro; the requirement counts 2 mW). The macro stacks
   have seven rows of cuts in place of three since 77f0ef1; the flow's own
   analysis of run t19's `4_cts` (placement parasitics) reads 2.35% on VDD and
