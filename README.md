@@ -12,11 +12,11 @@ The specification is `doc/plan.rst` (structure, floorplan, clocking and
 budgets) and `doc/interface.rst` (ports, registers, ordering). The review of the
 plan is `doc/design_review.rst`, and runs are recorded in `runs/`.
 
-![routed layout, run t16: M6 wires (blue, west to east) and M7 wires (pink) over the core; the command column and the two write-buffer banks are the three bands of dense M6](runs/t16-route.png)
+![routed layout, run t19: M6 wires (blue, west to east) and M7 wires (pink) over the core](runs/t19-route.png)
 
-The picture is the detailed-routed database of run t16
-(`runs/t15-t16-m6-over-macros.rst`), the frozen RTL of 32f02d6 on the
-committed floorplan, with its M6 and M7 wires and the clock nets.
+The picture is the final database of run t19 (`runs/t19-clean-rebuild.rst`),
+the frozen RTL of 32f02d6 routed by the flow of 1f73820, with its M6 and M7
+wires.
 
 ## Results against targets
 
