@@ -564,6 +564,73 @@ retap $groups $taps
 fix_transition
 retap $groups $taps
 
+# Late port gates
+# The gates' own tree is centred on the die and reaches the south-west corner last. In
+# run t19 the gates of u_port3.u_w_skid, at (5, 17) um, had no tap within reach earlier
+# than 294 ps at SS, and their registers came 45 ps after the mean (457.9 against 412.6
+# ps); after the route the latest was 64 ps after it, over the port skew limit, and hold
+# repair stacked 566 buffers on the axi3 inputs in that corner, where the detailed route
+# left 736 of its 780 markers. A port gate still more than feed_late ps late gets a
+# buffer of its own beside it, fed from the tap of the ungated tree within feed_reach um
+# that brings its registers nearest the mean: the feed net is a trunk on M6 and M7. The
+# delay pass below then mends a feed that comes too early.
+set feed_late 15.0
+set feed_buffer BUFx12f_ASAP7_75t_L
+set feed_reach 100.0
+proc feed_late_gates {groups taps} {
+  update_timing
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  foreach tap $taps {
+    dict set arrivals [lindex $tap 0] [clock_arrival [lindex $tap 2] WC]
+  }
+  set fed 0
+  foreach group $groups {
+    dict with group {
+      set inst [$input getInst]
+      if {$scene ne "WC" || ![string match ICG* [[$inst getMaster] getName]]} continue
+      set late [expr {[mean_arrival $sinks WC] - $target}]
+      if {$late <= $::feed_late} continue
+      # Arrival at the gate through a feed, reckoned as the tap's arrival, 0.2 ps a
+      # micron of wire and 20 ps for the buffer. A feed that comes late stays late,
+      # while the delay pass below can mend up to about 30 ps of an early one, so
+      # lateness counts twice and the first 30 ps of earliness not at all.
+      set wanted [expr {[clock_arrival [pin_of $input] WC] - $late}]
+      set best ""
+      foreach tap $taps {
+        set gap [distance [lindex $tap 1] [pin_centre $input]]
+        if {$gap > $::feed_reach} continue
+        set arrival [dict get $arrivals [lindex $tap 0]]
+        set miss [expr {$arrival + 0.2 * $gap + 20.0 - $wanted}]
+        set cost [expr {$miss > 0 ? 2.0 * $miss : max(0.0, -$miss - 30.0)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost [lindex $tap 0] $arrival]
+        }
+      }
+      if {$best eq ""} {
+        puts "backend: no feed for [$inst getName], $late ps late"
+        continue
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $::feed_buffer -load_pins [list [pin_of $input]] \
+        -location [list [um $x] [um $y]] -buffer_name clkbuf_feed -net_name clknet_feed
+      set net [$input getNet]
+      $net setSigType CLOCK
+      set feed [[$net getFirstOutput] getInst]
+      set feed_input [$feed findITerm A]
+      $feed_input disconnect
+      $feed_input connect [lindex $best 1]
+      incr fed
+      puts [format "backend: %s, %.1f ps late, fed by %s from %s at %.1f ps" [$inst getName] $late \
+        [$feed getName] [[lindex $best 1] getName] [lindex $best 2]]
+    }
+  }
+  estimate_parasitics -placement
+  puts "backend: $fed late port gates fed from earlier taps"
+}
+feed_late_gates $port_groups $taps
+fix_transition
+
 # Early gates
 # A gate whose registers still come early, where no later tap lies in reach below the
 # fanout cap (the tag table's twins at 55 ps before the mean in run t17), gets a buffer
