@@ -90,9 +90,13 @@ clock-layers-selftest: $(FLOW_DIR)/6_final.odb
 	@if FLOW_DIR=$(CLOCK_CASE_DIR) QRB_SDC=$(QRB_SDC) CLOCK_LAYERS_STAGE=clock_layers_bad openroad -no_init -no_splash -exit \
 	  flow/clock_layers.tcl > $(FLOW_DIR)/logs/clock_layers_bad.log 2>&1; then \
 	  echo "clock-layers-selftest: FAIL, the report passed a trunk on M4"; exit 1; fi
-	@for says in "on M4 beyond pin access" "clock transition"; do \
-	  grep -q "$$says" $(FLOW_DIR)/logs/clock_layers_bad.log || \
-	  { echo "clock-layers-selftest: FAIL, no line with '$$says'"; exit 1; }; done
+	@net=$$(awk '$$1 == "net" {print $$2}' $(CLOCK_CASE_DIR)/clock_layers_bad.case); \
+	  [ -n "$$net" ] || { echo "clock-layers-selftest: FAIL, the case names no net"; exit 1; }; \
+	  grep -q "^$$net has [0-9.]* um on M4 beyond pin access" $(CLOCK_CASE_DIR)/reports/clock_layers_clock_layers_bad.rpt || \
+	  { echo "clock-layers-selftest: FAIL, the report doesn't name $$net on M4"; exit 1; }; \
+	  worst=$$(sed -n 's/^SS: worst [0-9.]* ps at \([^ ]*\),.*/\1/p' $(CLOCK_CASE_DIR)/reports/clock_layers_clock_layers_bad.rpt); \
+	  grep -qx "load $$worst" $(CLOCK_CASE_DIR)/clock_layers_bad.case || \
+	  { echo "clock-layers-selftest: FAIL, the worst SS transition ($$worst) is not at a load of $$net"; exit 1; }
 	@echo "clock-layers-selftest: failed as expected"
 
 # Hand-off views

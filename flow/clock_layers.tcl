@@ -12,7 +12,9 @@ set leaf_layers {M2 M3 M4 M5}
 set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 # The router lands a trunk on each buffer pin through a via stack and, where the stack
 # can't stand right above the pin, a short jog on M4 or M5. A wire off the allowed layers
-# counts as pin access while both its ends lie within 5 um of a pin of the net.
+# counts as pin access while it is at most 5 um long and one of its ends lies within
+# 5 um of a pin of the net. (Until this rule had a length cap, a straight M4 wire of
+# 87 um from one pin of the net to another passed as pin access in the self-test's case.)
 set access 5.0
 
 proc add_length {name layer length} {
@@ -74,7 +76,7 @@ proc wire_lengths {net allowed} {
         lassign $point x1 y1
         set length [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
         add_length total $layer $length
-        if {$layer ni $allowed && !([near_pin $x0 $y0 $boxes] && [near_pin $x1 $y1 $boxes])} {
+        if {$layer ni $allowed && !($length <= $::access && ([near_pin $x0 $y0 $boxes] || [near_pin $x1 $y1 $boxes]))} {
           add_length outside $layer $length
         }
       }

@@ -210,3 +210,23 @@ or fill.
      - 917 after the router's 14th pass, most in the south-west corner
      - 15,787.7 (111,663 cells)
      - ``t19-clean-rebuild.rst``
+   * - t19, whole sign-off
+     - final database of t19 (``5_2_route``, no ECO), signoff 1.6d
+     - whole sign-off run, both modes: ``SIGNOFF OPEN``, six checks open
+     - -60.4 (sign-off)
+     - -381 (sign-off)
+     - -3.7 at FF (sign-off)
+     - not run
+     - 780 router markers, 75 traced shorts, 1 V1.S.2
+     - 15,785.9 (sign-off)
+     - ``t20-late-port-gates.rst``
+   * - t20
+     - t19's ``3_place`` with aa4ebec (feed for late port gates), reverted
+     - last global route (``5_1_grt``), not routed
+     - -84.5
+     - -426.6
+     - -13.7 at FF, -12.2 at SS
+     - 0
+     - not run
+     - not measured
+     - ``t20-late-port-gates.rst``

@@ -30,19 +30,67 @@ if {$chosen eq "" || [um $longest] < 20.0} {
   error "case: no trunk net spans 20 um"
 }
 lassign $chosen net x0 y0 x1 y1
+# The driver takes the smallest buffer, so that its loads see a slow edge
+set driver [[$net getFirstOutput] getInst]
+$driver swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+puts "case: [$driver getName] is now a BUFx2"
+# A star on M4 from the driver to every load. Each branch climbs from the driver pin's
+# M1 shape to M4 and comes down on the load pin's, since extraction finds a net's pins
+# by the shapes that touch them.
+set driver_iterm [$net getFirstOutput]
+set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+proc pin_point {iterm} {
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "M1"} {
+      return [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}]]
+    }
+  }
+  error "case: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no M1 shape"
+}
+set tech [ord::get_db_tech]
+set up [lmap name {VIA12 VIA23 VIA34} {$tech findVia $name}]
+lassign [pin_point $driver_iterm] x0 y0
 odb::dbWire_destroy [$net getWire]
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
-$encoder newPath [[ord::get_db_tech] findLayer M4] ROUTED
-$encoder addPoint $x0 $y0
-$encoder addPoint $x1 $y0
-$encoder addPoint $x1 $y1
+set junction ""
+foreach iterm $loads {
+  lassign [pin_point $iterm] lx ly
+  if {$junction eq ""} {
+    $encoder newPath [$tech findLayer M1] ROUTED
+    $encoder addPoint $x0 $y0
+    $encoder addITerm $driver_iterm
+    foreach via $up {
+      set junction [$encoder addTechVia $via]
+    }
+  } else {
+    $encoder newPath $junction ROUTED
+  }
+  if {$lx != $x0} {
+    $encoder addPoint $lx $y0
+  }
+  if {$ly != $y0} {
+    $encoder addPoint $lx $ly
+  }
+  foreach via [lreverse $up] {
+    $encoder addTechVia $via
+  }
+  $encoder addITerm $iterm
+}
 $encoder end
 puts "case: [$net getName] rerouted on M4 over [format %.1f [um $longest]] um"
-set driver [[$net getFirstOutput] getInst]
-$driver swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-puts "case: [$driver getName] is now a BUFx2"
+
+# What the report must name: the net, and the loads whose transition the weak driver spoils
+set channel [open [file join $::env(CASE_DIR) clock_layers_bad.case] w]
+puts $channel "net [$net getName]"
+foreach iterm $loads {
+  if {[$iterm isInputSignal]} {
+    puts $channel "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+close $channel
 
 set ::flow_dir $::env(CASE_DIR)
 save_stage clock_layers_bad

@@ -24,7 +24,8 @@ Figures come from the bench and sign-off's function checks at commit 32f02d6
 (RTL freeze), and from the final database of run t19
 (`runs/t19-clean-rebuild.rst`, flow of 1f73820): its detailed route, capped at
 14 passes, taken to fill, GDS and views without the ECO stage, with the own
-checks and sign-off run in five `--only` groups (no verdict). Rows not named
+checks and the whole sign-off run (`SIGNOFF OPEN`, `runs/signoff.csv`,
+`runs/t20-late-port-gates.rst`). Rows not named
 t19 keep run t16's figures. SRAM timing and the supply drop rest on the macro's typical-only
 Liberty, so every path through a macro and the IR figure are estimates.
 
@@ -32,12 +33,12 @@ Liberty, so every path through a macro and the IR figure are estimates.
 | --- | --- | --- | --- |
 | write throughput | at least 13.6 GB/s | 13.602 GB/s | bench `workload`, 32f02d6 |
 | idle AR to flit | at most 10 cycles | 6 cycles | bench `credits,latency`, 32f02d6 |
-| setup at SS, 850 MHz, end of life | slack at least 0 | -60.4 ps in func, 29 endpoints, TNS -381 ps | run t19 final, sign-off `slack` (group run) |
-| hold at FF and SS | slack at least 0 | -3.7 ps at FF in func and shift, 3 endpoints | run t19 final, sign-off `slack` (group run) |
-| data slew | SDC's 90 ps | 800 pins over it at SS (268.4 ps), 167 at TT, 71 at FF | run t19 final, sign-off `electrical` (group run) |
+| setup at SS, 850 MHz, end of life | slack at least 0 | -60.4 ps in func, 29 endpoints, TNS -381 ps | run t19 final, sign-off `slack` (whole run) |
+| hold at FF and SS | slack at least 0 | -3.7 ps at FF in func and shift, 3 endpoints | run t19 final, sign-off `slack` (whole run) |
+| data slew | SDC's 90 ps | 800 pins over it at SS (268.4 ps), 167 at TT, 71 at FF | run t19 final, sign-off `electrical` (whole run) |
 | clock transition | at most 60 ps, every corner | 117.9 ps at SS (95 pins over), 126.4 ps at FF (43 pins) | run t19 final, clock-layer report |
 | register clock spread | under 40 ps (plan's aim) | 138.5 ps at SS, 93.4 ps at FF | run t19 final, flow report |
-| clock trunks on M6 and M7 | all non-leaf clock nets | 50 nets with wire off M6 and M7 beyond pin access | run t19 final, clock-layer report |
+| clock trunks on M6 and M7 | all non-leaf clock nets | 46 wires on 28 nets off M6 and M7 beyond pin access (5 um rule); 91 nets with no routed wire, not yet traced | run t19 final, clock-layer report |
 | static IR drop | at most 3% per rail | within 3% (sign-off `ir`); flow analysis 2.67% VDD, 2.56% VSS (estimate, typical-only macro model) | run t19 final |
 | DRC | no violation | 1 V1.S.2 marker; routing check: 780 router markers, LVS (traced) 75 shorts, nearly all in the south-west corner | run t19 final, sign-off `drc`, `routing`, `lvs` |
 | outline | height 1.5 x width | 136.08 x 204.12 um, 1.500 | run t16 final, `vt_hold` |
@@ -54,50 +55,30 @@ Liberty, so every path through a macro and the IR figure are estimates.
 
 ## Status
 
-The design is not signed off, and no whole sign-off run has reached its
-verdict. Run t16 was taken to a final database, GDS and hand-off views without
-its ECO stage; its own checks and most of sign-off's checks ran on it, and the
-run was cut off during the timing audits (`runs/t16-final-signoff.rst`).
-`signoff/pending` lists every miss measured there with its figure. The
-machine that held run t16's databases was replaced, so `make signoff` was
-started again from a clean checkout as run t19, with the fixes below.
-Run t19 (`runs/t19-clean-rebuild.rst`) reached the clock tree and its repair
-with setup -0.8 ps and hold +23.0 ps at SS and +8.6 ps at FF on placement
-parasitics, and register clocks spread over 106.5 ps at SS. Its route stage
-ran four times: twice its routes after a repair stalled in the router's
-timing-driven maze passes, and once its last route overflowed. The stage is
-now in two (1f73820): `5_1_repair` (routes and repairs, 107 minutes) and
-`5_1_grt` (the last route, drawn a second time with less reserve on M2 and
-M4-M5 when it overflows, and antenna repair, 22 minutes). On its fourth try
-the last route overflowed by 139 tracks, all in the core's south-west corner,
-where the tree's hold repair had put 566 buffers beside `u_port3`'s skid
-buffers, and routed with no overflow at the second draw. Setup on its
-estimates is -65.1 ps at SS and hold -7.7 ps at FF, left to the ECO stage.
-Its first detailed route was stopped in its sixth pass, 110 minutes in, with
-3,030 violations after the fifth (10 in run t16, which was clean after its
-eighth). The second, capped at fourteen passes, repeated those counts and
-fell to 1,101 violations after its twelfth pass; from the fifth pass on a
-few of the router's workers held each pass (22.6 minutes for the twelfth,
-with 1.3 threads busy of fourteen). It ended after its fourteenth pass with 917
-violations, 780 markers in its final report, 736 of them in the core's
-south-west corner, and no antenna violation; `5_2_route` is saved. On the flow's extraction
-of it, setup is -60.4 ps at SS (TNS -381.0 ps) and hold -6.6 ps at FF,
-register clocks spread over 138.5 ps at SS, and the slowest clock edge
-(126.4 ps at FF) is on a leaf buffer of `u_port3.u_w_skid` in the same
-corner. Of the 1,214 markers after its tenth pass, 1,069 lie in one patch
-of 8 by 17 um at the core's south-west corner, where the tree's hold repair
-crowded the `axi3` port's registers, and 70 in a patch by the north-west
-corner, and 75 over the rest of the die. Run t19's routed database was then finished without the ECO stage, to GDS
-and views, and sign-off ran on it in five `--only` groups, since no time was
-left for one whole run: routing (the router's markers) and traced LVS (75
-shorts) fail, DRC leaves one V1.S.2 marker, setup is -60.4 ps at SS, hold
--3.7 ps at FF, 800 pins exceed the 90 ps slew at SS, one port register's
-clock is 64.0 ps from the mean (limit 58.8), and the supply drop is within
-3%; the rest passed (`runs/t19-clean-rebuild.rst`). The clock-layer report
-fails (50 nets off M6 and M7, 126.4 ps clock transition) and its self-test
-could not build its bad case (STA-1670). The function checks of
-sign-off (`lock`, `design`, `bench`, `coverage`, `mutants`) passed again with
-signoff 1.6d on the frozen RTL.
+The design is not signed off. The whole sign-off run on run t19's final
+database (flow of 1f73820, RTL of 32f02d6), in both modes at every corner,
+ends `SIGNOFF OPEN qrb (not signed off): 22 passed; open: routing, drc, lvs,
+slack, clocks, electrical`, and every miss lies under a row of
+`signoff/pending` (`runs/t20-late-port-gates.rst`; `runs/signoff.csv` is its
+record). The misses: setup -60.4 ps at SS (29 endpoints), hold -3.7 ps at FF
+(3 endpoints), 800 pins over the 90 ps slew at SS, one port register 64.0 ps
+from the mean clock (limit 58.8), the detailed route's 780 markers (routing)
+and 75 traced shorts (LVS), nearly all in the core's south-west corner, and
+one V1.S.2 DRC marker. The own checks pass except the clock-layer report
+(`clock_layers`, `clock_transition`). Run t19's history, from a clean
+checkout through the clock tree, four tries of the route stage and a detailed
+route capped at fourteen passes, is in `runs/t19-clean-rebuild.rst`.
+
+Run t20 tried a feed from an earlier tap for the port gates that the tree
+leaves late, since `u_port3.u_w_skid`'s gates, at the far end of the gates'
+tree in the south-west corner, came 45 ps after the mean and drew the
+tree's hold repair into that corner. Through the route stage it put fewer
+hold buffers there (452 against 566) but more cells in all, spread the
+register clocks 17 ps wider and left setup 19 ps worse (-84.5 ps at SS), so
+the change (aa4ebec) was reverted and the run not routed
+(`runs/t20-late-port-gates.rst`). The clock-layer report's self-test now
+builds and extracts its bad case; on it the report's pin-access rule passed
+87 um of M4, so the rule now takes only wires of at most 5 um.
 
 RTL freeze is declared at 32f02d6. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -145,20 +126,24 @@ Open (figures of run t16's final database unless a run is named):
   205 markers) and 41 V7.M7.EN.1 markers. Since 77f0ef1 every such stack
   has seven rows of cuts (M6 pads 0.50 and 0.52 um tall in run t19's grid);
   the deck has not run on it;
-- IR drop: within 3% on run t19's final database (sign-off `ir`, group run);
+- IR drop: within 3% on run t19's final database (sign-off `ir`, whole run);
   run t16's figure was 4.53% on VDD at a command macro, over 3% (estimate with the
   Liberty's 4.7 mW a macro; the requirement counts 2 mW). The macro stacks
   have seven rows of cuts in place of three since 77f0ef1; the flow's own
   analysis of run t19's `4_cts` (placement parasitics) reads 2.35% on VDD and
   2.29% on VSS, where the same analysis read 3.93% and 2.76% on run t16's
   final database. Sign-off has not read the new grid;
-- the whole sign-off run, its timing audits and `runs/signoff.csv`;
 - the detailed route of run t19: 917 violations after fourteen passes
   (capped), nearly all in the core's south-west corner beside `u_port3`'s
   skid buffers, where the tree's hold repair put 566 buffers; the next route
   needs that corner thinned before the tree's repair, by clocking the `axi3`
   input registers no later than the port's reference clock or by keeping the
-  repair's buffers out of the patch (`runs/t19-clean-rebuild.rst`);
+  repair's buffers out of the patch (`runs/t19-clean-rebuild.rst`); run t20's
+  feed for late gates did not do it (`runs/t20-late-port-gates.rst`);
+- the worst setup path of run t19 launches at 425.9 ps and captures at 346 ps
+  (SS): the tree's spread, not the logic alone, costs the 60 ps;
+- the clock-layer report lists 91 non-leaf clock nets of run t19's final
+  database with no routed wire; they are not yet traced;
 - the flow's port reference: the SDC is read before wires are estimated,
   since OpenSTA crashes when it is read with parasitics present, so the flow
   picks its reference register without wires, 34 ps from the mean on the t8b
@@ -179,8 +164,8 @@ Open (figures of run t16's final database unless a run is named):
   t19 spent 31 minutes in timing-driven global placement, 56 in the clock
   tree and its repair and 129 in the route stage (107 of them in repairs whose
   parasitics follow each change through the global router), run t16's
-  detailed route took 130, and the whole sign-off run of run t16 had not ended after 45
-  minutes in its timing audits;
+  detailed route took 130 (run t19's capped route 308), and the whole sign-off
+  run takes 55 minutes at fourteen jobs;
 - CI took 52 minutes on a clean clone of 1f73820 (with run t19's route stage
   on the same machine), against an aim of 20, because timing-driven global
   placement of the whole block takes most of it;
