@@ -130,8 +130,11 @@ puts "backend: $touched nets to route again"
 # five. As in the route stage, the route is not timing-driven. The untouched nets'
 # wires stay in the database for the detailed router (this form of the stage has not
 # yet run on a routed database). Congestion left here is the detailed router's to
-# resolve, and the database is saved with its guides.
-global_route -congestion_iterations 30 -critical_nets_percentage 0 -allow_congestion \
+# resolve, and the database is saved with its guides. As for the route stage's
+# estimates, five congestion passes serve: each round past the last pass takes the trunk
+# rule off one more clock net and starts again (GRT-0273), which ran three rounds of 30
+# passes in an hour in run t21b.
+global_route -congestion_iterations 5 -critical_nets_percentage 0 -allow_congestion \
   -congestion_report_file [file join $report_dir 5_3_congestion.rpt] -verbose
 save_stage 5_3_eco_grt
 

@@ -59,11 +59,13 @@ report_stage 5_1_grt_initial
 # The routed wires of run t16 left 974 pins over the SDC's 90 ps data slew at SS (worst
 # 206.6 ps behind a hold buffer), repaired here on estimates with no margin. Slews get
 # a 20% margin, and a second pass after hold repair covers the hold buffers' loads.
-# QRB_REPAIR_ESTIMATE=placement runs the electrical and hold repairs on placement
-# estimates. On global-route estimates each repaired net is routed again by FastRoute
-# (updateDirtyRoutes), which took about 32 minutes of the first electrical repair and 30
-# of the hold repair in run t19; setup repair keeps the routed estimates either way.
-set repair_estimate [expr {[info exists ::env(QRB_REPAIR_ESTIMATE)] && $::env(QRB_REPAIR_ESTIMATE) ne "" ? $::env(QRB_REPAIR_ESTIMATE) : "global_routing"}]
+# The electrical and hold repairs read placement estimates (QRB_REPAIR_ESTIMATE,
+# global_routing as the other choice). On global-route estimates each repaired net is
+# routed again by FastRoute (updateDirtyRoutes), which took about 32 minutes of the
+# first electrical repair and 30 of the hold repair in run t19. On placement estimates
+# run t21b saved the repaired database 35 minutes into the stage, against 107, and
+# setup repair, which keeps the routed estimates either way, ended at +0.6 ps.
+set repair_estimate [expr {[info exists ::env(QRB_REPAIR_ESTIMATE)] && $::env(QRB_REPAIR_ESTIMATE) ne "" ? $::env(QRB_REPAIR_ESTIMATE) : "placement"}]
 if {$repair_estimate ni {global_routing placement}} {
   error "flow: QRB_REPAIR_ESTIMATE must be global_routing or placement, not $repair_estimate"
 }
