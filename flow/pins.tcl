@@ -86,14 +86,21 @@ proc span_x {names} {
   return [list $x0 $x1]
 }
 
-# West: AXI ports, port 0 northmost, each a quarter of the edge, AR then AW then W
-set quarter [expr {($core_y1 - $core_y0) / 4}]
+# West: AXI ports, port 0 northmost, each a quarter of the span, AR then AW then W
+# Keep the pins 20 um clear of both core corners. Hold repair puts about four buffers
+# beside each AXI input, and at a corner they can spread only one way, so after the
+# tree's repair in run t21 the bands within 20 um of the west corners held the most of
+# them. 20 um is as much as the edge can give up and still leave three M4 tracks a pin.
+set corner_keepout 20.0
+set west_y0 [expr {$core_y0 + $corner_keepout}]
+set west_y1 [expr {$core_y1 - $corner_keepout}]
+set quarter [expr {($west_y1 - $west_y0) / 4}]
 for {set port 0} {$port < 4} {incr port} {
   set names [concat \
     [ports_matching [list axi${port}_ar*]] \
     [ports_matching [list axi${port}_aw*]] \
     [ports_matching [list axi${port}_w*]]]
-  set top [expr {$core_y1 - $port * $quarter}]
+  set top [expr {$west_y1 - $port * $quarter}]
   spread $names west $top [expr {$top - $quarter}]
 }
 
