@@ -84,16 +84,18 @@ pin stage (``make pin-orders``). Each row gives the order, pin, layer and centre
 Each group of pins is spread evenly over its span and snapped to the 48 nm
 track grid (offset 12 nm) of M4 on the west and east edges or M5 on the north
 and south edges. The flow stops if a group gets less than two tracks (96 nm) a
-pin. The south edge's completion, sideband, clock, reset and scan pins sit at a
-fixed 192 nm. Pin shapes are 0.24 um deep at the die edge. Counts below are from
-the port list of ``rtl/qrb.sv`` and positions from ``doc/pins/``.
+pin. No AXI pin lies within 20 um of a west core corner, since the hold buffers
+of the inputs crowd the corners when the pins run into them. The south edge's
+completion, sideband, clock, reset and scan pins sit at a fixed 192 nm. Pin
+shapes are 0.24 um deep at the die edge. Counts below are from the port list of
+``rtl/qrb.sv`` and positions from ``doc/pins/``.
 
 ===== ===== ===== ============================================================ ===================== ===============
 edge  layer pins  order                                                        span (um)             step (um)
 ===== ===== ===== ============================================================ ===================== ===============
-west  M4    1,124 four AXI ports of 281 (AR 67, AW 67, W 147), port 0 at the    y 1.164 to 205.116    0.144 or 0.192
-                  north, each in a quarter of the core height, AR then AW
-                  then W
+west  M4    1,124 four AXI ports of 281 (AR 67, AW 67, W 147), port 0 at the    y 21.132 to 185.148   0.144 or 0.192
+                  north, each in a quarter of the edge less 20 um at both
+                  corners, AR then AW then W
 east  M4    259   ``d2d_credit`` at the north, ``d2d_flit[0]`` to ``[255]``,   y 21.804 to 184.476   0.624 or 0.672
                   ``d2d_flit_valid``, ``d2d_ready``, over the middle 80% of
                   the edge

@@ -374,8 +374,9 @@ south       ``ring_out`` 288, completions 10, sideband 21, clock,      354
 north       ``ring_in``                                                288
 =========== ========================================================= =======
 
-The west edge is the crowded one. At every other M4 track (96 nm) its 1,124
-pins need 108 um of the 187.5 um edge.
+The west edge is the crowded one. Its 1,124 pins stay 20 um clear of both
+west core corners, where the hold buffers of the inputs could spread only one
+way, and take the 164 um between at three M4 tracks (144 nm) or more a pin.
 
 Floorplan
 ---------
