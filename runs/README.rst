@@ -16,6 +16,7 @@ or fill.
      - WNS (ps)
      - TNS (ps)
      - hold (ps)
+     - clock spread / transition at SS (ps)
      - overflow
      - DRC
      - cell area (um2)
@@ -26,6 +27,7 @@ or fill.
      - -947
      - -1,125,039
      - -11.6
+     - not recorded
      - not run
      - not run
      - 12,496
@@ -36,6 +38,7 @@ or fill.
      - -7.7
      - -23.7
      - -16.6
+     - not recorded
      - not run
      - not run
      - 12,166
@@ -46,6 +49,7 @@ or fill.
      - 0.1
      - 0
      - -16.6
+     - not recorded
      - not run
      - not run
      - 12,048
@@ -56,6 +60,7 @@ or fill.
      - -216.2 (e)
      - -17,172 (e)
      - -54.3 (e)
+     - not recorded
      - not run
      - not run
      - 11,975
@@ -66,6 +71,7 @@ or fill.
      - -81.6
      - -1,246
      - -86.0 before hold repair
+     - not recorded
      - not run
      - not run
      - 12,867 at placement
@@ -76,6 +82,7 @@ or fill.
      - -171.0
      - -1,162
      - +8.2
+     - not recorded
      - not run
      - not run
      - 14,856 with hold cells
@@ -86,6 +93,7 @@ or fill.
      - not reached
      - not reached
      - not reached
+     - not recorded
      - not removed in 64 iterations
      - not run
      - as t6
@@ -96,6 +104,7 @@ or fill.
      - -121.3 to -154.7 before repair
      - -21,795 (t8b) before repair
      - -67.1 at SS (t8b) before repair
+     - not recorded
      - not run
      - not run
      - 12,820 placed
@@ -106,6 +115,7 @@ or fill.
      - -17.6
      - -34.9
      - +0.6 at FF, +13.0 at SS
+     - not recorded
      - none (trunk rule off 26 nets)
      - not finished
      - 14,825.5 (``vt_hold``)
@@ -116,6 +126,7 @@ or fill.
      - as t9
      - as t9
      - as t9
+     - not recorded
      - none
      - 672 after pass 7 (512 on M6)
      - as t9
@@ -126,6 +137,7 @@ or fill.
      - +2.0
      - 0.0
      - -16.7, ideal clocks
+     - not recorded
      - 146 on M6 (trial, 0.2 reserve)
      - not run
      - 13,278.9
@@ -136,6 +148,7 @@ or fill.
      - +0.7
      - 0.0
      - -16.5, ideal clocks
+     - not recorded
      - 445, 405 on M6 (trial, 0.2 reserve)
      - not run
      - 13,344.9
@@ -146,6 +159,7 @@ or fill.
      - not reached
      - not reached
      - not reached
+     - not recorded
      - 266, 264 on M6 (trial on ``3_2_scan``)
      - not run
      - not reached
@@ -156,6 +170,7 @@ or fill.
      - +0.8
      - 0.0
      - -14.2, ideal clocks
+     - not recorded
      - 134 on M6 (trial on ``3_2_scan``, against 73 for t11)
      - not run
      - 13,164.8
@@ -166,6 +181,7 @@ or fill.
      - -50.5
      - -517.5
      - -12.2 at FF, +11.3 at SS
+     - 177.8 / 175.7 (``5_2_route``)
      - none
      - 0 after 8 passes
      - 15,446.1 (``vt_hold`` on ``5_1_grt``)
@@ -176,6 +192,7 @@ or fill.
      - -22.2
      - -122.4
      - +9.0 at FF, +18.6 at SS
+     - not recorded
      - not run
      - not run
      - not measured
@@ -186,6 +203,7 @@ or fill.
      - -21.3
      - -181.3
      - +9.0 at FF, +21.8 at SS
+     - not recorded
      - not run
      - not run
      - not measured
@@ -196,6 +214,7 @@ or fill.
      - -0.8
      - -1.6
      - +8.6 at FF, +23.0 at SS
+     - 106.5 / 89.5 (``4_cts``)
      - 0 (first global route)
      - not run
      - 13,276.7 (placement)
@@ -206,6 +225,7 @@ or fill.
      - -60.4
      - -381.0
      - -6.6 at FF, +5.8 at SS
+     - 138.5 / 117.9 (``5_2_route``)
      - 0 at the second draw of the last route (139 at the first)
      - 917 after the router's 14th pass, most in the south-west corner
      - 15,787.7 (111,663 cells)
@@ -216,6 +236,7 @@ or fill.
      - -60.4 (sign-off)
      - -381 (sign-off)
      - -3.7 at FF (sign-off)
+     - not recorded
      - not run
      - 780 router markers, 75 traced shorts, 1 V1.S.2
      - 15,785.9 (sign-off)
@@ -226,6 +247,7 @@ or fill.
      - -84.5
      - -426.6
      - -13.7 at FF, -12.2 at SS
+     - 123.7 / not recorded (``4_cts``)
      - 0
      - not run
      - not measured
@@ -236,6 +258,7 @@ or fill.
      - -2.6
      - -5.0
      - +7.8 at FF, +23.0 at SS
+     - 106.5 / 89.5 (``4_cts``)
      - 2 (first route, timing-driven)
      - not run
      - not measured
@@ -246,6 +269,7 @@ or fill.
      - +0.6 (setup repair's end, estimates)
      - 0.0 (same)
      - not measured
+     - 112.5 / 102.3 (first route)
      - 18 first route, 197 second (accepted); last route unconverged after 60 minutes
      - not run
      - not measured
