@@ -195,11 +195,20 @@ Open (figures of run t16's final database unless a run is named):
   since OpenSTA crashes when it is read with parasitics present, so the flow
   picks its reference register without wires, 34 ps from the mean on the t8b
   tree (`runs/t8-tree-variants.rst`);
-- one surviving mutant that no test can reach by reasoning: `u_cfg.load`
-  stuck at 1 as the condition of `answer_take` in `rtl/qrb_cfg.sv` only lets
-  a channel drop its answer flag early, while its busy flag keeps it closed
-  and the sideband still loads the answer from the channel's register. The
-  command's proof did not finish on it, so it stays a survivor;
+- one surviving mutant that changes no output: `u_cfg.load` stuck at 1 as
+  the condition of `answer_take` in `rtl/qrb_cfg.sv`. It clears the answer
+  flag of the channel on offer early, in the cycles in which the sideband
+  register cannot load it (`sb_valid` high or `cpl_drained` not yet seen).
+  The configuration unit reads that flag only when it picks again, at a load
+  or with nothing on offer, and the flags agree in those cycles. The port
+  reads it only as the write channel's `answer_free`, which matters only for
+  a refused or register write at the head of its list, and there is none
+  while the busy flag of the answer on offer holds the AW channel. The answer
+  registers keep their values until the next move, so the sideband loads the
+  same answer. `scripts/answer_take.sh` compares every output cycle by cycle
+  on all bench runs and on a test that holds answers behind `sb_ready` and
+  `cpl_drained`, and none differs. The command's proof did not finish on it,
+  so it stays a survivor;
 - write throughput is 13.602 GB/s at the bench's seed, 0.002 GB/s above the
   requirement, so the margin rests on the run's random class mix;
 - the 60 ps clock transition is measured by the clock-layer report
