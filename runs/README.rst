@@ -274,3 +274,25 @@ or fill.
      - not run
      - not measured
      - ``t21-hot-spots.rst``
+   * - t22
+     - ``5_1_repair`` of t21b, last route of 5a1f3ae and scratch variants
+     - last global route only, four draws
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - unconverged (stage's form); 1,012 and 100 with the trunk rule off every clock net
+     - not run
+     - not measured
+     - ``t22-west-corners.rst``
+   * - t23
+     - t21's synthesis, pins of c82bef6, route stage of a5841f4
+     - last global route (``5_1_grt``); detailed route started, capped at two passes
+     - -33.5 (global-route estimates)
+     - -683.8
+     - -4.3 at FF, +14.0 at SS
+     - 84.3 / 96.9 (``5_1_grt``)
+     - 128 at the stage's reserve, 0 at the smaller one
+     - capped route running at this commit
+     - not measured
+     - ``t23-pins-clear-of-corners.rst``

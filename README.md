@@ -69,36 +69,37 @@ one V1.S.2 DRC marker. The own checks pass except the clock-layer report
 checkout through the clock tree, four tries of the route stage and a detailed
 route capped at fourteen passes, is in `runs/t19-clean-rebuild.rst`.
 
-Run t20 tried a feed from an earlier tap for the port gates that the tree
-leaves late, since `u_port3.u_w_skid`'s gates, at the far end of the gates'
-tree in the south-west corner, came 45 ps after the mean and drew the
-tree's hold repair into that corner. Through the route stage it put fewer
-hold buffers there (452 against 566) but more cells in all, spread the
-register clocks 17 ps wider and left setup 19 ps worse (-84.5 ps at SS), so
-the change (aa4ebec) was reverted and the run not routed
-(`runs/t20-late-port-gates.rst`). The clock-layer report's self-test now
-builds and extracts its bad case; on it the report's pin-access rule passed
-87 um of M4, so the rule now takes only wires of at most 5 um.
+Runs t20 and t21 tried to thin the south-west corner from the clock tree
+(an earlier feed for the late port gates, `runs/t20-late-port-gates.rst`)
+and from legalisation (padding the repairs' hold buffers in full bins,
+`runs/t21-hot-spots.rst`). Neither did: the corner kept about 570 to 600 hold
+buffers after the tree's repair. Run t21b, with the route stage's repairs on
+placement estimates, reached a repaired database in 35 minutes against 107,
+and those estimates are now the default.
 
-Run t21 rebuilt everything on a new machine, since run t19's databases did
-not survive the move; synthesis, placement and the clock tree repeated run
-t19 exactly (`runs/t21-hot-spots.rst`). It tried three ways to keep the
-repairs' buffers out of full bins. Padding every cell of a full bin either
-left cells unplaced or cost 110 ps of setup on the arbiter's candidate
-paths, so only hold buffers are padded now; that kept setup at -2.6 ps after
-the tree's repair but did not thin the south-west corner (270.8 um2 and 599
-hold buffers within 13 by 23 um). A tree pass that hung the port gates'
-leaf buffers on the gates made the corner's registers later, not earlier,
-and was not kept. The route stage's own routes now only serve the repairs'
-estimates (five congestion passes, not timing-driven, overflow accepted):
-the timing-driven first route of run t21 took 40 minutes and stopped the
-stage on 2 tracks of overflow in the same corner. Run t21b, with the
-electrical and hold repairs on placement estimates, saved its repaired
-database in 35 minutes against 107 and ended setup repair at +0.6 ps on its
-estimates, but its last global route did not converge in the same corner
-(three rounds of 30 congestion passes in 60 minutes) and was stopped. No run
-of this machine has reached detailed routing, so the routed figures above are
-still run t19's.
+Run t22 found why the last global route would not converge
+(`runs/t22-west-corners.rst`). The command column blocks M1 to M4 from y 36
+to 171 um, so the west band leaves it only on M6 or round the column's
+ends, and the AXI pins ran down to both core corners with about four hold
+buffers beside each input. With the trunk rule off every clock net, 30
+passes left 1,012 tracks of overflow, 899 of them by the north-west corner.
+FastRoute had been giving up the trunk rule one clock net per round of 30
+passes and never finished. The AXI pins now stop 20 um short of both west
+corners, and the last route keeps the trunk rule off the clock nets west of
+the column and, if overflow is left, routes again with less reserve.
+
+Run t23 took run t21's synthesis from the floorplan through the route
+stage's last global route with both changes (`runs/t23-pins-clear-of-corners.rst`).
+After the tree's repair the west band (30 um wide) held 391 hold buffers in
+its southmost 20 um and 664 in its northmost 25 um, against 628 and 883, the register clocks spread 69.4 ps
+at SS against 106.5, and `u_port3.u_w_skid` came 19 ps after the mean against
+36. The route stage's first route had no overflow (18 in run t21b), and its
+last route, drawn again with less reserve, none (128 tracks at the stage's
+reserve, by the column's north end). On that route's estimates setup reads
+-33.5 ps at SS (20 endpoints, from `u_port0.fill_slot` to the write buffer's
+east bank) and hold -4.3 ps at FF. Its detailed route was started, capped at
+two passes, to map where the violations lie; its outcome is in the run record.
+
 
 RTL freeze is declared at 32f02d6. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -130,7 +131,7 @@ Closed:
 - the integration notes (`doc/integration.rst`);
 - the planned size, 80,000 instances at NUM_TAGS 96, with the split by unit
   (`doc/plan.rst`, Instance count and NUM_TAGS; `make synth-units`);
-- CI in 18 minutes (1,083 s on a clean clone of 070b81a);
+- CI in 16 minutes (983 s on 1320bc4, the last landed commit);
 - global and detailed route of the frozen RTL without overflow or violation
   (run t16), once the macro grid's via stacks no longer close M6 over the
   macro columns (0d91a22);
@@ -142,19 +143,15 @@ Closed:
   checks found nothing on it.
 
 Open (figures of run t16's final database unless a run is named):
-- release 1.0 is not declared: this machine holds no routed database (run
-  t21 reached the route stage's last global route), so `make views`, its
-  read-back, `make liberty-compare` and the whole `make signoff` from a clean
-  checkout have not run on it;
-- the south-west corner is not yet thinned: run t21's padding of hold
-  buffers left 270.8 um2 and 599 hold buffers within 13 by 23 um of the
-  corner after the tree's repair, and the corner's port gates stay late
-  because the nearest tap of the ungated tree is a leaf at 293.9 ps
-  (`runs/t21-hot-spots.rst`);
-- the route stage's repairs on placement estimates
-  (`QRB_REPAIR_ESTIMATE=placement`) took 35 minutes against run t19's 107
-  and ended setup repair at +0.6 ps on the estimates (run t21b); they are not
-  yet the default, since no run has taken them through detailed routing;
+- release 1.0 is not declared: no run of this machine has a detailed-routed
+  and finished database yet (run t23 reached its last global route), so
+  `make views`, its read-back, `make liberty-compare`, the ECO stage and the
+  whole `make signoff` from a clean checkout have not run on one;
+- the west band by the command column's north end: after run t23's repairs
+  the last route overflowed 128 tracks there at the stage's reserve and
+  routed only with less (M2 0.30, M3 0.25, M4-M5 0.08, M7 0.10), and the
+  trunk rule is off the 236 clock nets west of the column
+  (`runs/t23-pins-clear-of-corners.rst`);
 - setup -50.5 ps at SS in func (28 endpoints), window slot commands to the
   arbiter's candidates, launched by the latest register clocks; hold -9.0 ps
   at FF on six scan inputs. The clock tree of 7c2b01f (gate twins, every gate
@@ -207,8 +204,10 @@ Open (figures of run t16's final database unless a run is named):
   registers keep their values until the next move, so the sideband loads the
   same answer. `scripts/answer_take.sh` compares every output cycle by cycle
   on all bench runs and on a test that holds answers behind `sb_ready` and
-  `cpl_drained`, and none differs. The command's proof did not finish on it,
-  so it stays a survivor;
+  `cpl_drained`, and none differs (its failing case, a copy with
+  `waiting = answer_valid`, was seen to differ once by hand and is not
+  scripted). The command's proof did not finish on it, so it stays a
+  survivor;
 - write throughput is 13.602 GB/s at the bench's seed, 0.002 GB/s above the
   requirement, so the margin rests on the run's random class mix;
 - the 60 ps clock transition is measured by the clock-layer report
@@ -227,12 +226,6 @@ Open (figures of run t16's final database unless a run is named):
   mode sets. CI took 1,083 s (18 minutes) on a clean clone of 070b81a with
   an empty HOME, beside a flow run of the same machine, against 46 to 52
   minutes before;
-- the core's south-west corner, where the `axi3` pins enter: the tree's hold
-  repair puts 566 hold buffers there (on `u_port3.u_w_skid`'s data and scan
-  inputs and the pins' input buffers), which took its cell area within 13 um
-  of the west edge and 23 um of the south from 175.5 to 259.6 um2, and the
-  route stage's last route overflowed there until drawn with less reserve on
-  M2 and M4-M5 (run t19).
 
 ## Building and testing
 
