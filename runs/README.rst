@@ -287,12 +287,12 @@ or fill.
      - ``t22-west-corners.rst``
    * - t23
      - t21's synthesis, pins of c82bef6, route stage of a5841f4
-     - last global route (``5_1_grt``); detailed route started, capped at two passes
+     - detailed route capped at three passes, stopped before its database was saved
      - -33.5 (global-route estimates)
      - -683.8
      - -4.3 at FF, +14.0 at SS
      - 84.3 / 96.9 (``5_1_grt``)
      - 128 at the stage's reserve, 0 at the smaller one
-     - capped route running at this commit
+     - 21,807 router markers after pass 2
      - not measured
      - ``t23-pins-clear-of-corners.rst``

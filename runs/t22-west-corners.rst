@@ -1,5 +1,5 @@
 Run t22: the last global route by the west corners
-=================================================
+==================================================
 
 Run t21b's repaired database (``5_1_repair``, route stage of 249f39f) had no
 last global route: FastRoute ran its 30 passes round after round and was

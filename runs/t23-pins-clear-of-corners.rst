@@ -17,7 +17,7 @@ cells after placement (without taps)        93,878          93,559
 cell area after placement (um2)             13,276.7        13,241.9
 port registers from the mean at SS (ps)     -16.7 to +38.3  -24.9 to +28.2
 ``u_port3.u_w_skid`` sinks at SS (ps)       +36             +19
-register clock spread, ``4_cts`` SS/FF (ps) 106.5 / 70.7    69.4 / 53.8
+clock spread, ``4_cts`` SS/FF (ps)          106.5 / 70.7    69.4 / 53.8
 clock transition, ``4_cts`` SS/FF (ps)      89.5 / 78.3     91.5 / 88.3
 setup WNS / TNS, ``4_cts`` SS (ps)          -2.6 / -5.0     -39.8 / -45.2
 hold WNS, ``4_cts`` FF (ps)                 +7.8            +9.6
@@ -97,8 +97,43 @@ Detailed route
 --------------
 
 ``make route`` with ``QRB_DROUTE_END_ITER=2`` started at once on
-``5_1_grt``, at fourteen threads, to map where the router's violations lie
-after its first passes. Its outcome is below when it has one.
+``5_1_grt``, at fourteen threads. The cap stopped the router after its third
+pass (passes 0 to 2), 67 minutes in::
+
+    pass  violations  elapsed (min)
+    0     56,196      19.6
+    1     22,632      about 24
+    2     21,807      20.7
+
+against 43,912, 13,258 and 11,930 for run t19's first three passes. The
+router's report after pass 2 (``5_2_route_drc.rpt``), binned by 20 um:
+
+=======================================  =======
+place (um)                               markers
+=======================================  =======
+west band, x 0 to 20, y 140 to 205       6,319
+west band, x 0 to 20, rest               4,072
+east band, x 120 to 137, y 120 to 205    6,443
+x 80 to 100, y 20 to 60                  1,331
+elsewhere                                3,642
+=======================================  =======
+
+So the router meets two crowded strips, not one corner. The west band's
+markers sit by the command column's north end, where the last route needed
+the smaller reserve. The east band holds the flit output buffers, whose bins
+the hot-spot pass reported at 93 to 95% full, and its markers come out as
+many as the west band's. Most markers are end-of-line keep-outs and shorts on
+M2 and M3. The smaller reserve that the last route took everywhere leaves
+the detailed router less room than run t19 had, which is one candidate cause
+of the slower fall; the full east band is the other.
+
+The session ended before the stage's antenna check, extraction and report, so
+there is no ``5_2_route`` of this run.
+
+Next: route the last global route at the stage's reserve everywhere but the
+west band by the column's north end (a region adjustment there), thin the
+east band's flit buffers before the route stage, and let the router run its
+passes to the end.
 
 Stage times
 -----------
@@ -113,4 +148,5 @@ clock tree              1,769
 tree repair             1,450
 route stage repairs     2,308
 last global route       1,102
+detailed route, capped  about 4,300
 ======================  ========

@@ -97,8 +97,13 @@ at SS against 106.5, and `u_port3.u_w_skid` came 19 ps after the mean against
 last route, drawn again with less reserve, none (128 tracks at the stage's
 reserve, by the column's north end). On that route's estimates setup reads
 -33.5 ps at SS (20 endpoints, from `u_port0.fill_slot` to the write buffer's
-east bank) and hold -4.3 ps at FF. Its detailed route was started, capped at
-two passes, to map where the violations lie; its outcome is in the run record.
+east bank) and hold -4.3 ps at FF. Its detailed route, capped at three
+passes to map where the violations lie, left 21,807 markers after pass 2
+(run t19: 11,930): 10,391 in the west band, most by the column's north end,
+and 6,443 in the east band among the flit output buffers, whose bins are
+93 to 95% full. The run ended there, with no routed database. The smaller
+reserve that its last route needed over the whole die is one candidate cause
+of the slower fall, the full east band the other.
 
 
 RTL freeze is declared at 32f02d6. Later RTL changes need a reason from a
@@ -147,6 +152,9 @@ Open (figures of run t16's final database unless a run is named):
   and finished database yet (run t23 reached its last global route), so
   `make views`, its read-back, `make liberty-compare`, the ECO stage and the
   whole `make signoff` from a clean checkout have not run on one;
+- run t23's capped detailed route: 21,807 markers after three passes, in the
+  west band by the command column's north end and in the east band among the
+  flit output buffers;
 - the west band by the command column's north end: after run t23's repairs
   the last route overflowed 128 tracks there at the stage's reserve and
   routed only with less (M2 0.30, M3 0.25, M4-M5 0.08, M7 0.10), and the
