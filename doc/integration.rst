@@ -191,7 +191,9 @@ interface         effect
 ================= ===============================================================================
 AXI ports         every ready is low. Requests not yet sent as flits, their beats and pending
                   sideband answers are discarded. The fabric side shares ``rst_n``, drops the
-                  rest of each cut write and answers every taken, unanswered request with SLVERR.
+                  rest of each cut write and answers with SLVERR every request taken before the
+                  release whose response was not returned before *F*. From *F* the response
+                  block returns no response to those requests and still completes their tags.
 d2d               ``d2d_flit_valid`` and ``d2d_ready`` are low and the credit count is 0.
                   Credits are ignored while ``d2d_ready`` is low. Its fall aborts every write
                   whose later beats were cut, and the far side completes its tag.
@@ -250,9 +252,10 @@ Metal
 -----
 
 Signals use M1 to M7 and power M8 and M9 (``signoff/qrb.limits.toml``). Clock
-trunks above the leaf level run on M6 and M7 at double width and spacing, leaf
-clock nets on M2 to M5, and over the macros M6 is the only horizontal signal
-layer. The abstract is written with ``-bloat_occupied_layers``, so every layer
+trunks above the leaf level run on M6 and M7 at three times the minimum width
+(96 nm) and twice the spacing (64 nm), since the deck forbids even multiples of
+the width on those layers. Leaf clock nets use M2 to M5, and over the macros M6
+is the only horizontal signal layer. The abstract is written with ``-bloat_occupied_layers``, so every layer
 that carries a shape of the block is obstructed over its whole outline. Since
 the block uses M1 to M9, the die must route no wire over it.
 

@@ -415,9 +415,10 @@ Clocking
 
 There is one clock, ``clk``, with no crossings. The tree is rooted at the
 ``clk`` pin in the south centre. Every clock net above the leaf level is routed
-on M6 and M7 with a double-width, double-spacing rule. Leaf nets use M2 to M5.
-We aim for about 300 ps of insertion delay and under 40 ps of skew, with a
-60 ps clock transition at every corner.
+on M6 and M7 at three times the minimum width (96 nm) and twice the spacing
+(64 nm), because the deck forbids even multiples of the width on those layers.
+Leaf nets use M2 to M5. We aim for about 300 ps of insertion delay and under
+40 ps of skew, with a 60 ps clock transition at every corner.
 
 Each macro's two clock pins load 50 fF together, as much as a hundred flops. A
 buffer hung on an ordinary leaf would give about 74 ps of transition at SS, so
@@ -472,7 +473,7 @@ M4 supply stripes are reached by M5 straps over it. Static IR drop must stay
 within 3% per rail with 2 mW per macro.
 
 Over the macros M6 is the only horizontal signal layer, so the via stacks
-there are kept short: each stack from a macro's M5 strap to M8 has three rows
-of cuts (0.21 um), and closes 0.42 um of every 10.8 um of M6 tracks across a
+there are kept short: each stack from a macro's M5 strap to M8 has seven rows
+of cuts (0.52 um), and closes 1.04 um of every 10.8 um of M6 tracks across a
 column, where a full stack under a 1.6 um M8 strap closed 3.2 um. The global
 router does not count these stacks in its capacity.
