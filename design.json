@@ -48,11 +48,11 @@
    "+test=reset",
    "+test=regs",
    "+test=buckets",
-   "+test=weights",
-   "+test=urgency",
+   "+test=weights,urgency",
    "+test=tags",
    "+test=errors",
    "+test=wbuf",
+   "+test=beat_stream +seed=2",
    "+test=mixed +seed=1",
    "+test=window_deadlock,reset_write_abort,starvation,sideband_order,reset_fabric,write_order"
   ]

@@ -20,6 +20,10 @@ package qrb_ref;
   localparam int ENQUEUE_BOUND = 24;
   localparam int QUEUE_PRESSURE = 96;
 
+  // Write buffer of each class, in quarters of 4 beats
+  localparam int CLASS_QUARTERS = 16;
+  localparam int SOURCE_QUARTERS = 8;
+
   // A slot may count as starved two cycles early, and its command cannot have entered the
   // slot before it was queued, so two more cycles of margin keep the key checks safe.
   localparam int STARVE_AFTER = 1020;
@@ -82,6 +86,7 @@ package qrb_ref;
     logic [1:0]  cos;
     int          taken;
     int          queued;
+    int          settled;
     int          seq;
     int          ahead;
     int          barrier;
@@ -200,7 +205,7 @@ package qrb_ref;
   int last_on_channel [8];
   int last_answered_seq [8];
   int class_pending [4];
-  int chunk_holders [4][$];
+  int space_holders [4][$];
   int answered_seq [8];
 
   int tag_owner [TAG_COUNT];
@@ -352,7 +357,7 @@ package qrb_ref;
       class_list[i].delete();
       write_order[i].delete();
       class_pending[i] = 0;
-      chunk_holders[i].delete();
+      space_holders[i].delete();
       freed_at[i] = 0;
       credit_in[i] = 0;
     end
@@ -522,7 +527,7 @@ package qrb_ref;
     sa = a % SLOTS;
     sb = b % SLOTS;
     if (request[sa].port == request[sb].port && request[sa].write == request[sb].write) return request[sa].seq < request[sb].seq;
-    return request[sa].enqueue_sure && request[sa].queued + ENQUEUE_BOUND < request[sb].queued;
+    return request[sa].enqueue_sure && request[sa].settled + ENQUEUE_BOUND < request[sb].queued;
   endfunction
 
   // At most how many commands of the class can be this one or older, with grants seen only up
@@ -537,7 +542,7 @@ package qrb_ref;
     rank = 0;
     foreach (class_list[cos][i]) begin
       other = class_list[cos][i] % SLOTS;
-      if (request[other].queued > request[slot].queued + ENQUEUE_BOUND) break;
+      if (request[other].queued > request[slot].settled + ENQUEUE_BOUND) break;
       if (class_list[cos][i] != uid && certainly_older(uid, class_list[cos][i])) continue;
       if (!request[other].granted || request[other].grant_cycle > g - REFILL_LAG) rank++;
       if (rank > 4) break;
@@ -550,7 +555,7 @@ package qrb_ref;
     int qi;
     slot = uid % SLOTS;
     if (!current(uid) || request[slot].kind != MEMORY || request[slot].granted) return 1'b0;
-    if (!request[slot].enqueue_sure || g - request[slot].queued < ENQUEUE_BOUND + 6) return 1'b0;
+    if (!request[slot].enqueue_sure || g - request[slot].settled < ENQUEUE_BOUND + 6) return 1'b0;
     qi = queue_index(request[slot].write, request[slot].src, request[slot].cos);
     if (source_queue[qi].size() == 0) return 1'b0;
     if (source_queue[qi][0] != uid) return 1'b0;
@@ -646,8 +651,6 @@ package qrb_ref;
     request_t r;
     int lag_tags;
     int lag_credits;
-    int holding_class;
-    int holding_source;
 
     advance_window(g);
     if (!(p.flit_valid && p.d2d_ready && p.flit[0])) begin
@@ -724,18 +727,7 @@ package qrb_ref;
       fail($sformatf("grant in cycle %0d with the %s bucket of source %0d at %0d: %s", g, write ? "write" : "read", src,
                      bucket[write][src], describe(uid)));
     if (write) begin
-      holding_class = 0;
-      holding_source = 0;
-      foreach (beat_order[i]) begin
-        if (request[beat_order[i] % SLOTS].cos == cos) holding_class++;
-        if (request[beat_order[i] % SLOTS].cos == cos && request[beat_order[i] % SLOTS].src == src) holding_source++;
-      end
-      if (holding_class > 3)
-        fail($sformatf("write granted in cycle %0d while %0d granted writes of class %0d still hold their chunks: %s", g, holding_class,
-                       cos, describe(uid)));
-      if (holding_source > 1)
-        fail($sformatf("write granted in cycle %0d while source %0d holds %0d more chunks of class %0d: %s", g, src, holding_source, cos,
-                       describe(uid)));
+      if (int'(r.len) < 2) take_space(uid, $sformatf("%s granted in cycle %0d", describe(uid), g));
       if (r.beats_in != int'(r.len) + 1) fail($sformatf("write granted in cycle %0d before all its beats were taken: %s", g, describe(uid)));
       if (beats_waiting() > BEAT_LIMIT) fail($sformatf("write granted in cycle %0d with %0d granted beats waiting: %s", g, beats_waiting(), describe(uid)));
     end
@@ -812,7 +804,7 @@ package qrb_ref;
       void'(beat_order.pop_front());
       request[slot].beats_done = 1'b1;
       request[slot].last_beat_out = e;
-      release_chunk(uid);
+      release_space(uid);
       if (request[slot].completed) kill(uid);
     end
   endfunction
@@ -996,38 +988,73 @@ package qrb_ref;
 
   // A read joins its class queue from its handshake, a write from its last beat. Both keep the
   // order of their source from the handshake on, so a write took its place there at its AW.
+  // A write also waits for every earlier write of its source and class to be queued, which on
+  // another port can take as long as that write's beats do. Its enqueue bound therefore counts
+  // from the latest of their last beats (settled), and it is unsure when one of them is.
   function automatic void enqueue(int uid, int e);
     int slot;
+    int qi;
+    int other;
+    int latest;
+    logic sure;
     slot = uid % SLOTS;
     request[slot].queued = e;
+    request[slot].settled = e;
+    if (request[slot].write) begin
+      qi = queue_index(1'b1, request[slot].src, request[slot].cos);
+      latest = 0;
+      sure = 1'b1;
+      foreach (source_queue[qi][i]) begin
+        other = source_queue[qi][i] % SLOTS;
+        if (request[other].beats_in != int'(request[other].len) + 1) break;
+        if (request[other].queued > latest) latest = request[other].queued;
+        request[other].settled = latest;
+        if (!sure) request[other].enqueue_sure = 1'b0;
+        sure = sure && request[other].enqueue_sure;
+      end
+    end
     if (!request[slot].write) source_queue[queue_index(1'b0, request[slot].src, request[slot].cos)].push_back(uid);
     class_list[request[slot].cos].push_back(uid);
     young.push_back(uid);
   endfunction
 
-  // Chunks. A memory write holds one until its last beat has left, and from its third beat on at
-  // the latest, because we allow up to two beats to wait in front of the buffer. The writes seen
-  // in between may never exceed four in a class or two of one source.
-  function automatic void take_chunk(int uid);
-    int slot;
-    int same_source;
-    slot = uid % SLOTS;
-    same_source = 0;
-    foreach (chunk_holders[request[slot].cos][i])
-      if (request[chunk_holders[request[slot].cos][i] % SLOTS].src == request[slot].src) same_source++;
-    if (chunk_holders[request[slot].cos].size() >= 4)
-      fail($sformatf("third beat of %s taken while four writes of its class hold chunks", describe(uid)));
-    else if (same_source >= 2)
-      fail($sformatf("third beat of %s taken while its source holds two chunks of its class", describe(uid)));
-    chunk_holders[request[slot].cos].push_back(uid);
+  // Buffer space. A memory write of up to four beats holds one quarter of its class and a longer
+  // one a whole chunk of four quarters, until its last beat has left. We count it from its third
+  // beat on, because we allow up to two beats to wait in front of the buffer. A write of one or
+  // two beats has no third beat, so it is counted from its grant, by which its beats are surely
+  // in the buffer. The space counted may never exceed 16 quarters of a class or 8 of one source.
+  function automatic int quarters(int uid);
+    return int'(request[uid % SLOTS].len) < 4 ? 1 : 4;
   endfunction
 
-  function automatic void release_chunk(int uid);
+  function automatic void take_space(int uid, string moment);
+    int slot;
+    int cos;
+    int class_held;
+    int source_held;
+    slot = uid % SLOTS;
+    cos = int'(request[slot].cos);
+    class_held = 0;
+    source_held = 0;
+    foreach (space_holders[cos][i]) begin
+      class_held += quarters(space_holders[cos][i]);
+      if (request[space_holders[cos][i] % SLOTS].src == request[slot].src) source_held += quarters(space_holders[cos][i]);
+    end
+    if (class_held + quarters(uid) > CLASS_QUARTERS)
+      fail($sformatf("%s while its class already holds %0d of its %0d quarters and the write needs %0d", moment, class_held,
+                     CLASS_QUARTERS, quarters(uid)));
+    else if (source_held + quarters(uid) > SOURCE_QUARTERS)
+      fail($sformatf("%s while its source already holds %0d of the %0d quarters it may hold in its class and the write needs %0d",
+                     moment, source_held, SOURCE_QUARTERS, quarters(uid)));
+    space_holders[cos].push_back(uid);
+  endfunction
+
+  function automatic void release_space(int uid);
     int cos;
     cos = int'(request[uid % SLOTS].cos);
-    foreach (chunk_holders[cos][i])
-      if (chunk_holders[cos][i] == uid) begin
-        chunk_holders[cos].delete(i);
+    foreach (space_holders[cos][i])
+      if (space_holders[cos][i] == uid) begin
+        space_holders[cos].delete(i);
         break;
       end
   endfunction
@@ -1045,7 +1072,7 @@ package qrb_ref;
     beat_data[slot][request[slot].beats_in] = w.data;
     beat_strb[slot][request[slot].beats_in] = w.strb;
     beat_last[slot][request[slot].beats_in] = w.last;
-    if (request[slot].kind == MEMORY && request[slot].beats_in == 2) take_chunk(uid);
+    if (request[slot].kind == MEMORY && request[slot].beats_in == 2) take_space(uid, $sformatf("third beat of %s taken", describe(uid)));
     request[slot].beats_in++;
     request[slot].last_beat_in = e;
     if (request[slot].beats_in == int'(request[slot].len) + 1) begin
@@ -1053,7 +1080,7 @@ package qrb_ref;
       if (request[slot].kind == MEMORY) begin
         // With all its beats in the buffer the write leaves its port's list for the class queue.
         // A write of one or two beats may still have them all in front of the buffer while its AW
-        // waits for a chunk, so we do not know when it is queued.
+        // waits for its space, so we do not know when it is queued.
         request[slot].enqueue_sure = request[slot].len >= 8'd2;
         enqueue(uid, e);
       end

@@ -4,6 +4,7 @@ module qrb_tb;
   import qrb_pkg::NUM_TAGS;
 
   localparam int TAG_COUNT = NUM_TAGS + 3;
+  localparam real REQUIRED_GHZ = 0.85;
 
   typedef struct packed {
     logic [5:0]  id;
@@ -275,6 +276,8 @@ module qrb_tb;
   int wrong_last_percent = 0;
   logic random_shapes = 1'b0;
   int illegal_share = 0;
+  logic sources_in_turn = 1'b0;
+  int next_source = 0;
 
   // Die-to-die adapter
   int adapter_depth = 32;
@@ -291,6 +294,7 @@ module qrb_tb;
   // Response block
   int trip_low = 20;
   int trip_high = 20;
+  int trip_after_last = -1;
   int trip_channel [8];
   int owed_due [TAG_COUNT];
   int owed_flit [TAG_COUNT];
@@ -331,6 +335,7 @@ module qrb_tb;
   int measured_flits = 0;
   int measured_commands = 0;
   int measured_bytes = 0;
+  int measured_beat_flits = 0;
   int measured_grants [2][16];
   int measured_command_beats [2][16];
   int measured_beats [16];
@@ -566,11 +571,14 @@ module qrb_tb;
         if (chance(illegal_share)) c = illegal_shape(k, 1'b1);
         else if (random_shapes) c = random_shape(k, 1'b1);
         else begin
-          src = pick_source(k);
+          src = sources_in_turn ? next_source : pick_source(k);
           len = pick(write_len_low, write_len_high);
           c = shape(pick(0, 63), pick_address(len, 4, 1, k), len, 4, 1, src, pick_class(src));
         end
-        if (feed_cap == 0 || qrb_ref::class_pending[c.cos] < feed_cap) push_write(k, c);
+        if (feed_cap == 0 || qrb_ref::class_pending[c.cos] < feed_cap) begin
+          push_write(k, c);
+          next_source = (next_source + 1) % 16;
+        end
       end
     end
   endfunction
@@ -749,7 +757,8 @@ module qrb_tb;
         tag = int'(d2d_flit[247:240]);
         if (tag < TAG_COUNT && owed_due[tag] == -2) begin
           owed_beats[tag]--;
-          if (owed_beats[tag] == 0) owed_due[tag] = owed_flit[tag] + owed_trip[tag] > now + 1 ? owed_flit[tag] + owed_trip[tag] : now + 1;
+          if (owed_beats[tag] == 0 && trip_after_last >= 0) owed_due[tag] = now + trip_after_last;
+          else if (owed_beats[tag] == 0) owed_due[tag] = owed_flit[tag] + owed_trip[tag] > now + 1 ? owed_flit[tag] + owed_trip[tag] : now + 1;
         end
       end
     end
@@ -861,6 +870,7 @@ module qrb_tb;
           measured_command_beats[d2d_flit[1]][d2d_flit[21:18]] += int'(d2d_flit[71:64]) + 1;
         end
         if (d2d_flit[77]) begin
+          measured_beat_flits++;
           measured_bytes += $countones(d2d_flit[95:80]);
           if (int'(d2d_flit[247:240]) < TAG_COUNT) measured_beats[tag_source[d2d_flit[247:240]]]++;
         end
@@ -1020,6 +1030,7 @@ module qrb_tb;
     measured_flits = 0;
     measured_commands = 0;
     measured_bytes = 0;
+    measured_beat_flits = 0;
     for (int s = 0; s < 16; s++) begin
       measured_grants[0][s] = 0;
       measured_grants[1][s] = 0;
@@ -1071,6 +1082,9 @@ module qrb_tb;
     wrong_last_percent = 0;
     random_shapes = 1'b0;
     illegal_share = 0;
+    sources_in_turn = 1'b0;
+    next_source = 0;
+    trip_after_last = -1;
     adapter_returns = 1'b1;
     adapter_reset_pulses = 1'b0;
     drained_hold = 2;
@@ -1221,11 +1235,14 @@ module qrb_tb;
     feed_writes = 4'hF;
     cycles(1500);
     measure(8000);
-    gbps = real'(measured_bytes) / (real'(measured_cycles) * period_ns);
-    $display("testbench: %0d bytes of write data in %0d cycles, %0d flits, %0d with a command", measured_bytes, measured_cycles,
-             measured_flits, measured_commands);
+
+    // Rate at the required clock. The +period_ns of the run is the tighter timing period and
+    // would overstate it.
+    gbps = real'(measured_bytes) / real'(measured_cycles) * REQUIRED_GHZ;
+    $display("testbench: %0d bytes of write data in %0d cycles, %0d flits, %0d with a command, %0d with a beat", measured_bytes,
+             measured_cycles, measured_flits, measured_commands, measured_beat_flits);
     $display("FIGURE write_gbps %.3f", gbps);
-    if (gbps < 13.6) bench_fail($sformatf("sustained write throughput %.3f GB/s, under 13.6", gbps));
+    if (gbps < 13.6) bench_fail($sformatf("sustained write throughput %.3f GB/s at 850 MHz, under 13.6", gbps));
     finish_run();
   endtask
 
@@ -1675,8 +1692,9 @@ module qrb_tb;
   // in every class. Every grant leaves the count at -1 beat, so the next cycle must not grant that
   // bucket again, whichever slot its other commands sit in. The other buckets stay full at 255
   // beats, a level with every bit set, so that a slot reading the level of a wrong bucket shows.
-  // Writes of one source hold at most two chunks of a class and so only two slots, so the writes
-  // run a second time with the other two slots of every class held by reads of an empty bucket.
+  // Writes of one source need not fill all four slots of a class, since they wait for buffer
+  // space, so the writes run a second time with two slots of every class held by reads of an
+  // empty bucket, which leaves them the other two.
   task automatic bucket_slots();
     int edges [$];
     int mark;
@@ -2329,6 +2347,40 @@ module qrb_tb;
     finish_run();
   endtask
 
+  // Full write load on every port, AWs always waiting and W beats always valid, with sources in
+  // turn and the registers at reset. Once the buffer has filled, every cycle must carry a beat.
+  task automatic beat_stream_load(string load, int len_low, int len_high, logic [3:0] classes, int count);
+    int missing;
+    default_setup();
+    adapter_depth = 32;
+    adapter_delay = 4;
+    trip_after_last = 8;
+    feed_level = 4;
+    feed_cap = 0;
+    sources_in_turn = 1'b1;
+    write_len_low = len_low;
+    write_len_high = len_high;
+    for (int s = 0; s < 16; s++) source_classes[s] = classes;
+    power_up();
+    feed_writes = 4'hF;
+    cycles(1500);
+    measure(count);
+    missing = measured_cycles - measured_beat_flits;
+    $display("testbench: %s: %0d of %0d cycles without a write beat, %.3f GB/s at 850 MHz", load, missing, measured_cycles,
+             real'(measured_bytes) / real'(measured_cycles) * REQUIRED_GHZ);
+    if (missing != 0) bench_fail($sformatf("%s: %0d of %0d cycles without a write beat", load, missing, measured_cycles));
+    stop_feeding();
+    wait_idle(4000, load);
+  endtask
+
+  task automatic test_beat_stream();
+    beat_stream_load("16-beat writes of classes 0 to 3", 15, 15, 4'hF, 20000);
+    beat_stream_load("16-beat writes of classes 0 and 1", 15, 15, 4'h3, 12000);
+    beat_stream_load("one-beat writes of classes 0 to 3", 0, 0, 4'hF, 12000);
+    beat_stream_load("writes of 1 to 16 beats of classes 0 to 3", 0, 15, 4'hF, 12000);
+    finish_run();
+  endtask
+
   task automatic test_mixed();
     default_setup();
     adapter_depth = pick(4, 40);
@@ -2415,9 +2467,10 @@ module qrb_tb;
     end
   endfunction
 
-  // Four 16-beat writes of class 2 on each of two ports whose beats are held back. Each source may
-  // hold two chunks, so together they hold all four chunks of the class with no data. A read of
-  // each source in class 2 must still be granted before any beat comes.
+  // Four 16-beat writes of class 2 on each of two ports whose beats are held back. A 16-beat write
+  // takes a whole chunk and a source may hold 32 beats of a class, so the first two writes of each
+  // port hold all four chunks of the class with no data. A read of each source in class 2 must
+  // still be granted before any beat comes.
   task automatic test_window_deadlock();
     int start;
     int read_flit [2];
@@ -2918,6 +2971,7 @@ module qrb_tb;
       "tags": test_tags();
       "errors": test_errors();
       "wbuf": test_wbuf();
+      "beat_stream": test_beat_stream();
       "mixed": test_mixed();
       "window_deadlock": test_window_deadlock();
       "reset_write_abort": test_reset_write_abort();
