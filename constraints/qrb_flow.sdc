@@ -20,9 +20,10 @@ source constraints/reset.sdc
 source constraints/test.sdc
 
 # scan_en setup
-# scan_en settles long before the shift edge that uses it. The shift SDC times it against
-# the 10 ns shift period and the func SDC holds it at 0, so here its setup gets eight
-# functional cycles and its hold stays at the usual edge. Timed at 1.176 ns it only drew
-# repair away from the functional paths.
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold 7 -from [get_ports scan_en]
+# Sign-off times scan_en in the shift mode only, against the 10 ns clock after its 4 ns
+# port delay, and the func mode holds it at 0. Timed at 1.176 ns here it only drew repair
+# away from the functional paths, so its setup gets five functional cycles (5.88 ns less
+# the 470 ps port delay, inside the shift mode's 6 ns) and its hold stays at the usual
+# edge, as in the shift mode.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+set_multicycle_path -hold 4 -from [get_ports scan_en]

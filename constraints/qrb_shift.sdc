@@ -4,9 +4,6 @@ array set port_budget {axi 4000 d2d 4000 south 4000 ring 4000 reset 4000 test 40
 
 source constraints/clock.sdc
 
-# Scan enable held high, so every scan flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/electrical.sdc
 source constraints/derate.sdc
 
@@ -18,4 +15,8 @@ source constraints/d2d.sdc
 source constraints/south.sdc
 source constraints/ring.sdc
 source constraints/reset.sdc
+
+# scan_en has no case analysis in this mode, so the port delay that test.sdc gives it
+# reaches the SE pin of every scan flop and clock gate, and the shift and capture paths
+# are both timed at 10 ns.
 source constraints/test.sdc

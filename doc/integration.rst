@@ -217,9 +217,11 @@ not on the chains. The ASAP7 scan flop has only an inverted output, so every
 stage inverts, and the patterns must allow for it. In the RTL ``scan_out`` is tied low, so scan must use the
 netlist view ``qrb.v``.
 
-Shift runs at 100 MHz (``constraints/qrb_shift.sdc``). ``scan_en`` is held at 1
-there and at 0 in the functional mode, by case analysis, and every port has a
-4,000 ps budget, 40% of the period. Run t19's final database has 16 chains of
+Shift runs at 100 MHz (``constraints/qrb_shift.sdc``), and every port has a
+4,000 ps budget, 40% of the period. ``scan_en`` is free in that mode, so its
+paths to the test enables of the scan flops and clock gates are timed there
+against its port budget, and it is held at 0 in the functional mode by case
+analysis (own check ``scan_enable``). Run t19's final database has 16 chains of
 847 or 848 flops, and they shift end to end (own check ``scan_shift``).
 
 Power

@@ -410,8 +410,8 @@ proc measure {sdc role} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
-  # With scan_en held at 1 a clock gate passes no rising edge in OpenSTA, so no path
-  # would leave the register files in shift. The derates do not depend on it.
+  # A mode that holds scan_en leaves the clock gates' outputs untimed in OpenSTA, so
+  # the enable is freed here. The derates do not depend on it.
   set scan_enable [get_ports -quiet scan_en]
   if {[llength $scan_enable]} {
     unset_case_analysis $scan_enable

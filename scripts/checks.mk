@@ -1,4 +1,4 @@
-# Own checks: scan shift, four-state reset, hold buffers, Vt mix, outline and derates
+# Own checks: scan shift, four-state reset, hold buffers, Vt mix, outline, derates and scan enable timing
 # Included by the top-level Makefile; every path is relative to the repository root.
 
 FLOW_DIR   ?= build/flow
@@ -11,11 +11,12 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 CHECKS_STAGES = 6_final 5_3_eco 5_2_route 5_1_grt 4_cts 3_place 3_2_scan
 CHECKS_LATEST = $(firstword $(wildcard $(CHECKS_STAGES:%=$(FLOW_DIR)/%.odb)) $(FLOW_DIR)/6_final.odb)
 SCAN_DB      ?= $(CHECKS_LATEST)
+SCAN_ENABLE_DB ?= $(CHECKS_LATEST)
 VT_HOLD_DB   ?= $(CHECKS_LATEST)
 FLOORPLAN_DB ?= $(FLOW_DIR)/2_6_pdn.odb
 DERATE_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.v) $(FLOW_DIR)/1_synth.v)
 
-.PHONY: scan-shift reset-x vt-hold check-derates checks-selftest
+.PHONY: scan-shift reset-x vt-hold check-derates scan-enable checks-selftest
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_DB) --out $(CHECKS_DIR)/scan_shift
@@ -25,6 +26,10 @@ reset-x:
 
 vt-hold:
 	CHECK_DB=$(VT_HOLD_DB) CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) $(CHECKS_OPENROAD) scripts/vt_hold.tcl
+
+# scan_en to every SE pin in the shift mode of the sign-off file
+scan-enable:
+	SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) $(CHECKS_OPENROAD) scripts/scan_enable.tcl
 
 # Each mode and corner role runs in a session of its own, two at a time
 check-derates:
@@ -60,4 +65,15 @@ checks-selftest:
 	  { echo "checks-selftest vt_hold: FAIL, cannot build the case (see $(SELFTEST)/vt_hold_case.log)"; exit 1; }
 	$(call expect_failure,vt_hold,CHECK_DB=$(CHECKS_DIR)/cases/vt_hold_bad.odb CHECK_FLOORPLAN_DB=$(CHECKS_DIR)/cases/vt_hold_bad.odb $(CHECKS_OPENROAD) scripts/vt_hold.tcl,'hold_buffers *FAIL' 'slvt *FAIL' 'aspect *FAIL' 'utilization *FAIL')
 	$(call expect_failure,derates,DERATE_NETLIST=tests/cases/derate_netlist.v DERATE_SDC=tests/cases/derate_mode.sdc DERATE_JOBS=2 $(CHECKS_OPENROAD) scripts/check_derates.tcl,'slow/data_late *FAIL  1.0500' 'slow/clock_late *FAIL  1.0500' 'fast/clock_late *FAIL  1.0500' 'slow/regfile_late *FAIL  1.1000' 'clock_transition_sdc *FAIL  no clock-path limit')
+	@for variant in good tied plain; do \
+	  python3 tests/cases/scan_enable_netlist.py $$variant rtl/qrb.sv $(CHECKS_DIR)/cases/scan_enable_$$variant.v && \
+	  CASE_NETLIST=$(CHECKS_DIR)/cases/scan_enable_$$variant.v $(CHECKS_OPENROAD) tests/cases/scan_enable_case.tcl \
+	    > $(SELFTEST)/scan_enable_case_$$variant.log 2>&1 || \
+	  { echo "checks-selftest scan_enable: FAIL, cannot build the $$variant case (see $(SELFTEST)/scan_enable_case_$$variant.log)"; exit 1; }; done
+	@SCAN_ENABLE_DB=$(CHECKS_DIR)/cases/scan_enable_good.odb $(CHECKS_OPENROAD) scripts/scan_enable.tcl > $(SELFTEST)/scan_enable_good.log 2>&1 || \
+	  { echo "checks-selftest scan_enable_good: FAIL, the good case failed (see $(SELFTEST)/scan_enable_good.log)"; exit 1; }
+	@echo "checks-selftest scan_enable_good: passed as expected"
+	$(call expect_failure,scan_enable_held,SCAN_ENABLE_CFG=tests/cases/scan_enable_held.toml SCAN_ENABLE_DB=$(CHECKS_DIR)/cases/scan_enable_good.odb $(CHECKS_OPENROAD) scripts/scan_enable.tcl,'setup/slow *FAIL  0 of 32 scan flop' 'hold/fast *FAIL  0 of 32 scan flop')
+	$(call expect_failure,scan_enable_tied,SCAN_ENABLE_DB=$(CHECKS_DIR)/cases/scan_enable_tied.odb $(CHECKS_OPENROAD) scripts/scan_enable.tcl,'hold/slow *FAIL  31 of 32 .*first u_chain7.flop1/SE')
+	$(call expect_failure,scan_enable_plain,SCAN_ENABLE_DB=$(CHECKS_DIR)/cases/scan_enable_plain.odb $(CHECKS_OPENROAD) scripts/scan_enable.tcl,'scan_flops *FAIL  0 scan flops')
 	@echo "checks-selftest PASS"
