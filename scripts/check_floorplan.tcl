@@ -85,7 +85,14 @@ result placed_util [expr {$placed_utilization <= $placed_utilization_max}] \
   [format "%.1f%% after repair (at most %.0f%%)" $placed_utilization $placed_utilization_max]
 
 # Outline
-result aspect [expr {[$core dy] * 2 == [$core dx] * 3 && [$start_core dx] == [$core dx] && [$start_core dy] == [$core dy]}] \
+# The die is the block's outline in its LEF and GDS, so the ratio is held on it. The
+# core keeps 1.5 as well, and neither may change after the floorplan.
+set die [$block getDieArea]
+set start_die [$start_block getDieArea]
+result outline [expr {[$die dy] * 2 == [$die dx] * 3 && [$start_die dx] == [$die dx] && [$start_die dy] == [$die dy]}] \
+  [format "die %.3f x %.3f um, height/width %.6f (floorplan %.3f x %.3f um)" [um [$die dx]] [um [$die dy]] \
+    [expr {double([$die dy]) / [$die dx]}] [um [$start_die dx]] [um [$start_die dy]]]
+result core [expr {[$core dy] * 2 == [$core dx] * 3 && [$start_core dx] == [$core dx] && [$start_core dy] == [$core dy]}] \
   [format "core %.3f x %.3f um, height/width %.6f" [um [$core dx]] [um [$core dy]] [expr {double([$core dy]) / [$core dx]}]]
 
 # Macros
@@ -200,18 +207,19 @@ proc pin_box {name} {
   set shape [lindex [$pin getBoxes] 0]
   return [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]] [[$shape getTechLayer] getName]]
 }
-set die [$block getDieArea]
+set die_x0 [um [$die xMin]]
+set die_y0 [um [$die yMin]]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
 proc edge_of {box} {
   lassign $box x0 y0 x1 y1
-  if {$x0 <= 0.0} {
+  if {$x0 <= $::die_x0} {
     return west
   }
   if {$x1 >= $::die_x1} {
     return east
   }
-  if {$y0 <= 0.0} {
+  if {$y0 <= $::die_y0} {
     return south
   }
   if {$y1 >= $::die_y1} {

@@ -1,10 +1,8 @@
-# Hold-buffer share, SLVT share, core aspect and starting utilization
+# Hold-buffer share, SLVT share, outline and starting utilization
 # usage: CHECK_DB=X.odb CHECK_FLOORPLAN_DB=Y.odb openroad -no_init -no_splash -exit scripts/vt_hold.tcl
 
 set hold_limit 8.0
 set slvt_limit 32.0
-set aspect_target 1.5
-set aspect_tolerance 0.001
 set utilization_target 52.0
 set utilization_tolerance 1.0
 
@@ -97,14 +95,14 @@ check slvt [expr {$slvt_share <= $slvt_limit}] [format \
   $slvt_share $slvt $cells [expr {100.0 * $slvt_area / $cell_area}] $slvt_limit]
 
 # Outline and starting utilization
+# The die is the block's outline in its LEF and GDS. Its height must be exactly 1.5 times
+# its width, so the ratio is compared in database units.
 set block [open_block CHECK_FLOORPLAN_DB]
-set core [$block getCoreArea]
-set aspect [expr {double([$core dy]) / [$core dx]}]
-check aspect [expr {abs($aspect / $aspect_target - 1.0) <= $aspect_tolerance}] [format \
-  "core %.3f x %.3f um, height / width %.5f, target %.1f within %.1f%%" \
-  [expr {[$core dx] / double([$block getDbUnitsPerMicron])}] \
-  [expr {[$core dy] / double([$block getDbUnitsPerMicron])}] \
-  $aspect $aspect_target [expr {100 * $aspect_tolerance}]]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+check aspect [expr {[$die dy] * 2 == [$die dx] * 3}] [format \
+  "die %.3f x %.3f um, height / width %.5f, target exactly 1.5" \
+  [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}] [expr {double([$die dy]) / [$die dx]}]]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -113,7 +111,7 @@ foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + [area $block $master]}]
   }
 }
-set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 set utilization [expr {100.0 * $placed_area / $core_area}]
 check utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] [format \
