@@ -86,16 +86,14 @@ Reset
 
 ``rst_n`` passes through two sampling flops and one registered tree stage. Let
 *E* be the first edge that samples ``rst_n`` high. The tree releases after edge
-*E* + 2, so ``d2d_ready`` and the ready outputs can be high from the cycle that
-ends at *E* + 3, and the first transfer of any kind is taken at edge *E* + 3.
+*E* + 2, so ``d2d_ready``, ``arready`` and ``awready`` are high from the cycle
+that ends at *E* + 3, and the first transfer of any kind is taken at edge *E* + 3.
 Likewise, when ``rst_n`` is first sampled low at edge *F*, ``d2d_ready`` and
 every ready and valid output are low from the cycle that ends at *F* + 3 until
 the next release, and the logic is held in reset at every edge from *F* + 3 on.
 No port takes a transfer at an edge at which its logic is in reset.
 
-In the first cycle in which ``d2d_ready`` is high, ``arready`` and ``awready``
-of every port are high. ``wready`` is high only while a write taken on that port
-still expects beats.
+``wready`` is high only while a write taken on that port still expects beats.
 
 A reset of the bridge alone, with its neighbours running, does this:
 
@@ -116,7 +114,9 @@ completions        tags issued before the reset may still complete. Until ``cpl_
                    is dropped, including one at that same edge. ``cpl_drained`` is then
                    latched until the next reset. The response block raises it only when
                    every tag issued before the reset has completed, flits still held in
-                   the adapter included.
+                   the adapter included. If *D* is the first edge that samples
+                   ``cpl_drained`` high, the first grant can come at *D* + 3 and the
+                   first flit at *D* + 4.
 sideband           ``sb_valid`` is low, and stays low until ``cpl_drained`` has been seen,
                    so that no answer overtakes a response to a request from before the
                    reset.
@@ -130,9 +130,11 @@ the next write, nor answer the requests it discarded. The fabric side of each
 port therefore takes part in a reset of the bridge, as its reset input is the
 same ``rst_n``: from the first edge at which it sees ``rst_n`` low it drops the
 remaining W beats of every write whose AW the bridge has taken, and answers
-every request that the bridge had taken and not answered or completed with
-SLVERR. A request is answered or completed when its sideband answer has been
-taken or its ``cpl_valid`` has arrived. The bridge's ready outputs stay low
+with SLVERR every request that the bridge took before the release and whose
+response the response block had not returned before edge *F*. From *F* on, the
+response block returns no response to those requests, sideband answers
+included, and still completes their tags for ``cpl_drained``. Every request
+therefore gets exactly one response. The bridge's ready outputs stay low
 until the release, so no request or beat is taken in between, and the first
 W beat taken after the release belongs to the first AW taken after it.
 
@@ -232,7 +234,8 @@ bits         field    meaning
 
 Beats of a write leave in order, one per flit, in the flit of their command or
 later, and every beat of a write leaves before any beat of a write granted
-after it. Write grants pause while more than 32 granted beats wait to leave.
+after it. Write grants pause while more than 32 granted beats or more than 15
+granted writes wait to leave.
 
 Credits
 -------
@@ -272,9 +275,13 @@ candidate in a cycle when all of these hold:
 * it holds a command,
 * its source's bucket for its direction is eligible,
 * no older slot of the same class holds a command of the same source and direction,
-* for a write, no more than 32 granted beats wait to leave (its beats are
-  already in the buffer, since it was queued only then),
-* a tag is free and a credit is left for the flit of the next cycle,
+* for a write, no more than 32 granted beats and no more than 15 granted
+  writes wait to leave (its beats are already in the buffer, since it was
+  queued only then),
+* a tag is free and a credit is left for its flit beyond the one that the flit
+  of the next cycle takes, whether that flit carries a grant or a waiting beat
+  (so while beats wait and credits arrive one at a time, flits carry beats
+  alone),
 * ``cpl_drained`` has been seen since the last reset.
 
 Of the sixteen candidates, one is granted per cycle. Each has a key, compared
@@ -308,12 +315,19 @@ Commands reach the windows within these bounds, which the bench relies on:
 * a window slot freed by a grant at cycle *g* holds the next command of its
   class, if the class has one queued, from cycle *g* + 4 at the latest,
 * a write whose last W beat is taken at edge *b*, with no other command of its
-  class queued or waiting to be queued, holds a window slot from cycle
-  *b* + 12 at the latest, if one is free.
+  class queued or waiting to be queued and no earlier write of its port waiting
+  for buffer space or a list place, holds a window slot from cycle *b* + 12 at
+  the latest, if one is free.
+
+No bound is given for a read between its handshake and its class queue under
+load, since it also waits behind its channel, for a full class queue and for
+the per-source order.
 
 The beats waiting to leave, for the 32-beat pause, are counted at the grant
 cycle *g* as the beats of writes granted before *g* less the beats in flits up
-to and including edge *g*.
+to and including edge *g*. The writes waiting to leave, for the 15-write pause,
+are counted the same way, as the writes granted before *g* less those whose
+last beat was in a flit up to and including edge *g*.
 
 Buckets
 ~~~~~~~
@@ -352,25 +366,33 @@ source's target, is added to the source's sum. When the sum reaches
 ``+STEP`` the urgency rises by one (up to 7) and the sum returns to 0. When it
 reaches ``-STEP`` the urgency falls by one (down to 0) and the sum returns to
 0. At 7 or at 0 the sum still returns to 0 and the urgency stays. A ``STEP`` of 0
-is taken as 1. The new urgency applies to grants from at most four cycles after
+is taken as 1. The sum is compared with ``STEP`` only when a completion adds
+to it. The new urgency applies to grants from at most four cycles after
 the completion. A ``TARGET`` or ``STEP`` written within four cycles of a
 completion of that source may or may not apply to it (order free).
 
 Write buffer
 ~~~~~~~~~~~~
 
-Each class has 64 beats of buffer in four chunks of 16 beats. An AW takes a
-chunk of its class when it leaves its channel's input register, and its
-command then waits in its port's list of accepted writes, which holds up to
-four, in AW order. The W beats fill the chunk of the oldest write of the list.
-Once its last beat is in the buffer, the write leaves the list for its class
-queue. A source holds at most two chunks of a class, so a source whose W beats
-are slow or whose bucket is empty leaves the other two chunks to the rest of
-its class. An AW that finds no chunk, whose source already holds two, or whose
-port's list is full, waits in its channel's input register. A chunk returns
-when its write's last beat has left in a flit. A write waiting for its beats
-holds a chunk but no place in its class queue or window, so reads and complete
-writes of its class pass it.
+Each class has 64 beats of buffer in four chunks of 16 beats, and each chunk
+is four quarters of 4 beats. An AW takes its space when it leaves its
+channel's input register. A write of up to four beats takes a free quarter of
+its class, and a longer write a whole free chunk. Its command then waits in its
+port's list of accepted writes, which holds up to four, in AW order. The W
+beats fill the space of the oldest write of the list. Once its last beat is in
+the buffer, the write leaves the list for its class queue. A source holds space
+for at most two ungranted writes of a class, so a source whose W beats are slow
+or whose bucket is empty leaves at least half of the class's buffer to the rest
+of its class. An AW that finds no free space of its size, whose source already
+holds space for two ungranted writes of its class, or whose port's list is
+full, waits in its channel's input register. A write counts as ungranted from
+its AW move until the edge after its grant. The space returns when the write's last beat has left in a
+flit. A write waiting for its beats holds its space but no place in its class
+queue or window, so reads and complete writes of its class pass it.
+
+Under a full load of memory writes, of any length and class mix and with the
+registers at their reset values, every flit carries a write beat once the
+buffer has filled, as long as credits and tags are available.
 
 Registers
 ---------
@@ -403,7 +425,8 @@ Where requests meet
 case                                       outcome
 ========================================== ======================================================
 same source, class and direction           granted and sent in the order taken, also when
-                                           the source uses several ports
+                                           the source uses several ports. Taken at the same
+                                           edge on two ports, order free.
 same source and class, other direction     order free
 same source, other class                   order free
 same port and ID, memory requests in       order free. The flit carries port and ID, and the
@@ -412,6 +435,15 @@ same port and direction, a memory request  the sideband response waits until the
 then a refused or register request         has completed
 same port and direction, a refused or      the memory request waits in its input register until
 register request then a memory request     the answer has been taken on the sideband
+same source, class and direction on two    the memory request waits in its input register until
+ports, a refused or register request then  the earlier request has left its own, which it does
+a memory request                           once every request before it on its port and
+                                           direction has completed
+a request whose class queue is full        waits at the head of its channel and holds the
+                                           requests behind it, so a source held by its bucket
+                                           can hold other sources' requests, on its ports and
+                                           through the per-source order on others, for as
+                                           long as its own commands wait
 a write waiting for W beats and later      the later commands are queued and granted without
 reads or complete writes of its class      waiting for it
 a low-urgency source beside a high-urgency granted within 1,024 + 18 cycles of reaching the
@@ -421,15 +453,16 @@ two slots of one source in one cycle       one grant, and the next cycle's eligi
 same tag                                   never two outstanding. A stale or unknown completion
                                            is dropped.
 completion and grant in one cycle          the freed tag is not granted in that cycle
-same class buffer                          chunks as above. A write waiting for beats or for its
-                                           bucket never holds another source's chunk.
+same class buffer                          space as above. A write waiting for beats or for its
+                                           bucket never holds another source's space.
 same address, read and write               order free. Addresses are not compared.
 credit pulse and flit in one cycle         both counted
 rate, depth, target or step written in     in force from the cycle the OKAY is offered. Grants
 mid-traffic                                before it used the old value.
 weight or window length written            in force from the next window boundary. Written in
-mid-window                                 the boundary cycle itself, it may take effect at that
-                                           boundary or the next (order free).
+mid-window                                 the boundary cycle itself (the last cycle of a
+                                           window), it may take effect at that boundary or the
+                                           next (order free).
 register write and memory write on port 0  the register write waits until earlier port 0 writes
 with the same ID                           have completed (above)
 reset in mid-traffic                       see `Reset`_

@@ -83,7 +83,7 @@ unit                job
 ``qrb_tag_table``   ``NUM_TAGS + 3`` entries, free list, latency of each completion, the
                     ``cpl_drained`` latch
 ``qrb_urgency``     per-source latency error and 3-bit urgency
-``qrb_wbuf``        256-beat write buffer in six macros, chunk free lists, beat stream
+``qrb_wbuf``        256-beat write buffer in six macros, free quarters, beat stream
 ``qrb_flit_out``    credit counter, flit assembly and the output register
 ``qrb_cfg``         register packets from port 0, sideband responses
 ``qrb_ring``        two 288-bit stages with no reset
@@ -177,20 +177,22 @@ Accepted writes
 ~~~~~~~~~~~~~~~
 
 Each port keeps up to four accepted writes in flops, with the whole command and
-its chunk. A new write takes the lowest free slot. A 4-entry FIFO of slot
-numbers gives the order in which the W beats fill the chunks, and a small age
+its first buffer quarter. A new write takes the lowest free slot. A 4-entry FIFO of slot
+numbers gives the order in which the W beats fill the buffer, and a small age
 matrix the order in which complete writes leave. The list offers its oldest
 complete write to the enqueue unit as a one-hot class request. A write that
 was offered and not taken steps aside for a cycle, so a write of a busy class
 does not hold back a younger one of another class.
 
-The per-source order across ports is kept by chunk. When an AW takes its chunk,
-the enqueue unit names the chunks of the same source and class whose writes
-are not queued yet, and the write waits until all of them have been queued.
-Each queued chunk is broadcast to the ports a cycle later, and every listed
-write clears it from its own mask, so no comparison runs across the ports at
-the enqueue step. The input registers still follow the wait-at-head rule, so
-writes of one source take their chunks in the order taken.
+The per-source order across ports is kept by list slot. When an AW takes its
+space, the enqueue unit compares its source and class with the sixteen listed
+writes of all four ports and names the one that is not queued yet, and the
+write waits until that one has been queued. There is one at most, since a
+source holds space for two ungranted writes of a class at most. Every port
+shows which of its listed writes are still unqueued, and each listed write
+watches the one that it names, so no comparison runs across the ports at the
+enqueue step. The input registers still follow the wait-at-head rule, so writes of one
+source take their space in the order taken.
 
 A write leaves the list as soon as its last beat asks for its bank, not when the
 bank takes it. The bank round robin grants within four cycles, and the first
@@ -210,27 +212,53 @@ Command word
 
 A queued command holds direction (1 bit), port (2), ID (6), source (4),
 address (40), length (8), size (3) and burst (2), which is 66 bits, plus the
-2-bit buffer chunk of a write. The class is the queue's own. The macro word is
-64 bits, so the chunk is kept in ``len[5:4]`` (a write has ``len`` of 15 or
-less) and the burst type in a 2-bit flop array beside each queue.
+4-bit first buffer quarter of a write. The class is the queue's own. The macro
+word is 64 bits. A write or a FIXED or WRAP read has ``len`` of 15 or less, so
+``len[7:6]`` carries the burst type and ``len[5:4]`` the chunk. A one-bit flop
+array beside each queue marks the two other forms: an INCR read, which needs
+all of ``len``, and a write of up to four beats, whose ``len`` needs two bits
+and whose quarter takes ``len[5:2]``.
 
 Write buffer
 ~~~~~~~~~~~~
 
 The buffer holds 256 beats in two banks of 128 words. Each bank is three
 macros side by side, a 192-bit word of 128 data, 16 strobe and 16 parity bits
-and ``wlast``. Classes 0 and 1 use bank 0 and classes 2 and 3 bank 1, so two W
-beats can be written in one cycle when they go to different banks. One beat is
-read per cycle.
+and ``wlast``. Each bank takes one write and one read per cycle.
 
-Each class owns 64 beats as four 16-beat chunks, taken from the class's free
-list when the AW leaves its input register. A source may hold two chunks of a
-class at most, so a writer with slow W beats or an empty bucket leaves half the
-class's buffer to the others. A chunk is held from then until its last beat
-leaves: about 16 cycles of W beats, 5 cycles from the last beat to the grant, at
-most 32 cycles behind earlier beats, and 16 cycles of beats out, under 70 cycles
-in all. Sixteen chunks over 70 cycles carry 3.7 beats per cycle, well above the
-one beat per cycle that the link takes.
+Each class owns 64 beats, as four chunks of 16 beats or 16 quarters of 4
+beats, taken when the AW leaves its input register. A write of up to four beats
+takes the lowest free quarter of its class and a longer write the highest free
+chunk, so short writes gather in the low chunks and leave whole chunks for the
+long ones. A source may hold space for two ungranted writes of a class at most,
+so a writer with slow W beats or an empty bucket leaves at least half the
+class's buffer to the others. Its count per source and class stays two bits, as
+it was for whole chunks, and falls at the write's issue to the buffer, a cycle
+after the grant, where the source comes with the grant. Granted writes leave
+within the 32-beat pause, so they need no limit per source.
+
+A beat's place *p* in its class (0 to 63, the first quarter times four plus the
+beat's index) decides its bank, *p*\ [0] xor *p*\ [2] xor *p*\ [4] xor the
+class's bit 0, and its word, the class and *p*\ [5:1]. The beats of every
+write alternate between the banks, and so do the first beats of consecutive
+quarters, so the four ports' beats use both write ports whatever the class mix.
+Each bank grants one of its asking ports per cycle in round robin, which is at
+most four cycles for any port.
+
+Granted writes wait in a 16-entry FIFO in grant order, with their class,
+first quarter, length and tag (tags are below 128, so seven bits). The arbiter grants a write only while
+15 or fewer granted writes wait to leave, besides the 32-beat pause, so the
+FIFO cannot overflow (an assertion checks it). Sixteen one-beat writes still
+keep the stream fed, since a write's beat leaves three cycles after its grant.
+
+The space is held from the AW move until the write's last beat leaves: the W
+beats at half a beat per cycle with all four ports writing, 5 cycles from the
+last beat to the grant, up to 32 cycles behind earlier beats, and the beats
+out. For a 16-beat write that is under 90 cycles, and 16 chunks over 90 cycles
+carry 2.8 beats per cycle. A one-beat write takes a quarter for 9 to about 45
+cycles, and the 64 quarters carry more than one write per cycle. In both cases
+the buffer keeps up with the one beat per cycle that the link takes, with
+margin, and the 32 waiting beats keep the stream fed.
 
 Sizes and margins
 -----------------
@@ -241,7 +269,9 @@ Throughput
 One 128-bit write beat per cycle at 850 MHz is 16 bytes times 0.85 GHz,
 13.6 GB/s, which is exactly the required rate, so the beat stream may not lose
 a single cycle in steady state. Beats of consecutive writes are read back to
-back from the banks.
+back from the banks, and the bench's beat-stream run checks under full write
+loads of 16-beat, one-beat and mixed-length writes that no flit goes without a
+beat once the buffer has filled.
 
 Tags and round trip
 ~~~~~~~~~~~~~~~~~~~
@@ -415,9 +445,10 @@ Clocking
 
 There is one clock, ``clk``, with no crossings. The tree is rooted at the
 ``clk`` pin in the south centre. Every clock net above the leaf level is routed
-on M6 and M7 with a double-width, double-spacing rule. Leaf nets use M2 to M5.
-We aim for about 300 ps of insertion delay and under 40 ps of skew, with a
-60 ps clock transition at every corner.
+on M6 and M7 at three times the minimum width (96 nm) and twice the spacing
+(64 nm), because the deck forbids even multiples of the width on those layers.
+Leaf nets use M2 to M5. We aim for about 300 ps of insertion delay and under
+40 ps of skew, with a 60 ps clock transition at every corner.
 
 Each macro's two clock pins load 50 fF together, as much as a hundred flops. A
 buffer hung on an ordinary leaf would give about 74 ps of transition at SS, so
@@ -472,7 +503,7 @@ M4 supply stripes are reached by M5 straps over it. Static IR drop must stay
 within 3% per rail with 2 mW per macro.
 
 Over the macros M6 is the only horizontal signal layer, so the via stacks
-there are kept short: each stack from a macro's M5 strap to M8 has three rows
-of cuts (0.21 um), and closes 0.42 um of every 10.8 um of M6 tracks across a
+there are kept short: each stack from a macro's M5 strap to M8 has seven rows
+of cuts (0.52 um), and closes 1.04 um of every 10.8 um of M6 tracks across a
 column, where a full stack under a 1.6 um M8 strap closed 3.2 um. The global
 router does not count these stacks in its capacity.

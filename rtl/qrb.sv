@@ -149,14 +149,18 @@ module qrb
   logic [CHANNELS-1:0][CLASSES-1:0] channel_request;
   command_t [CHANNELS-1:0]          channel_command;
   logic [CHANNELS-1:0]              channel_take;
-  logic [CLASSES-1:0][3:0]          queued;
+  logic [15:0]                      listed_pending;
+  logic [15:0][3:0]                 listed_source;
+  logic [15:0][1:0]                 listed_class;
   logic [CLASSES-1:0]               queue_roomy;
   logic [PORTS-1:0]                 aw_request;
   logic [PORTS-1:0][1:0]            aw_class;
   logic [PORTS-1:0][3:0]            aw_source;
+  logic [PORTS-1:0]                 aw_long;
   logic [PORTS-1:0]                 aw_take;
-  logic [PORTS-1:0][1:0]            write_chunk;
-  logic [PORTS-1:0][3:0]            write_ahead;
+  logic [PORTS-1:0][3:0]            write_quarter;
+  logic [PORTS-1:0]                 write_ahead;
+  logic [PORTS-1:0][3:0]            write_ahead_entry;
   logic [CHANNELS-1:0]              channel_idle;
   logic [CHANNELS-1:0]              answer_valid;
   answer_t [CHANNELS-1:0]           answer;
@@ -210,14 +214,19 @@ module qrb
     .aw_request(aw_request[0]),
     .aw_class(aw_class[0]),
     .aw_source(aw_source[0]),
+    .aw_long(aw_long[0]),
     .aw_take(aw_take[0]),
-    .aw_chunk(write_chunk[0]),
+    .aw_quarter(write_quarter[0]),
     .aw_ahead(write_ahead[0]),
+    .aw_ahead_entry(write_ahead_entry[0]),
     .write_request(channel_request[1]),
     .write_command(channel_command[1]),
     .write_take(channel_take[1]),
-    .queued(queued),
     .queue_roomy(queue_roomy),
+    .pending_all(listed_pending),
+    .listed_pending(listed_pending[4 * 0 +: 4]),
+    .listed_source(listed_source[4 * 0 +: 4]),
+    .listed_class(listed_class[4 * 0 +: 4]),
     .read_idle(channel_idle[0]),
     .write_idle(channel_idle[1]),
     .beat_request(beat_request[0]),
@@ -277,14 +286,19 @@ module qrb
     .aw_request(aw_request[1]),
     .aw_class(aw_class[1]),
     .aw_source(aw_source[1]),
+    .aw_long(aw_long[1]),
     .aw_take(aw_take[1]),
-    .aw_chunk(write_chunk[1]),
+    .aw_quarter(write_quarter[1]),
     .aw_ahead(write_ahead[1]),
+    .aw_ahead_entry(write_ahead_entry[1]),
     .write_request(channel_request[3]),
     .write_command(channel_command[3]),
     .write_take(channel_take[3]),
-    .queued(queued),
     .queue_roomy(queue_roomy),
+    .pending_all(listed_pending),
+    .listed_pending(listed_pending[4 * 1 +: 4]),
+    .listed_source(listed_source[4 * 1 +: 4]),
+    .listed_class(listed_class[4 * 1 +: 4]),
     .read_idle(channel_idle[2]),
     .write_idle(channel_idle[3]),
     .beat_request(beat_request[1]),
@@ -344,14 +358,19 @@ module qrb
     .aw_request(aw_request[2]),
     .aw_class(aw_class[2]),
     .aw_source(aw_source[2]),
+    .aw_long(aw_long[2]),
     .aw_take(aw_take[2]),
-    .aw_chunk(write_chunk[2]),
+    .aw_quarter(write_quarter[2]),
     .aw_ahead(write_ahead[2]),
+    .aw_ahead_entry(write_ahead_entry[2]),
     .write_request(channel_request[5]),
     .write_command(channel_command[5]),
     .write_take(channel_take[5]),
-    .queued(queued),
     .queue_roomy(queue_roomy),
+    .pending_all(listed_pending),
+    .listed_pending(listed_pending[4 * 2 +: 4]),
+    .listed_source(listed_source[4 * 2 +: 4]),
+    .listed_class(listed_class[4 * 2 +: 4]),
     .read_idle(channel_idle[4]),
     .write_idle(channel_idle[5]),
     .beat_request(beat_request[2]),
@@ -411,14 +430,19 @@ module qrb
     .aw_request(aw_request[3]),
     .aw_class(aw_class[3]),
     .aw_source(aw_source[3]),
+    .aw_long(aw_long[3]),
     .aw_take(aw_take[3]),
-    .aw_chunk(write_chunk[3]),
+    .aw_quarter(write_quarter[3]),
     .aw_ahead(write_ahead[3]),
+    .aw_ahead_entry(write_ahead_entry[3]),
     .write_request(channel_request[7]),
     .write_command(channel_command[7]),
     .write_take(channel_take[7]),
-    .queued(queued),
     .queue_roomy(queue_roomy),
+    .pending_all(listed_pending),
+    .listed_pending(listed_pending[4 * 3 +: 4]),
+    .listed_source(listed_source[4 * 3 +: 4]),
+    .listed_class(listed_class[4 * 3 +: 4]),
     .read_idle(channel_idle[6]),
     .write_idle(channel_idle[7]),
     .beat_request(beat_request[3]),
@@ -440,10 +464,11 @@ module qrb
   logic [CLASSES-1:0]               queue_space;
   logic [CLASSES-1:0]               enq_valid;
   command_t [CLASSES-1:0]           enq_command;
-  logic [CLASSES-1:0][3:0]          chunk_free;
+  logic [CLASSES-1:0][15:0]         quarter_free;
   logic [CLASSES-1:0][SOURCES-1:0]  source_full;
   logic [CLASSES-1:0]               alloc_valid;
-  logic [CLASSES-1:0][1:0]          alloc_chunk;
+  logic [CLASSES-1:0]               alloc_long;
+  logic [CLASSES-1:0][3:0]          alloc_quarter;
   logic [CLASSES-1:0][3:0]          alloc_source;
 
   qrb_enqueue u_enqueue (
@@ -455,20 +480,25 @@ module qrb
     .request(channel_request),
     .command(channel_command),
     .take(channel_take),
-    .queued(queued),
     .aw_request(aw_request),
     .aw_class(aw_class),
     .aw_source(aw_source),
+    .aw_long(aw_long),
     .aw_take(aw_take),
-    .write_chunk(write_chunk),
+    .write_quarter(write_quarter),
     .write_ahead(write_ahead),
+    .write_ahead_entry(write_ahead_entry),
+    .listed_pending(listed_pending),
+    .listed_source(listed_source),
+    .listed_class(listed_class),
     .queue_space(queue_space),
     .enq_valid(enq_valid),
     .enq_command(enq_command),
-    .chunk_free(chunk_free),
+    .quarter_free(quarter_free),
     .source_full(source_full),
     .alloc_valid(alloc_valid),
-    .alloc_chunk(alloc_chunk),
+    .alloc_long(alloc_long),
+    .alloc_quarter(alloc_quarter),
     .alloc_source(alloc_source)
   );
 
@@ -599,6 +629,7 @@ module qrb
   logic [SOURCES-1:0][15:0]         target;
   logic                             drained;
   logic                             beat_take;
+  logic                             beat_final;
 
   qrb_cfg u_cfg (
     .clk(clk),
@@ -672,6 +703,7 @@ module qrb
     .credit_ok_idle(credit_ok_idle),
     .drained(drained),
     .beat_taken(beat_take),
+    .beat_final(beat_final),
     .weight(weight),
     .window(window),
     .grant(grant),
@@ -729,8 +761,9 @@ module qrb
   // write buffer and flits
   logic                             issue_valid;
   logic [1:0]                       issue_class;
-  logic [1:0]                       issue_chunk;
+  logic [3:0]                       issue_quarter;
   logic [3:0]                       issue_len;
+  logic [3:0]                       issue_source;
   logic [7:0]                       issue_tag;
   logic                             beat_valid;
   stored_beat_t                     beat_out;
@@ -745,17 +778,20 @@ module qrb
     .beat_data(beat_data),
     .beat_grant(beat_grant),
     .alloc_valid(alloc_valid),
-    .alloc_chunk(alloc_chunk),
+    .alloc_long(alloc_long),
+    .alloc_quarter(alloc_quarter),
     .alloc_source(alloc_source),
-    .chunk_free(chunk_free),
+    .quarter_free(quarter_free),
     .source_full(source_full),
     .issue_valid(issue_valid),
     .issue_class(issue_class),
-    .issue_chunk(issue_chunk),
+    .issue_quarter(issue_quarter),
     .issue_len(issue_len),
+    .issue_source(issue_source),
     .issue_tag(issue_tag),
     .beat_take(beat_take),
     .beat_valid(beat_valid),
+    .beat_final(beat_final),
     .beat_out(beat_out),
     .beat_tag(beat_tag)
   );
@@ -781,8 +817,9 @@ module qrb
     .credit_ok_idle(credit_ok_idle),
     .issue_valid(issue_valid),
     .issue_class(issue_class),
-    .issue_chunk(issue_chunk),
+    .issue_quarter(issue_quarter),
     .issue_len(issue_len),
+    .issue_source(issue_source),
     .issue_tag(issue_tag)
   );
 

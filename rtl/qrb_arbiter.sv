@@ -23,6 +23,7 @@ module qrb_arbiter
   input  logic                                   credit_ok_idle,
   input  logic                                   drained,
   input  logic                                   beat_taken,
+  input  logic                                   beat_final,
 
   input  logic [CLASSES-1:0][15:0]               weight,
   input  logic [15:0]                            window,
@@ -34,6 +35,7 @@ module qrb_arbiter
 );
 
   localparam int WAITING_LIMIT = 32;
+  localparam int WRITES_LIMIT = 15;
 
   // keys
   logic [CANDIDATES-1:0]      candidate;
@@ -47,8 +49,10 @@ module qrb_arbiter
   logic [15:0]                window_count;
   logic                       boundary;
 
-  // granted write beats not yet in a flit
+  // granted write beats and writes not yet in a flit
   logic [6:0]                 waiting;
+  logic [4:0]                 writes;
+  logic                       write_left;
 
   // Pairwise compare. over[i][j], for i < j, holds whether i ranks above j on the
   // starved flag, then urgency, and within a class on age as well. None of these depends
@@ -115,17 +119,23 @@ module qrb_arbiter
   logic [CANDIDATES-1:0][6:0]            waiting_after;
   logic [CANDIDATES-1:0]                 room_after;
   logic                                  room_idle;
+  logic                                  room_write;
+
+  // A write leaves with its last beat. The write buffer keeps the granted writes in a
+  // FIFO of 16, so a write is a candidate only while 15 or fewer wait.
+  assign write_left = beat_taken & beat_final;
 
   always_comb begin
     waiting_idle = waiting - {6'd0, beat_taken};
-    room_idle = waiting <= 7'(WAITING_LIMIT) + {6'd0, beat_taken};
+    room_idle = waiting <= 7'(WAITING_LIMIT) + {6'd0, beat_taken} && writes <= 5'(WRITES_LIMIT) + {4'd0, write_left};
+    room_write = writes + 5'd1 <= 5'(WRITES_LIMIT) + {4'd0, write_left};
     for (int i = 0; i < CANDIDATES; i++) begin
       need[i] = {1'b0, slot_command[i].len} + 9'd1;
       usage_after[i] = usage[i / SLOTS] + {8'd0, need[i]};
       weight_spent[i] = usage_after[i] >= {1'b0, weight_active[i / SLOTS]};
       waiting_after[i] = waiting + {2'd0, need[i][4:0]} - {6'd0, beat_taken};
       if (slot_command[i].write) begin
-        room_after[i] = waiting + {2'd0, need[i][4:0]} <= 7'(WAITING_LIMIT) + {6'd0, beat_taken};
+        room_after[i] = waiting + {2'd0, need[i][4:0]} <= 7'(WAITING_LIMIT) + {6'd0, beat_taken} && room_write;
       end else begin
         room_after[i] = room_idle;
       end
@@ -236,10 +246,13 @@ module qrb_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 7'd0;
+      writes <= 5'd0;
     end else if (grant_any && granted.write) begin
       waiting <= waiting_granted;
+      writes <= writes + 5'd1 - {4'd0, write_left};
     end else begin
       waiting <= waiting_idle;
+      writes <= writes - {4'd0, write_left};
     end
   end
 

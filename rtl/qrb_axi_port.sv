@@ -1,7 +1,7 @@
 // One AXI request port, in which AR and AW take the pins into a pin register ahead of
 // their input registers and W lands in its input register directly. A memory read at the
-// AR head goes to the enqueue unit. A memory write at the AW head leaves with a buffer chunk
-// into the list of accepted writes, whose W beats fill the chunks in AW order, and the
+// AR head goes to the enqueue unit. A memory write at the AW head leaves with its buffer space
+// into the list of accepted writes, whose W beats fill that space in AW order, and the
 // oldest complete write of the list goes to the enqueue unit. A request that the bridge
 // answers itself waits at the head until the port has no memory request of its direction
 // outstanding, and then holds its channel until the sideband has taken the answer.
@@ -51,14 +51,19 @@ module qrb_axi_port
   output logic         aw_request,
   output logic [1:0]   aw_class,
   output logic [3:0]   aw_source,
+  output logic         aw_long,
   input  logic         aw_take,
-  input  logic [1:0]   aw_chunk,
-  input  logic [3:0]   aw_ahead,
+  input  logic [3:0]   aw_quarter,
+  input  logic         aw_ahead,
+  input  logic [3:0]   aw_ahead_entry,
   output logic [CLASSES-1:0] write_request,
   output command_t     write_command,
   input  logic         write_take,
-  input  logic [CLASSES-1:0][3:0] queued,
   input  logic [CLASSES-1:0] queue_roomy,
+  output logic [3:0]   listed_pending,
+  output logic [3:0][3:0] listed_source,
+  output logic [3:0][1:0] listed_class,
+  input  logic [15:0]  pending_all,
 
   input  logic         read_idle,
   input  logic         write_idle,
@@ -87,7 +92,7 @@ module qrb_axi_port
   typedef struct packed {
     logic [1:0]  mode;
     logic [1:0]  cls;
-    logic [1:0]  chunk;
+    logic [3:0]  quarter;
     logic [5:0]  id;
     logic [39:0] addr;
     logic [7:0]  len;
@@ -247,7 +252,7 @@ module qrb_axi_port
   end
 
   assign ar_command = '{write: 1'b0, port: 2'(PORT), id: ar_head.id, src: ar_head.src, addr: ar_head.addr,
-                        len: ar_head.len, size: ar_head.size, burst: ar_head.burst, chunk: 2'd0};
+                        len: ar_head.len, size: ar_head.size, burst: ar_head.burst, quarter: 4'd0};
   assign ar_answer_move = ar_valid & !ar_memory & read_idle & !read_answer_busy;
   assign ar_pop = ar_take | ar_answer_move;
 
@@ -287,6 +292,7 @@ module qrb_axi_port
   assign aw_request = aw_valid & aw_memory & list_space & !write_answer_busy;
   assign aw_class = aw_head.cos;
   assign aw_source = aw_head.src;
+  assign aw_long = aw_head.len[3:2] != 2'd0;
   assign aw_answer_move = aw_valid & !aw_memory & write_idle & list_space & !write_answer_busy;
   assign aw_pop = aw_take | aw_answer_move;
 
@@ -298,7 +304,8 @@ module qrb_axi_port
   logic [3:0]      list_due;
   logic [3:0]      list_written;
   logic [3:0]      list_queued;
-  logic [3:0][3:0] list_ahead;
+  logic [3:0]      list_ahead;
+  logic [3:0][3:0] list_ahead_entry;
   logic [3:0][3:0] list_older;
   logic [3:0]      list_push;
   logic [3:0]      list_clk;
@@ -318,7 +325,7 @@ module qrb_axi_port
 
   always_comb begin
     listed_new.cls = aw_head.cos;
-    listed_new.chunk = aw_chunk;
+    listed_new.quarter = aw_quarter;
     listed_new.id = aw_head.id;
     listed_new.addr = aw_head.addr;
     listed_new.len = aw_head.len;
@@ -402,13 +409,19 @@ module qrb_axi_port
   logic       answer_free;
   logic       beat_drop;
   logic       beat_capture;
+  logic [5:0] beat_place;
+
+  // Place of the beat in its class's 64 beats. Consecutive beats, and the first beats of
+  // consecutive quarters, alternate between the banks, so the four ports' beats spread
+  // over both write ports whatever their classes.
+  assign beat_place = {steer_first.quarter[3:2], steer_first.quarter[1:0] | beat_count[3:2], beat_count[1:0]};
 
   assign steer_valid = order_count != 3'd0;
   assign beat_final = beat_count == steer_first.len;
   assign answer_free = !write_answer_valid;
   assign beat_request = w_valid & steer_valid & steer_first.mode == MODE_MEMORY;
-  assign beat_bank = steer_first.cls[1];
-  assign beat_addr = {steer_first.cls[0], steer_first.chunk, beat_count[3:0]};
+  assign beat_bank = beat_place[0] ^ beat_place[2] ^ beat_place[4] ^ steer_first.cls[0];
+  assign beat_addr = {steer_first.cls, beat_place[5:1]};
   assign beat_drop = w_valid & steer_valid & steer_first.mode == MODE_DROP & (!beat_final | answer_free);
   assign beat_capture = w_valid & steer_valid & steer_first.mode == MODE_CAPTURE & answer_free;
   assign w_take = (beat_request & beat_grant) | beat_drop | beat_capture;
@@ -437,7 +450,7 @@ module qrb_axi_port
 
   // Complete writes leave for their class queue, the oldest first. A write also waits
   // for the older write of its source and class named at its AW move, which may sit in
-  // another port's list, until the enqueue unit reports that one queued. A write that
+  // another port's list, until that one has been queued. A write that
   // was offered and not taken steps aside for one cycle, so that a write of a busy class
   // does not hold back the others.
   //
@@ -478,10 +491,19 @@ module qrb_axi_port
     for (int e = 0; e < 4; e++) begin
       write_command = write_command | ({$bits(command_t){list_pick[e]}} &
                       {1'b1, 2'(PORT), list[e].id, list[e].src, list[e].addr, list[e].len, list[e].size, list[e].burst,
-                       list[e].chunk});
+                       list[e].quarter});
       for (int c = 0; c < CLASSES; c++) begin
         write_request[c] = write_request[c] || (list_pick[e] && list[e].cls == 2'(c));
       end
+    end
+  end
+
+  // Memory writes not queued yet, for the order of a source's writes across the ports
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      listed_pending[e] = list_valid[e] && list[e].mode == MODE_MEMORY && !list_queued[e];
+      listed_source[e] = list[e].src;
+      listed_class[e] = list[e].cls;
     end
   end
 
@@ -491,7 +513,7 @@ module qrb_axi_port
   logic [3:0]      due_next;
   logic [3:0]      written_next;
   logic [3:0]      queued_next;
-  logic [3:0][3:0] ahead_next;
+  logic [3:0]      ahead_next;
   logic [3:0]      ready_next;
 
   always_comb begin
@@ -501,14 +523,14 @@ module qrb_axi_port
       due_next[e] = list_due[e] || (filling && last_asking);
       written_next[e] = list_written[e] || (filling && steer_pop);
       queued_next[e] = list_queued[e] || (write_take && list_pick[e]);
-      ahead_next[e] = list_ahead[e] & ~queued[list[e].cls];
+      ahead_next[e] = list_ahead[e] & pending_all[list_ahead_entry[e]];
       valid_next[e] = list_valid[e];
       if (filling && steer_pop && steer_first.mode != MODE_MEMORY) begin
         valid_next[e] = 1'b0;
       end else if (written_next[e] && queued_next[e]) begin
         valid_next[e] = 1'b0;
       end
-      ready_next[e] = valid_next[e] && due_next[e] && !queued_next[e] && !(|ahead_next[e]) && queue_roomy[list[e].cls];
+      ready_next[e] = valid_next[e] && due_next[e] && !queued_next[e] && !ahead_next[e] && queue_roomy[list[e].cls];
     end
   end
 
@@ -530,7 +552,7 @@ module qrb_axi_port
           list_due[e] <= 1'b0;
           list_written[e] <= 1'b0;
           list_queued[e] <= 1'b0;
-          list_ahead[e] <= aw_memory ? aw_ahead : 4'd0;
+          list_ahead[e] <= aw_memory & aw_ahead;
           list_ready[e] <= 1'b0;
           for (int t = 0; t < 4; t++) begin
             list_older[t][e] <= t != e;
@@ -544,6 +566,14 @@ module qrb_axi_port
           list_ahead[e] <= ahead_next[e];
           list_ready[e] <= ready_next[e];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (list_push[e]) begin
+        list_ahead_entry[e] <= aw_ahead_entry;
       end
     end
   end

@@ -23,15 +23,15 @@ module qrb_cmd_queue
   logic [6:0]  tail;
   logic [7:0]  count;
   logic        read_pending;
-  logic        read_long;
-  logic [127:0] long_read;
+  logic        read_flagged;
+  logic [127:0] flagged;
   logic [2:0]  free_slots;
   logic        bypass;
   logic        write;
   logic        read;
   logic [63:0] word_in;
   logic [63:0] word_out;
-  logic        long_in;
+  logic        flag_in;
   command_t    unpacked;
 
   // stage register in front of the macro
@@ -92,11 +92,13 @@ module qrb_cmd_queue
     end
   end
 
-  // Packing. The command is 68 bits. Writes and FIXED or WRAP reads have at most 16
-  // beats, so their length field carries the burst type in len[7:6] and the chunk in
-  // len[5:4]. An INCR read needs all of len and is marked in a one-bit flop array.
+  // Packing. The command is 70 bits. Writes and FIXED or WRAP reads have at most 16
+  // beats, so their length field carries the burst type in len[7:6] and the buffer
+  // chunk in len[5:4]. A one-bit flop array marks the two other forms: an INCR read,
+  // which needs all of len, and a write of up to four beats, whose quarter takes
+  // len[5:2].
   //   word[0] write, [2:1] port, [8:3] id, [12:9] src, [52:13] addr, [60:53] len, [63:61] size
-  assign long_in = !held.write && held.burst == BURST_INCR;
+  assign flag_in = held.write ? held.len[3:2] == 2'd0 : held.burst == BURST_INCR;
 
   always_comb begin
     word_in[0] = held.write;
@@ -105,10 +107,12 @@ module qrb_cmd_queue
     word_in[12:9] = held.src;
     word_in[52:13] = held.addr;
     word_in[63:61] = held.size;
-    if (long_in) begin
-      word_in[60:53] = held.len;
+    if (!flag_in) begin
+      word_in[60:53] = {held.burst, held.quarter[3:2], held.len[3:0]};
+    end else if (held.write) begin
+      word_in[60:53] = {held.burst, held.quarter, held.len[1:0]};
     end else begin
-      word_in[60:53] = {held.burst, held.chunk, held.len[3:0]};
+      word_in[60:53] = held.len;
     end
   end
 
@@ -125,13 +129,13 @@ module qrb_cmd_queue
 
   always_ff @(posedge clk) begin
     if (write) begin
-      long_read[tail] <= long_in;
+      flagged[tail] <= flag_in;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read) begin
-      read_long <= long_read[head];
+      read_flagged <= flagged[head];
     end
   end
 
@@ -142,14 +146,18 @@ module qrb_cmd_queue
     unpacked.src = word_out[12:9];
     unpacked.addr = word_out[52:13];
     unpacked.size = word_out[63:61];
-    if (read_long) begin
-      unpacked.len = word_out[60:53];
-      unpacked.burst = BURST_INCR;
-      unpacked.chunk = 2'd0;
-    end else begin
+    if (!read_flagged) begin
       unpacked.len = {4'd0, word_out[56:53]};
       unpacked.burst = word_out[60:59];
-      unpacked.chunk = word_out[58:57];
+      unpacked.quarter = {word_out[58:57], 2'd0};
+    end else if (unpacked.write) begin
+      unpacked.len = {6'd0, word_out[54:53]};
+      unpacked.burst = word_out[60:59];
+      unpacked.quarter = word_out[58:55];
+    end else begin
+      unpacked.len = word_out[60:53];
+      unpacked.burst = BURST_INCR;
+      unpacked.quarter = 4'd0;
     end
   end
 

@@ -1,9 +1,10 @@
 // Moves commands into the class queues, one per class and cycle, round robin over the
 // eight channels: the AR head of each port, and the oldest complete write of each port's
-// list. An AW head leaves its input register when it gets a free chunk of its class,
-// one per class and cycle, unless its source already holds two. An AR or AW head waits
-// while another port holds an older entry of the same source, class and direction, and a
-// listed write waits until the older write of its source and class has been queued.
+// list. An AW head leaves its input register when it gets buffer space of its class, a
+// quarter for up to four beats and a whole chunk for more, one write per class and cycle,
+// unless its source already holds space for two writes of the class. An AR or AW head
+// waits while another port holds an older entry of the same source, class and direction,
+// and a listed write waits until the older writes of its source and class have been queued.
 module qrb_enqueue
   import qrb_pkg::*;
 (
@@ -17,40 +18,59 @@ module qrb_enqueue
   input  logic [CHANNELS-1:0][CLASSES-1:0]  request,
   input  command_t [CHANNELS-1:0]           command,
   output logic [CHANNELS-1:0]               take,
-  output logic [CLASSES-1:0][3:0]           queued,
 
   input  logic [PORTS-1:0]                  aw_request,
   input  logic [PORTS-1:0][1:0]             aw_class,
   input  logic [PORTS-1:0][3:0]             aw_source,
+  input  logic [PORTS-1:0]                  aw_long,
   output logic [PORTS-1:0]                  aw_take,
-  output logic [PORTS-1:0][1:0]             write_chunk,
-  output logic [PORTS-1:0][3:0]             write_ahead,
+  output logic [PORTS-1:0][3:0]             write_quarter,
+  output logic [PORTS-1:0]                  write_ahead,
+  output logic [PORTS-1:0][3:0]             write_ahead_entry,
+
+  // listed writes of every port, entry 4 * port + slot
+  input  logic [15:0]                       listed_pending,
+  input  logic [15:0][3:0]                  listed_source,
+  input  logic [15:0][1:0]                  listed_class,
 
   input  logic [CLASSES-1:0]                queue_space,
   output logic [CLASSES-1:0]                enq_valid,
   output command_t [CLASSES-1:0]            enq_command,
 
-  input  logic [CLASSES-1:0][3:0]           chunk_free,
+  input  logic [CLASSES-1:0][15:0]          quarter_free,
   input  logic [CLASSES-1:0][SOURCES-1:0]   source_full,
   output logic [CLASSES-1:0]                alloc_valid,
-  output logic [CLASSES-1:0][1:0]           alloc_chunk,
+  output logic [CLASSES-1:0]                alloc_long,
+  output logic [CLASSES-1:0][3:0]           alloc_quarter,
   output logic [CLASSES-1:0][3:0]           alloc_source
 );
 
-  logic [CLASSES-1:0][1:0]          first_free;
-  logic [CLASSES-1:0]               any_free;
+  logic [CLASSES-1:0][3:0]          first_quarter;
+  logic [CLASSES-1:0]               any_quarter;
+  logic [CLASSES-1:0][1:0]          last_chunk;
+  logic [CLASSES-1:0]               any_chunk;
   logic [CLASSES-1:0][CHANNELS-1:0] wanted;
   logic [CLASSES-1:0][CHANNELS-1:0] chosen;
   logic [CLASSES-1:0][2:0]          last;
 
-  // first free chunk of each class
+  // Free space of each class. Short writes take the lowest free quarter and long writes
+  // the highest free chunk, so that short writes gather in the low chunks and leave whole
+  // chunks for long ones.
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      any_free[c] = |chunk_free[c];
-      first_free[c] = 2'd0;
-      for (int k = 3; k >= 0; k--) begin
-        if (chunk_free[c][k]) begin
-          first_free[c] = 2'(k);
+      any_quarter[c] = |quarter_free[c];
+      first_quarter[c] = 4'd0;
+      for (int q = 15; q >= 0; q--) begin
+        if (quarter_free[c][q]) begin
+          first_quarter[c] = 4'(q);
+        end
+      end
+      any_chunk[c] = 1'b0;
+      last_chunk[c] = 2'd0;
+      for (int k = 0; k < 4; k++) begin
+        if (&quarter_free[c][4 * k +: 4]) begin
+          any_chunk[c] = 1'b1;
+          last_chunk[c] = 2'(k);
         end
       end
     end
@@ -127,7 +147,7 @@ module qrb_enqueue
     end
   end
 
-  // chunk reservation, round robin over the AW heads of each class
+  // space reservation, round robin over the AW heads of each class
   logic [CLASSES-1:0][PORTS-1:0] alloc_wanted;
   logic [CLASSES-1:0][PORTS-1:0] alloc_chosen;
   logic [CLASSES-1:0][1:0]       alloc_last;
@@ -136,8 +156,8 @@ module qrb_enqueue
     for (int c = 0; c < CLASSES; c++) begin
       logic [7:0] doubled;
       for (int p = 0; p < PORTS; p++) begin
-        alloc_wanted[c][p] = aw_request[p] && !behind[2 * p + 1] && aw_class[p] == 2'(c) && any_free[c] &&
-                             !source_full[c][aw_source[p]];
+        alloc_wanted[c][p] = aw_request[p] && !behind[2 * p + 1] && aw_class[p] == 2'(c) &&
+                             !source_full[c][aw_source[p]] && (aw_long[p] ? any_chunk[c] : any_quarter[c]);
       end
       doubled = round_robin8({alloc_wanted[c], alloc_wanted[c]}, {1'b0, alloc_last[c]});
       alloc_chosen[c] = doubled[3:0] | doubled[7:4];
@@ -163,55 +183,39 @@ module qrb_enqueue
     for (int c = 0; c < CLASSES; c++) begin
       aw_take = aw_take | alloc_chosen[c];
       alloc_valid[c] = |alloc_chosen[c];
-      alloc_chunk[c] = first_free[c];
+      alloc_long[c] = |(alloc_chosen[c] & aw_long);
+      alloc_quarter[c] = alloc_long[c] ? {last_chunk[c], 2'd0} : first_quarter[c];
       alloc_source[c] = '0;
       for (int p = 0; p < PORTS; p++) begin
         alloc_source[c] = alloc_source[c] | ({4{alloc_chosen[c][p]}} & aw_source[p]);
       end
     end
     for (int p = 0; p < PORTS; p++) begin
-      write_chunk[p] = first_free[aw_class[p]];
+      write_quarter[p] = aw_long[p] ? {last_chunk[aw_class[p]], 2'd0} : first_quarter[aw_class[p]];
     end
   end
 
-  // Writes that hold a chunk and are not queued yet, with their sources. A new write must
-  // follow those of its own source in its class. A write queued in the same cycle as the
-  // reservation is still named, and the ports clear it a cycle later from queued.
-  logic [CLASSES-1:0][3:0]      unqueued;
-  logic [CLASSES-1:0][3:0][3:0] unqueued_source;
+  // A new write follows the listed write of its source and class that is not queued yet,
+  // in any port. A source holds space for two ungranted writes of a class at most, so
+  // there is one such write at most. A write queued in the same cycle as the reservation
+  // is still named, and its port clears it a cycle later.
+  logic [PORTS-1:0][15:0] ahead_match;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      for (int k = 0; k < 4; k++) begin
-        write_ahead[p][k] = unqueued[aw_class[p]][k] && unqueued_source[aw_class[p]][k] == aw_source[p];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unqueued <= '0;
-      queued <= '0;
-    end else begin
-      for (int c = 0; c < CLASSES; c++) begin
-        for (int k = 0; k < 4; k++) begin
-          queued[c][k] <= enq_valid[c] && enq_command[c].write && enq_command[c].chunk == 2'(k);
-          if (alloc_valid[c] && alloc_chunk[c] == 2'(k)) begin
-            unqueued[c][k] <= 1'b1;
-          end else if (enq_valid[c] && enq_command[c].write && enq_command[c].chunk == 2'(k)) begin
-            unqueued[c][k] <= 1'b0;
-          end
+      write_ahead_entry[p] = 4'd0;
+      for (int x = 0; x < 16; x++) begin
+        ahead_match[p][x] = listed_pending[x] && listed_source[x] == aw_source[p] && listed_class[x] == aw_class[p];
+        if (ahead_match[p][x]) begin
+          write_ahead_entry[p] = write_ahead_entry[p] | 4'(x);
         end
       end
+      write_ahead[p] = |ahead_match[p];
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CLASSES; c++) begin
-      if (alloc_valid[c]) begin
-        unqueued_source[c][alloc_chunk[c]] <= alloc_source[c];
-      end
-    end
+  for (genvar p = 0; p < PORTS; p++) begin : g_ahead_check
+    one_ahead: assert property (@(posedge clk) disable iff (!rst_n) !aw_take[p] || $onehot0(ahead_match[p]));
   end
 
   // requests by class

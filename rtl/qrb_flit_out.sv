@@ -30,8 +30,9 @@ module qrb_flit_out
 
   output logic          issue_valid,
   output logic [1:0]    issue_class,
-  output logic [1:0]    issue_chunk,
+  output logic [3:0]    issue_quarter,
   output logic [3:0]    issue_len,
+  output logic [3:0]    issue_source,
   output logic [7:0]    issue_tag
 );
 
@@ -134,8 +135,9 @@ module qrb_flit_out
 
   always_ff @(posedge clk) begin
     issue_class <= granted_class;
-    issue_chunk <= granted.chunk;
+    issue_quarter <= granted.quarter;
     issue_len <= granted.len[3:0];
+    issue_source <= granted.src;
     issue_tag <= next_tag;
   end
 

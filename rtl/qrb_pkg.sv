@@ -44,7 +44,8 @@ package qrb_pkg;
     logic [1:0]  cos;
   } request_t;
 
-  // queued command; chunk is the write buffer chunk of a write
+  // Queued command. A write holds buffer quarter `quarter` of its class, or for more
+  // than four beats the whole chunk quarter[3:2], with quarter[1:0] zero.
   typedef struct packed {
     logic        write;
     logic [1:0]  port;
@@ -54,7 +55,7 @@ package qrb_pkg;
     logic [7:0]  len;
     logic [2:0]  size;
     logic [1:0]  burst;
-    logic [1:0]  chunk;
+    logic [3:0]  quarter;
   } command_t;
 
   // W beat as taken at the pins

@@ -1,7 +1,8 @@
 // Write buffer of two banks in three macros each (data, data, then strobe with parity
-// and wlast). Bank 0 holds classes 0 and 1, bank 1 classes 2 and 3, with four chunks of
-// 16 beats per class. Granted writes queue in grant order, and the next beat is read in
-// the cycle the flit takes the last one, so consecutive writes leave with no gap.
+// and wlast). Each class has 64 beats in 16 quarters of 4 beats, and a beat's bank
+// alternates with its place, so every write spreads its beats over both banks. Granted
+// writes queue in grant order, and the next beat is read in the cycle the flit takes the
+// last one, so consecutive writes leave with no gap.
 module qrb_wbuf
   import qrb_pkg::*;
 (
@@ -15,19 +16,25 @@ module qrb_wbuf
   output logic [PORTS-1:0]                  beat_grant,
 
   input  logic [CLASSES-1:0]                alloc_valid,
-  input  logic [CLASSES-1:0][1:0]           alloc_chunk,
+  input  logic [CLASSES-1:0]                alloc_long,
+  input  logic [CLASSES-1:0][3:0]           alloc_quarter,
   input  logic [CLASSES-1:0][3:0]           alloc_source,
-  output logic [CLASSES-1:0][3:0]           chunk_free,
+  output logic [CLASSES-1:0][15:0]          quarter_free,
   output logic [CLASSES-1:0][SOURCES-1:0]   source_full,
 
   input  logic                              issue_valid,
   input  logic [1:0]                        issue_class,
-  input  logic [1:0]                        issue_chunk,
+  input  logic [3:0]                        issue_quarter,
   input  logic [3:0]                        issue_len,
+  input  logic [3:0]                        issue_source,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // tags stay below 128
   input  logic [7:0]                        issue_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                              beat_take,
   output logic                              beat_valid,
+  output logic                              beat_final,
   output stored_beat_t                      beat_out,
   output logic [7:0]                        beat_tag
 );
@@ -73,14 +80,19 @@ module qrb_wbuf
     end
   end
 
-  // granted writes in order
+  // Granted writes in order. Tags stay below 128, so the FIFO keeps seven bits of each.
+  if (NUM_TAGS + 3 > 128) begin : g_tag_width
+    $error("qrb_wbuf keeps tags in seven bits");
+  end
+
   typedef struct packed {
     logic [1:0] cls;
-    logic [1:0] chunk;
+    logic [3:0] quarter;
     logic [3:0] len;
-    logic [7:0] tag;
+    logic [6:0] tag;
   } burst_t;
 
+  // The arbiter keeps at most 16 granted writes waiting
   burst_t     order [16];
   logic [3:0] order_head;
   logic [3:0] order_tail;
@@ -91,13 +103,17 @@ module qrb_wbuf
   logic       issue_final;
   logic [1:0] read_en;
   logic [6:0] read_addr;
+  logic [5:0] read_place;
+  logic       read_bank;
 
   assign current = order[order_head];
   assign issue = order_count != 5'd0 && (!beat_valid || beat_take);
   assign issue_final = beat_index == current.len;
-  assign read_addr = {current.cls[0], current.chunk, beat_index};
-  assign read_en[0] = issue & !current.cls[1];
-  assign read_en[1] = issue & current.cls[1];
+  assign read_place = {current.quarter[3:2], current.quarter[1:0] | beat_index[3:2], beat_index[1:0]};
+  assign read_bank = read_place[0] ^ read_place[2] ^ read_place[4] ^ current.cls[0];
+  assign read_addr = {current.cls, read_place[5:1]};
+  assign read_en[0] = issue & !read_bank;
+  assign read_en[1] = issue & read_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,15 +139,15 @@ module qrb_wbuf
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      order[order_tail] <= '{cls: issue_class, chunk: issue_chunk, len: issue_len, tag: issue_tag};
+      order[order_tail] <= '{cls: issue_class, quarter: issue_quarter, len: issue_len, tag: issue_tag[6:0]};
     end
   end
 
   // beat at the macro outputs
   logic       out_bank;
-  logic       out_final;
   logic [1:0] out_class;
-  logic [1:0] out_chunk;
+  logic [3:0] out_quarter;
+  logic       out_long;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,11 +159,12 @@ module qrb_wbuf
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      out_bank <= current.cls[1];
-      out_final <= issue_final;
+      out_bank <= read_bank;
+      beat_final <= issue_final;
       out_class <= current.cls;
-      out_chunk <= current.chunk;
-      beat_tag <= current.tag;
+      out_quarter <= current.quarter;
+      out_long <= current.len[3:2] != 2'd0;
+      beat_tag <= {1'b0, current.tag};
     end
   end
 
@@ -225,54 +242,52 @@ module qrb_wbuf
 
   assign beat_out = out_bank ? bank_read_data[1][160:0] : bank_read_data[0][160:0];
 
-  // chunks: free, owner, count per source
-  logic [CLASSES-1:0][3:0][3:0]        owner;
+  // Space: free quarters, and writes per source and class that hold space and are not
+  // granted yet. A long write takes and returns the four quarters of its chunk.
   logic [CLASSES-1:0][SOURCES-1:0][1:0] held;
-  logic                                release_pending;
-  logic [1:0]                          release_class;
-  logic [1:0]                          release_chunk;
+  logic                                 release_pending;
+  logic [1:0]                           release_class;
+  logic [3:0]                           release_quarter;
+  logic                                 release_long;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_pending <= 1'b0;
     end else begin
-      release_pending <= beat_take & beat_valid & out_final;
+      release_pending <= beat_take & beat_valid & beat_final;
     end
   end
 
   always_ff @(posedge clk) begin
     release_class <= out_class;
-    release_chunk <= out_chunk;
+    release_quarter <= out_quarter;
+    release_long <= out_long;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chunk_free <= '1;
+      quarter_free <= '1;
       held <= '0;
     end else begin
       for (int c = 0; c < CLASSES; c++) begin
+        logic taken;
+        logic returned;
+        taken = alloc_valid[c];
+        returned = release_pending && release_class == 2'(c);
         for (int s = 0; s < SOURCES; s++) begin
           logic up;
           logic down;
-          up = alloc_valid[c] && alloc_source[c] == 4'(s);
-          down = release_pending && release_class == 2'(c) && owner[c][release_chunk] == 4'(s);
+          up = taken && alloc_source[c] == 4'(s);
+          down = issue_valid && issue_class == 2'(c) && issue_source == 4'(s);
           held[c][s] <= held[c][s] + {1'b0, up} - {1'b0, down};
         end
-        for (int k = 0; k < 4; k++) begin
-          if (alloc_valid[c] && alloc_chunk[c] == 2'(k)) begin
-            chunk_free[c][k] <= 1'b0;
-          end else if (release_pending && release_class == 2'(c) && release_chunk == 2'(k)) begin
-            chunk_free[c][k] <= 1'b1;
+        for (int q = 0; q < 16; q++) begin
+          if (taken && (alloc_long[c] ? alloc_quarter[c][3:2] == 2'(q / 4) : alloc_quarter[c] == 4'(q))) begin
+            quarter_free[c][q] <= 1'b0;
+          end else if (returned && (release_long ? release_quarter[3:2] == 2'(q / 4) : release_quarter == 4'(q))) begin
+            quarter_free[c][q] <= 1'b1;
           end
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CLASSES; c++) begin
-      if (alloc_valid[c]) begin
-        owner[c][alloc_chunk[c]] <= alloc_source[c];
       end
     end
   end
@@ -284,5 +299,7 @@ module qrb_wbuf
       end
     end
   end
+
+  order_room: assert property (@(posedge clk) disable iff (!rst_n) !issue_valid || order_count < 5'd16 || (issue && issue_final));
 
 endmodule
