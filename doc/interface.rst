@@ -234,7 +234,8 @@ bits         field    meaning
 
 Beats of a write leave in order, one per flit, in the flit of their command or
 later, and every beat of a write leaves before any beat of a write granted
-after it. Write grants pause while more than 32 granted beats wait to leave.
+after it. Write grants pause while more than 32 granted beats or more than 15
+granted writes wait to leave.
 
 Credits
 -------
@@ -274,8 +275,9 @@ candidate in a cycle when all of these hold:
 * it holds a command,
 * its source's bucket for its direction is eligible,
 * no older slot of the same class holds a command of the same source and direction,
-* for a write, no more than 32 granted beats wait to leave (its beats are
-  already in the buffer, since it was queued only then),
+* for a write, no more than 32 granted beats and no more than 15 granted
+  writes wait to leave (its beats are already in the buffer, since it was
+  queued only then),
 * a tag is free and a credit is left for its flit beyond the one that the flit
   of the next cycle takes, whether that flit carries a grant or a waiting beat
   (so while beats wait and credits arrive one at a time, flits carry beats
@@ -323,7 +325,9 @@ the per-source order.
 
 The beats waiting to leave, for the 32-beat pause, are counted at the grant
 cycle *g* as the beats of writes granted before *g* less the beats in flits up
-to and including edge *g*.
+to and including edge *g*. The writes waiting to leave, for the 15-write pause,
+are counted the same way, as the writes granted before *g* less those whose
+last beat was in a flit up to and including edge *g*.
 
 Buckets
 ~~~~~~~
@@ -370,18 +374,25 @@ completion of that source may or may not apply to it (order free).
 Write buffer
 ~~~~~~~~~~~~
 
-Each class has 64 beats of buffer in four chunks of 16 beats. An AW takes a
-chunk of its class when it leaves its channel's input register, and its
-command then waits in its port's list of accepted writes, which holds up to
-four, in AW order. The W beats fill the chunk of the oldest write of the list.
-Once its last beat is in the buffer, the write leaves the list for its class
-queue. A source holds at most two chunks of a class, so a source whose W beats
-are slow or whose bucket is empty leaves the other two chunks to the rest of
-its class. An AW that finds no chunk, whose source already holds two, or whose
-port's list is full, waits in its channel's input register. A chunk returns
-when its write's last beat has left in a flit. A write waiting for its beats
-holds a chunk but no place in its class queue or window, so reads and complete
-writes of its class pass it.
+Each class has 64 beats of buffer in four chunks of 16 beats, and each chunk
+is four quarters of 4 beats. An AW takes its space when it leaves its
+channel's input register. A write of up to four beats takes a free quarter of
+its class, and a longer write a whole free chunk. Its command then waits in its
+port's list of accepted writes, which holds up to four, in AW order. The W
+beats fill the space of the oldest write of the list. Once its last beat is in
+the buffer, the write leaves the list for its class queue. A source holds space
+for at most two ungranted writes of a class, so a source whose W beats are slow
+or whose bucket is empty leaves at least half of the class's buffer to the rest
+of its class. An AW that finds no free space of its size, whose source already
+holds space for two ungranted writes of its class, or whose port's list is
+full, waits in its channel's input register. A write counts as ungranted from
+its AW move to the end of the cycle after its grant. The space returns when the write's last beat has left in a
+flit. A write waiting for its beats holds its space but no place in its class
+queue or window, so reads and complete writes of its class pass it.
+
+Under a full load of memory writes, of any length and class mix and with the
+registers at their reset values, every flit carries a write beat once the
+buffer has filled, as long as credits and tags are available.
 
 Registers
 ---------
@@ -442,8 +453,8 @@ two slots of one source in one cycle       one grant, and the next cycle's eligi
 same tag                                   never two outstanding. A stale or unknown completion
                                            is dropped.
 completion and grant in one cycle          the freed tag is not granted in that cycle
-same class buffer                          chunks as above. A write waiting for beats or for its
-                                           bucket never holds another source's chunk.
+same class buffer                          space as above. A write waiting for beats or for its
+                                           bucket never holds another source's space.
 same address, read and write               order free. Addresses are not compared.
 credit pulse and flit in one cycle         both counted
 rate, depth, target or step written in     in force from the cycle the OKAY is offered. Grants
