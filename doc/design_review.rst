@@ -6,7 +6,7 @@ requirements and working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each row is a fault that could
 be shown with a failing case. The plan carries each fix, and no requirement was
-eased. Rows R14 and R15 were found while the specification was written, and R16 to R21 in a second reading of the plan against the requirements.
+eased. Rows R14 and R15 were found while the specification was written, R16 to R21 in a second reading of the plan against the requirements, and R22 by full write loads on the bench after layout.
 
 Bench runs are named by their ``+test=`` argument (``tb/qrb_tb.sv``). Flow runs
 are recorded in ``runs/``.
@@ -198,3 +198,18 @@ are recorded in ``runs/``.
        and answers every taken and unanswered request with SLVERR. The bridge
        takes nothing until its release.
      - ``reset_fabric``
+   * - R22
+     - high
+     - All four ports write at full load. When the current beats of every port
+       belong to classes of one bank, that bank takes one beat a cycle and each
+       write fills at a quarter beat a cycle, so complete writes run out and
+       flits leave without a beat. One-beat writes each hold a 16-beat chunk
+       for about 11.5 cycles, so a class completes a write in three cycles at
+       most, and an AW without a chunk holds its port's channel: 1,237 of
+       12,000 flits carry no beat.
+     - A beat's bank alternates with its place in the class's buffer, so every
+       write uses both banks. A write of up to four beats takes a 4-beat
+       quarter of a chunk. The source limit counts ungranted writes, and write
+       grants also pause while 15 granted writes wait, so the grant-order FIFO
+       stays at 16 entries.
+     - ``beat_stream``

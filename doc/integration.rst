@@ -5,11 +5,12 @@ QoS regulator bridge: integration notes
 850 MHz (1,176 ps) at the slow corner with end-of-life derates. It has one
 clock, a synchronous reset, 16 scan chains and 2,025 signal pins, and it carries
 the fabric's 288-bit ring segment from its north edge to its south edge. The
-core is 136.08 x 204.12 um, fixed by run t11's synthesis of the frozen RTL,
-inside a margin of 1.08 um (``flow/floorplan.tcl``), so the outline is
-138.24 x 206.28 um. The whole sign-off run on run t24's final
-database (release 1.0) records 27,776.6 um2 of core and 28,516.1 um2 of die
-(``runs/signoff.csv``). Every port goes straight to or from a flop, so no path
+core is 136.62 x 204.93 um, sized for 52% starting utilization of the
+synthesized netlist within the frozen outline, inside margins of 0.54 um at
+the west and east edges and 0.81 um at the north and south
+(``flow/floorplan.tcl``). The outline is therefore 137.70 x 206.55 um
+(28,441.9 um2), exactly 1.5 times as tall as wide. The figures below from run
+t24 are of the release 1.0 database, whose outline was 138.24 x 206.28 um. Every port goes straight to or from a flop, so no path
 crosses the block without a register.
 
 The meaning of each pin is in "QoS regulator bridge: interface and registers"

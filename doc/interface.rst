@@ -386,9 +386,10 @@ or whose bucket is empty leaves at least half of the class's buffer to the rest
 of its class. An AW that finds no free space of its size, whose source already
 holds space for two ungranted writes of its class, or whose port's list is
 full, waits in its channel's input register. A write counts as ungranted from
-its AW move to the end of the cycle after its grant. The space returns when the write's last beat has left in a
-flit. A write waiting for its beats holds its space but no place in its class
-queue or window, so reads and complete writes of its class pass it.
+its AW move to the end of the cycle after its grant. The space returns when the
+write's last beat has left in a flit. A write waiting for its beats holds its
+space but no place in its class queue or window, so reads and complete writes
+of its class pass it.
 
 Under a full load of memory writes, of any length and class mix and with the
 registers at their reset values, every flit carries a write beat once the
