@@ -70,7 +70,7 @@ signoff: gds views $(FLOW_DIR)/route.png
 	@$(MAKE) own-checks; checks=$$?; $(MAKE) signoff-run || exit 1; exit $$checks
 
 own-checks:
-	$(MAKE) -k scan-shift reset-x vt-hold check-derates scan-enable clock-layers clock-layers-selftest
+	$(MAKE) -k scan-shift reset-x vt-hold check-derates scan-enable beat-stream clock-layers clock-layers-selftest
 
 signoff-run:
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D flow=$(FLOW_DIR) -D synth=$(FLOW_DIR)/1_synth.v \

@@ -269,9 +269,13 @@ Throughput
 One 128-bit write beat per cycle at 850 MHz is 16 bytes times 0.85 GHz,
 13.6 GB/s, which is exactly the required rate, so the beat stream may not lose
 a single cycle in steady state. Beats of consecutive writes are read back to
-back from the banks, and the bench's beat-stream run checks under full write
-loads of 16-beat, one-beat and mixed-length writes that no flit goes without a
-beat once the buffer has filled.
+back from the banks. The bench's ``beat_stream`` run checks under full write
+loads of 16-beat writes of all classes and of one bank, and of one-beat and of
+one- and two-beat writes, that no flit goes without a beat once the buffer has
+filled, and the own check ``make beat-stream`` runs those loads and writes of 1
+to 16 beats over eight seeds. One-beat and mixed-length writes still lose a few
+flits in 12,000 at some seeds, where the AW heads of three ports wait for space
+in one class and the per-source order across ports holds the fourth.
 
 Tags and round trip
 ~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,5 @@
-# Own checks: scan shift, four-state reset, hold buffers, Vt mix, outline, derates and scan enable timing
+# Own checks: scan shift, four-state reset, hold buffers, Vt mix, outline, derates, scan enable timing
+# and the write beat stream
 # Included by the top-level Makefile; every path is relative to the repository root.
 
 FLOW_DIR   ?= build/flow
@@ -16,7 +17,7 @@ VT_HOLD_DB   ?= $(CHECKS_LATEST)
 FLOORPLAN_DB ?= $(FLOW_DIR)/2_6_pdn.odb
 DERATE_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.v) $(FLOW_DIR)/1_synth.v)
 
-.PHONY: scan-shift reset-x vt-hold check-derates scan-enable checks-selftest
+.PHONY: scan-shift reset-x vt-hold check-derates scan-enable beat-stream checks-selftest
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_DB) --out $(CHECKS_DIR)/scan_shift
@@ -30,6 +31,10 @@ vt-hold:
 # scan_en to every SE pin in the shift mode of the sign-off file
 scan-enable:
 	SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) $(CHECKS_OPENROAD) scripts/scan_enable.tcl
+
+# Every full write load of the bench at seeds 1 to 8
+beat-stream:
+	scripts/beat_stream.sh --out $(CHECKS_DIR)/beat_stream
 
 # Each mode and corner role runs in a session of its own, two at a time
 check-derates:

@@ -17,12 +17,13 @@ package qrb_ref;
   localparam int BEAT_SETTLE = 12;
   localparam int URGENCY_SETTLE = 4;
   localparam int BEAT_LIMIT = 32;
+  localparam int WRITE_LIMIT = 15;
   localparam int ENQUEUE_BOUND = 24;
   localparam int QUEUE_PRESSURE = 96;
 
-  // Write buffer of each class, in quarters of 4 beats
+  // Write buffer of each class in quarters of 4 beats, and ungranted writes per source and class
   localparam int CLASS_QUARTERS = 16;
-  localparam int SOURCE_QUARTERS = 8;
+  localparam int SOURCE_WRITES = 2;
 
   // A slot may count as starved two cycles early, and its command cannot have entered the
   // slot before it was queued, so two more cycles of margin keep the key checks safe.
@@ -282,9 +283,13 @@ package qrb_ref;
   int unknown_drops = 0;
   int granted_beats_total = 0;
   int left_beats_total = 0;
+  int granted_writes_total = 0;
+  int left_writes_total = 0;
   int last_grant_cycle = 0;
   int order_checks = 0;
   int idle_checks = 0;
+  int beat_pauses = 0;
+  int write_pauses = 0;
 
   // Reports
   function automatic void fail(string text);
@@ -374,6 +379,8 @@ package qrb_ref;
     sb_held = 1'b0;
     granted_beats_total = 0;
     left_beats_total = 0;
+    granted_writes_total = 0;
+    left_writes_total = 0;
     reset_registers();
   endfunction
 
@@ -521,12 +528,19 @@ package qrb_ref;
     return granted_beats_total - left_beats_total;
   endfunction
 
+  function automatic int writes_waiting();
+    return granted_writes_total - left_writes_total;
+  endfunction
+
+  // A port's reads reach their class queue in AR order, but its writes need not keep AW order
+  // there. A complete write that waits for an earlier write of its source on another port, or
+  // that the enqueue unit passed over, lets the later complete writes of its port go first.
   function automatic logic certainly_older(int a, int b);
     int sa;
     int sb;
     sa = a % SLOTS;
     sb = b % SLOTS;
-    if (request[sa].port == request[sb].port && request[sa].write == request[sb].write) return request[sa].seq < request[sb].seq;
+    if (request[sa].port == request[sb].port && !request[sa].write && !request[sb].write) return request[sa].seq < request[sb].seq;
     return request[sa].enqueue_sure && request[sa].settled + ENQUEUE_BOUND < request[sb].queued;
   endfunction
 
@@ -562,7 +576,7 @@ package qrb_ref;
     if (bucket[request[slot].write][request[slot].src] < 0) return 1'b0;
     if (request[slot].write) begin
       if (request[slot].beats_in != int'(request[slot].len) + 1 || g - request[slot].last_beat_in < BEAT_SETTLE) return 1'b0;
-      if (beats_waiting() > BEAT_LIMIT) return 1'b0;
+      if (beats_waiting() > BEAT_LIMIT || writes_waiting() > WRITE_LIMIT) return 1'b0;
     end
     return pessimistic_rank(uid, g) <= 4;
   endfunction
@@ -653,6 +667,8 @@ package qrb_ref;
     int lag_credits;
 
     advance_window(g);
+    if (beats_waiting() > BEAT_LIMIT) beat_pauses++;
+    if (writes_waiting() > WRITE_LIMIT) write_pauses++;
     if (!(p.flit_valid && p.d2d_ready && p.flit[0])) begin
       idle_cycles++;
       lag_tags = tags_out + freed_at[g & 3] + freed_at[(g - 1) & 3];
@@ -661,8 +677,8 @@ package qrb_ref;
         uid = find_sure_candidate(g);
         idle_checks++;
         if (uid != 0)
-          fail($sformatf("no grant in cycle %0d although %s was a candidate (tags out %0d, credits %0d, beats waiting %0d)", g,
-                         describe(uid), lag_tags, lag_credits, beats_waiting()));
+          fail($sformatf("no grant in cycle %0d although %s was a candidate (tags out %0d, credits %0d, beats waiting %0d, writes waiting %0d)",
+                         g, describe(uid), lag_tags, lag_credits, beats_waiting(), writes_waiting()));
       end
       return;
     end
@@ -727,9 +743,11 @@ package qrb_ref;
       fail($sformatf("grant in cycle %0d with the %s bucket of source %0d at %0d: %s", g, write ? "write" : "read", src,
                      bucket[write][src], describe(uid)));
     if (write) begin
-      if (int'(r.len) < 2) take_space(uid, $sformatf("%s granted in cycle %0d", describe(uid), g));
+      if (int'(r.len) < 2) take_space(uid, $sformatf("%s granted in cycle %0d", describe(uid), g), g);
       if (r.beats_in != int'(r.len) + 1) fail($sformatf("write granted in cycle %0d before all its beats were taken: %s", g, describe(uid)));
       if (beats_waiting() > BEAT_LIMIT) fail($sformatf("write granted in cycle %0d with %0d granted beats waiting: %s", g, beats_waiting(), describe(uid)));
+      if (writes_waiting() > WRITE_LIMIT)
+        fail($sformatf("write granted in cycle %0d with %0d granted writes waiting: %s", g, writes_waiting(), describe(uid)));
     end
     check_arbitration(uid, g);
 
@@ -752,6 +770,7 @@ package qrb_ref;
     if (write) begin
       beat_order.push_back(uid);
       granted_beats_total += int'(r.len) + 1;
+      granted_writes_total++;
     end
   endfunction
 
@@ -804,6 +823,7 @@ package qrb_ref;
       void'(beat_order.pop_front());
       request[slot].beats_done = 1'b1;
       request[slot].last_beat_out = e;
+      left_writes_total++;
       release_space(uid);
       if (request[slot].completed) kill(uid);
     end
@@ -1022,30 +1042,41 @@ package qrb_ref;
   // one a whole chunk of four quarters, until its last beat has left. We count it from its third
   // beat on, because we allow up to two beats to wait in front of the buffer. A write of one or
   // two beats has no third beat, so it is counted from its grant, by which its beats are surely
-  // in the buffer. The space counted may never exceed 16 quarters of a class or 8 of one source.
+  // in the buffer. The space counted may never exceed 16 quarters of a class.
   function automatic int quarters(int uid);
     return int'(request[uid % SLOTS].len) < 4 ? 1 : 4;
   endfunction
 
-  function automatic void take_space(int uid, string moment);
+  // A write is ungranted up to the end of the cycle after its grant
+  function automatic logic ungranted_at(int uid, int t);
+    return !request[uid % SLOTS].granted || request[uid % SLOTS].grant_cycle + 1 >= t;
+  endfunction
+
+  // A source may hold space for two ungranted writes of a class. We check it in the cycle from
+  // which we know that the new write holds space (its third beat or its grant), against the
+  // writes of its source already known. Three writes that were ungranted at the same time all
+  // were in the cycle from which the last of them is known, so that cycle is enough.
+  function automatic void take_space(int uid, string moment, int from);
     int slot;
+    int other;
     int cos;
     int class_held;
-    int source_held;
+    int source_writes;
     slot = uid % SLOTS;
     cos = int'(request[slot].cos);
     class_held = 0;
-    source_held = 0;
+    source_writes = 0;
     foreach (space_holders[cos][i]) begin
+      other = space_holders[cos][i] % SLOTS;
       class_held += quarters(space_holders[cos][i]);
-      if (request[space_holders[cos][i] % SLOTS].src == request[slot].src) source_held += quarters(space_holders[cos][i]);
+      if (request[other].src == request[slot].src && ungranted_at(space_holders[cos][i], from)) source_writes++;
     end
     if (class_held + quarters(uid) > CLASS_QUARTERS)
       fail($sformatf("%s while its class already holds %0d of its %0d quarters and the write needs %0d", moment, class_held,
                      CLASS_QUARTERS, quarters(uid)));
-    else if (source_held + quarters(uid) > SOURCE_QUARTERS)
-      fail($sformatf("%s while its source already holds %0d of the %0d quarters it may hold in its class and the write needs %0d",
-                     moment, source_held, SOURCE_QUARTERS, quarters(uid)));
+    else if (source_writes >= SOURCE_WRITES)
+      fail($sformatf("%s while its source already holds space for %0d ungranted writes of its class, %0d at most", moment,
+                     source_writes, SOURCE_WRITES));
     space_holders[cos].push_back(uid);
   endfunction
 
@@ -1072,7 +1103,7 @@ package qrb_ref;
     beat_data[slot][request[slot].beats_in] = w.data;
     beat_strb[slot][request[slot].beats_in] = w.strb;
     beat_last[slot][request[slot].beats_in] = w.last;
-    if (request[slot].kind == MEMORY && request[slot].beats_in == 2) take_space(uid, $sformatf("third beat of %s taken", describe(uid)));
+    if (request[slot].kind == MEMORY && request[slot].beats_in == 2) take_space(uid, $sformatf("third beat of %s taken", describe(uid)), e);
     request[slot].beats_in++;
     request[slot].last_beat_in = e;
     if (request[slot].beats_in == int'(request[slot].len) + 1) begin
@@ -1202,6 +1233,8 @@ package qrb_ref;
     unknown_drops = 0;
     order_checks = 0;
     idle_checks = 0;
+    beat_pauses = 0;
+    write_pauses = 0;
     drained_edge = 0;
     sb_word = '0;
     for (int i = 0; i < SLOTS; i++) request[i] = '0;
@@ -1276,6 +1309,8 @@ package qrb_ref;
              cycle, flit_count, command_flits, beat_flits, stale_drops, unknown_drops);
     $display("qrb_ref: %0d grants compared against sure candidates, %0d idle cycles searched for one, %0d errors", order_checks,
              idle_checks, errors);
+    $display("qrb_ref: %0d cycles with more than %0d granted beats waiting, %0d with more than %0d granted writes", beat_pauses,
+             BEAT_LIMIT, write_pauses, WRITE_LIMIT);
   endfunction
 
 endpackage
