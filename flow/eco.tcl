@@ -45,8 +45,15 @@ set upsizes {
   {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f BUFx24}
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 }
+# QRB_ECO_CLOCK_PASSES=0 leaves the clock nets as routed. The incremental global route of
+# run t24's ECO gave up the trunk rule one clock net a round (GRT-0273) on the nets that
+# these passes had changed.
+set clock_passes 3
+if {[info exists ::env(QRB_ECO_CLOCK_PASSES)] && $::env(QRB_ECO_CLOCK_PASSES) ne ""} {
+  set clock_passes $::env(QRB_ECO_CLOCK_PASSES)
+}
 set split_nets [dict create]
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < $clock_passes} {incr pass} {
   update_timing
   set resized 0
   set edges 0
@@ -143,14 +150,22 @@ set route_args [list -output_drc $drc_report -verbose 1]
 proc eco_route {route_args} {
   set block [ord::get_db_block]
   for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set said [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
       error "flow: the ECO's detailed route stopped: $message"
     }
+    # The error message names nothing, so the pins come from the router's own lines.
+    set words [regexp -all -inline {[^\s,;:()]+} $message]
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $said] {
+      lappend words $pin
+    }
     set nets {}
-    foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
+    foreach word $words {
       set net [$block findNet $word]
       if {$net eq "NULL"} {
         set iterm [$block findITerm $word]

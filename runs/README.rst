@@ -318,3 +318,14 @@ or fill.
      - 7,414 router markers after pass 1 (t24: 22,632); no database
      - 15,018.9 at ``5_1_grt``
      - ``t25-chains-in-tree-order.rst``
+   * - t26
+     - 523c5e7 (RTL of 576a9b0), from synthesis, eleven threads, detailed route at twelve
+     - final database without the ECO stage (``6_final``), views, own checks, whole sign-off run
+     - -29.3 (flow report at ``6_final``)
+     - -436.6
+     - -6.5 at FF, -2.1 at SS
+     - 90.6 / 93.6 (``6_final``)
+     - 0 at the stage's reserve
+     - 0 router violations after pass 8
+     - 15,072.5 at ``6_final``
+     - ``t26-write-buffer-and-outline.rst``

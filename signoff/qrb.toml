@@ -37,6 +37,11 @@ reason = "reserved bits of the flit, driven 0 as doc/interface.rst (Flit format)
 
 [[allow]]
 what = "constant_output"
+names = ["d2d_flit[247]"]
+reason = "bit 7 of beat_tag: tags run from 0 to NUM_TAGS + 2 (98), as doc/interface.rst (Tags and completions) states, and the write buffer keeps seven bits of each"
+
+[[allow]]
+what = "constant_output"
 names = ["sb_resp[0]"]
 reason = "sb_resp is 0 (OKAY) or 2 (SLVERR) only, as doc/interface.rst (south edge) specifies, so bit 0 is driven 0"
 
