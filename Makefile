@@ -46,10 +46,10 @@ flow-selftest: $(FLOW_DIR)/3_2_scan.odb
 	@FAULT=outline FLOW_DIR=$(FLOW_DIR) QRB_SDC=$(QRB_SDC) openroad -no_init -no_splash -exit tests/cases/flow_fault.tcl > $(FLOW_DIR)/logs/fault_outline.log 2>&1
 	@if FLOW_DIR=$(FLOW_DIR) CHECK_DB=$(FLOW_DIR)/fault_outline.odb CHECK_FLOORPLAN_DB=$(FLOW_DIR)/fault_outline.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_outline.log 2>&1; then \
 	  echo "flow-selftest outline: FAIL, check_floorplan passed a die of 1.4922"; exit 1; fi
-	@grep -q "^outline *FAIL  die 138.240 x 206.280" $(FLOW_DIR)/logs/check_floorplan_outline.log || { echo "flow-selftest outline: FAIL, no outline failure from check_floorplan"; exit 1; }
+	@grep -q "^outline *FAIL  die .*height/width 1.49" $(FLOW_DIR)/logs/check_floorplan_outline.log || { echo "flow-selftest outline: FAIL, no outline failure from check_floorplan"; exit 1; }
 	@if CHECK_DB=$(FLOW_DIR)/fault_outline.odb CHECK_FLOORPLAN_DB=$(FLOW_DIR)/fault_outline.odb openroad -no_init -no_splash -exit scripts/vt_hold.tcl > $(FLOW_DIR)/logs/vt_hold_outline.log 2>&1; then \
 	  echo "flow-selftest outline: FAIL, vt_hold passed a die of 1.4922"; exit 1; fi
-	@grep -q "^vt_hold aspect *FAIL  die 138.240 x 206.280" $(FLOW_DIR)/logs/vt_hold_outline.log || { echo "flow-selftest outline: FAIL, no aspect failure from vt_hold"; exit 1; }
+	@grep -q "^vt_hold aspect *FAIL  die .*height / width 1.49" $(FLOW_DIR)/logs/vt_hold_outline.log || { echo "flow-selftest outline: FAIL, no aspect failure from vt_hold"; exit 1; }
 	@echo "flow-selftest outline: check_floorplan and vt_hold failed as expected"
 
 # The bench and the own checks' self-test run beside the flow to placement, and the
