@@ -28,8 +28,8 @@ rebuilding them. From a final database that already exists::
 
     make views
 
-Run t24, release 1.0, took its detailed-routed database to the views without
-the ECO stage::
+Run t26 took its detailed-routed database to the views without the ECO
+stage::
 
     make finish gds views FINISH_FROM=5_2_route
 
@@ -138,16 +138,16 @@ has to be as sharp as that driver gives. The Liberty leaves the driver out (see
 figure                             SS                 FF                 run
 ================================== ================== ================== =========================================
 transition at the ``clk`` pin      not yet measured   not yet measured
-mean port register clock           367.4 ps           223.5 ps           run t24 final database, sign-off
-                                                                         ``clocks`` (269.4 ps at TT)
-register clock, earliest to latest 366.2 to 446.6 ps  219.2 to 273.9 ps  run t24 final database, flow extraction
-register clock spread              80.4 ps            54.7 ps            run t24 final database, flow extraction
-worst clock transition in the tree 97.2 ps            83.7 ps            run t24 final database, clock-layer
+mean port register clock           366.5 ps           222.5 ps           run t26 final database, sign-off
+                                                                         ``clocks`` (268.4 ps at TT)
+register clock, earliest to latest 362.4 to 453.0 ps  218.3 to 283.9 ps  run t26 final database, flow extraction
+register clock spread              90.6 ps            65.6 ps            run t26 final database, flow extraction
+worst clock transition in the tree 93.6 ps            86.6 ps            run t26 final database, clock-layer
                                                                          report (limit 60 ps)
 ================================== ================== ================== =========================================
 
-The port registers lie within 36.0 ps of their mean at SS, 27.3 ps at TT and
-24.9 ps at FF (sign-off ``clocks``, limit 58.8 ps).
+The port registers lie within 41.3 ps of their mean at SS, 36.1 ps at TT and
+34.7 ps at FF (sign-off ``clocks``, limit 58.8 ps).
 
 Port budgets
 ------------
@@ -211,19 +211,17 @@ Scan
 Full scan has 16 chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, with
 ``scan_en`` on every scan flop and on the test enable of every clock gate. The
 chains are stitched after placement (``flow/scan.tcl``) and restitched after the
-clock tree in bands of 10 ps of clock arrival, latest first, in run t24's
-database; from 2b08759 the flow restitches them in the clock tree's order
-instead, the flops of one clock net together. The ten macros are
-not on the chains. The ASAP7 scan flop has only an inverted output, so every
-stage inverts, and the patterns must allow for it. In the RTL ``scan_out`` is tied low, so scan must use the
-netlist view ``qrb.v``.
+clock tree in the tree's order, the flops of one clock net together. The ten
+macros are not on the chains. The ASAP7 scan flop has only an inverted output,
+so every stage inverts, and the patterns must allow for it. In the RTL
+``scan_out`` is tied low, so scan must use the netlist view ``qrb.v``.
 
 Shift runs at 100 MHz (``constraints/qrb_shift.sdc``), and every port has a
 4,000 ps budget, 40% of the period. ``scan_en`` is free in that mode, so its
 paths to the test enables of the scan flops and clock gates are timed there
 against its port budget, and it is held at 0 in the functional mode by case
-analysis (own check ``scan_enable``). Run t19's final database has 16 chains of
-847 or 848 flops, and they shift end to end (own check ``scan_shift``).
+analysis (own check ``scan_enable``). Run t26's final database has 16 chains of
+852 or 853 flops, and they shift end to end (own check ``scan_shift``).
 
 Power
 -----
@@ -241,10 +239,9 @@ M8     1.6          1.6           10.8       mesh, joined to M5 by stacks of sev
 M9     1.6          1.6           10.8       mesh and supply pins
 ====== ============ ============= ========== ==================================================
 
-The block's own static drop must stay within 3% per rail. On run t24's final
-database the sign-off ``ir`` check found it within 3% without recording a
-figure, and the flow's analysis read 17.5 mV on VDD (2.77% of 0.63 V) and
-16.1 mV on VSS (2.56%). Both are estimates, since the macro power comes from the
+The block's own static drop must stay within 3% per rail. On run t26's final
+database the sign-off ``ir`` check read 19.0 mV on VDD (2.71%) at command
+queue 2's macro and 13.8 mV on VSS (1.97%) at command queue 3's. Both are estimates, since the macro power comes from the
 typical-only SRAM Liberty, and the kit gives M8 and M9 no resistance, so the
 flow takes theirs from the extraction rules. The drop is counted from the M9
 pins, and the compute die's grid adds its own drop on top of it. The whole
@@ -280,22 +277,22 @@ Both sides see the same clock at ``clk``, port delays of 0 against it, a 20 ps
 input edge and 5 fF loads, so the difference of each port's worst setup and
 hold slack is the model's own error. The report gives it by interface in
 ``build/views/liberty_compare_SS.rpt`` and ``_FF.rpt``, and fails on a port that
-is timed on one side only. On run t24's views it fails: ``scan_en`` is timed
+is timed on one side only. On run t26's views it fails: ``scan_en`` is timed
 on the flat side only, since the functional model is written with the scan
 enable held by case analysis and has no arc for it. At SS the model's slack
 less the flat slack, by interface, is::
 
     interface                check   ports      min      max     mean
-    AXI                      setup    1124   -240.1    440.5   -217.4
-    AXI                      hold     1124   -222.4    414.0    401.7
-    die-to-die               setup     250   -228.4    439.3    418.7
-    die-to-die               hold      250   -227.1    405.9   -218.5
-    completions, sideband    setup      30   -231.1    425.5    185.1
-    completions, sideband    hold       30   -224.1    408.6      8.1
-    ring                     setup     576   -234.6    443.5     99.0
-    ring                     hold      576   -228.8    412.9     92.2
-    reset, scan              setup      33   -232.5    432.5     89.7
-    reset, scan              hold       33   -229.0    409.0    101.4
+    AXI                      setup    1124   -234.2    447.0   -213.0
+    AXI                      hold     1124   -219.9    421.4    407.8
+    die-to-die               setup     249   -217.3    445.6    423.9
+    die-to-die               hold      249   -223.7    415.4   -212.9
+    completions, sideband    setup      30   -228.5    428.3    188.0
+    completions, sideband    hold       30   -222.4    414.1     11.4
+    ring                     setup     576   -224.0    438.9    104.0
+    ring                     hold      576   -225.2    417.9     96.5
+    reset, scan              setup      33   -231.7    431.5     91.1
+    reset, scan              hold       33   -224.9    414.9    103.9
 
 The differences fall in two groups about 640 ps apart, far more than any
 model error, so the comparison itself, or the clock latency in one of its two
@@ -306,41 +303,29 @@ SPEF. The FF comparison did not run, since the SS one stopped the target.
 Status
 ------
 
-The block is not signed off. Release 1.0 is run t24's final database
-(``5_2_route`` finished without the ECO stage, flow of 506cdae, RTL of
-32f02d6). The whole sign-off run on it ends::
-
-    SIGNOFF FAIL qrb (not signed off): 21 passed; failed: rtl; open: routing, drc, lvs, slack, clocks, electrical
-
-Every open miss lies under a row of ``signoff/pending``, and so does the
-``rtl`` failure since the run:
+The block is not signed off. Run t26's final database (``5_2_route``
+finished without the ECO stage, flow of 523c5e7, RTL of 576a9b0) passes
+routing, DRC, traced LVS, clocks, power, IR, equivalence and the gate-level
+bench in the whole sign-off run (``runs/signoff.csv``). What remains under
+``signoff/pending``:
 
 ==================== ===============================================================================
-row                  run t24 final database
+row                  run t26 final database
 ==================== ===============================================================================
-``qrb:slack``        setup -57.0 ps at SS in func (183 endpoints, -2,668 ps in all, worst into the
-                     write buffer's east bank, an estimate), hold -2.9 ps at FF in func and shift
-                     (3 endpoints, a scan input in ``u_port1.u_w_skid``)
-``qrb:routing``      1,675 markers of the detailed route, capped at ten passes, in the tag table
-                     and by the command column's north end
-``qrb:lvs``          155 shorts, the detailed route's
-``qrb:drc``          11 of 14 rule items, at the detailed route's markers
-``qrb:clocks``       clock slew 87.3 ps at TT on 16 pins, against 60 ps; port skew passes
-``qrb:electrical``   1,795 pins over 90 ps at SS (worst 266.1 ps), 269 at TT and 126 at FF
-``qrb:rtl``          registers partnered by name: synthesis keeps ``u_bucket.level`` and
-                     ``u_urgency.sum`` as memories of wider words, so their bits do not match the
-                     RTL's names; the gate-level simulation passes the bench
-``clock_layers``     49 wires off M6 and M7 beyond pin access; 100 non-leaf clock nets with no
-                     wire, idle leaf buffers that later runs remove
-``clock_transition`` 97.2 ps at SS and 83.7 ps at FF against 60 ps
+``qrb:slack``        setup -29.3 ps at SS in func (35 endpoints, -448 ps in all, port 3's AR skid to
+                     command queue 3), hold -1.4 ps at FF in func and shift (1 endpoint, port 0's
+                     AR skid)
+``qrb:electrical``   318 pins over 90 ps at SS (worst 165.9 ps), 17 at TT and 4 at FF
+``clock_layers``     35 clock nets above the leaf level with wire off M6 and M7 beyond pin access
+``clock_transition`` 93.6 ps at SS and 86.6 ps at FF against 60 ps (sign-off's clock slew at TT,
+                     46.1 ps, passes)
 ``liberty_compare``  ``scan_en`` timed on one side only; model against flat slack not yet
                      explained (see `Liberty against sign-off`_)
+``beat_stream``      one-beat and mixed-length full write loads lose a few flits without a beat at
+                     some seeds (``make beat-stream``)
 ==================== ===============================================================================
 
-Not run on this database are the ECO stage (its incremental route did not end,
-``runs/t24-route-of-t23.rst``) and any measurement of the transition at
-``clk``. The SRAM has a typical-only Liberty, so every path through a macro,
-the supply drop and the power are estimates. The next database, run t25
-(``runs/t25-chains-in-tree-order.rst``), has half the hold buffers and reads
--8.5 ps of setup and +7.2 ps of hold at its last global route; its views will
-replace these when it is routed and signed.
+Release 1.0 (run t24's database, RTL of 32f02d6, ``runs/t24-route-of-t23.rst``)
+predates the write-buffer change and the die of 1.5; its views are not those
+of the current RTL. The SRAM has a typical-only Liberty, so every path through
+a macro, the supply drop and the power are estimates.
