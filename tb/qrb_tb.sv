@@ -2889,13 +2889,85 @@ module qrb_tb;
     finish_run();
   endtask
 
-  // One source writes on two ports, one write per class on each. The older writes have their AWs
-  // taken and their beats held back, while the younger ones on the other port take all their beats
-  // and fill its four list entries. No younger write may reach the link before the older one of
-  // its class, as the order is that of the AW handshakes.
+  // Two writes of source 2 on one port, the older one in the given list slot. The lower slots
+  // hold complete writes that wait for an earlier write of their own source and class on the
+  // next port, whose beats are held back. For slot 3 the first of those is let go, so that the
+  // younger write finds a free slot. Both beats then come back to back, and a read of their
+  // class on the same port, pushed offset cycles after them, can win the enqueue turn in the
+  // cycle in which the older write is first offered. The port then passes that write over and
+  // offers the younger one, which must still wait for the older one named at its AW.
+  task automatic slot_order_case(int port, int slot, int offset);
+    int other;
+    int cos;
+    int held_cos;
+    int start;
+    int older_aw;
+    int younger_aw;
+    int older_flit;
+    int younger_flit;
+    int read_flit;
+    other = (port + 1) % 4;
+    cos = slot;
+    held_cos = (slot + 1) % 4;
+    start = now;
+
+    // earlier writes on the next port, beats held
+    beat_budget[other] = 0;
+    for (int i = 0; i < slot; i++) push_write(other, shape(40 + i, pick_address(0, 4, 1, other), 0, 4, 1, 10 + i, held_cos));
+    while (write_queue[other].size() != 0 && now - start < 200) cycles(1);
+    cycles(4);
+
+    // blockers with their beats, then the older write without its beat
+    beat_budget[port] = slot;
+    for (int i = 0; i < slot; i++) push_write(port, shape(30 + i, pick_address(0, 4, 1, port), 0, 4, 1, 10 + i, held_cos));
+    push_write(port, shape(20, pick_address(0, 4, 1, port), 0, 4, 1, 2, cos));
+    while ((write_queue[port].size() != 0 || beat_budget[port] != 0) && now - start < 300) cycles(1);
+    older_aw = last_aw_edge[port];
+    cycles(8);
+
+    // younger write, with a slot freed for it when the list is full
+    if (slot == 3) begin
+      beat_budget[other] = 1;
+      cycles(30);
+    end
+    push_write(port, shape(21, pick_address(0, 4, 1, port), 0, 4, 1, 2, cos));
+    while (write_queue[port].size() != 0 && now - start < 400) cycles(1);
+    younger_aw = last_aw_edge[port];
+    cycles(8);
+
+    // The blockers leave before the beats come, so that a younger write that named the wrong
+    // list entry finds nothing pending there.
+    beat_budget[other] = -1;
+    cycles(30);
+
+    // both beats, and the read around them
+    if (offset < 0) begin
+      push_read(port, shape(50, pick_address(0, 4, 1, port), 0, 4, 1, 15, cos));
+      cycles(-offset);
+      beat_budget[port] = 2;
+    end else begin
+      beat_budget[port] = 2;
+      cycles(offset);
+      push_read(port, shape(50, pick_address(0, 4, 1, port), 0, 4, 1, 15, cos));
+    end
+    cycles(20);
+
+    beat_budget[port] = -1;
+    wait_idle(2000, "slot order");
+    older_flit = first_command(2'(port), 1'b1, 6'd20, start);
+    younger_flit = first_command(2'(port), 1'b1, 6'd21, start);
+    read_flit = first_command(2'(port), 1'b0, 6'd50, start);
+    verdict($sformatf("port %0d slot %0d read offset %0d", port, slot, offset),
+            older_aw < younger_aw && older_flit >= 0 && younger_flit > older_flit,
+            $sformatf("AWs at %0d and %0d, flits at %0d and %0d, read flit at %0d", older_aw, younger_aw, older_flit,
+                      younger_flit, read_flit));
+  endtask
+
+  // For each ordered pair of ports, one source writes on both, one write per class on each. The
+  // older writes have their AWs taken and their beats held back, while the younger ones on the
+  // other port take all their beats and fill its four list entries. No younger write may reach
+  // the link before the older one of its class, as the order is that of the AW handshakes.
   task automatic test_write_order();
-    int older_ports [5] = '{0, 3, 1, 1, 2};
-    int younger_ports [5] = '{1, 1, 0, 2, 3};
     int older;
     int younger;
     int source;
@@ -2914,10 +2986,10 @@ module qrb_tb;
     power_up();
     cycles(10);
     log_flits = 1'b1;
-    for (int i = 0; i < 5; i++) begin
-      older = older_ports[i];
-      younger = younger_ports[i];
-      source = 3 + 2 * i;
+    for (int i = 0; i < 12; i++) begin
+      older = i / 3;
+      younger = (older + 1 + i % 3) % 4;
+      source = (3 + 2 * i) % 16;
       start = now;
 
       // older writes, the first with three of its four beats
@@ -2951,6 +3023,10 @@ module qrb_tb;
       end
       verdict($sformatf("source %0d writes on port %0d after the older ones on port %0d", source, younger, older), ok, detail);
     end
+
+    for (int port = 0; port < 4; port++)
+      for (int slot = 0; slot < 4; slot++)
+        for (int offset = -2; offset <= 2; offset++) slot_order_case(port, slot, offset);
 
     // Sources 4 to 7 write on every port with slow beats. The model holds each source and class
     // to its AW order.
