@@ -78,7 +78,7 @@ every path through a macro and the IR figure are estimates.
 | scan enable timed | setup and hold in every mode | 13,638 flop and 508 clock-gate SE pins timed from `scan_en` at both corners in the shift mode | run t26, `scan_enable`; sign-off `slack` (shift) |
 | aging derates, 60 ps clock limit in the SDC | 1.11 late at SS, 1.09 clock at FF | 36 of 36 items measured as written | run t26, `check-derates` |
 | size | 80,000 instances planned at NUM_TAGS 96 (`doc/plan.rst`, Instance count and NUM_TAGS) | 80,071 synthesized cells with the 10 macros | run t26, sign-off `size` |
-| mutants | 85% of 30, 70% of 20 | 93.3% (28 of 30), 100% (20 of 20); survivors `u_enqueue.ahead_match[43]` and `u_cfg.load` (see Open) | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20); survivor `u_cfg.load` (see Open) | sign-off `mutants` |
 | coverage | 90% lines and branches | 100% of 1,092 lines and 308 branches | sign-off `coverage` |
 
 ## Closed and open
@@ -125,13 +125,15 @@ Open:
 - `make liberty-compare` fails on run t26's views: `scan_en` is timed on the
   flat side only, and the model's port slack lies -234 to +447 ps from flat
   timing at SS, not yet explained (`liberty_compare`);
-- two surviving mutants: `u_enqueue.ahead_match[43]` stuck at 0 (port 2's AW
-  not naming an unqueued write of its source and class in port 2's list slot
-  3), which needs a directed bench case, and `u_cfg.load` stuck at 1 in
-  `rtl/qrb_cfg.sv`, which changes no output: `scripts/answer_take.sh`
-  compares every output cycle by cycle on all bench runs and on a test that
-  holds answers behind `sb_ready` and `cpl_drained`, and none differs; the
-  command's proof did not finish on it;
+- one surviving mutant that changes no output: `u_cfg.load` stuck at 1 in
+  `rtl/qrb_cfg.sv`. `scripts/answer_take.sh` compares every output cycle by
+  cycle on all bench runs and on a test that holds answers behind `sb_ready`
+  and `cpl_drained`, and none differs; the command's proof did not finish on
+  it. A second survivor of the new RTL, `u_enqueue.ahead_match[43]`, is
+  caught since the write_order run covers every list slot of every port;
+  its case relies on one exact offset between a read and a write, with two
+  cycles of margin each way, since the enqueue turn is not visible at the
+  pins;
 - the wbuf run's bar allows 10% below the rate that half the class buffer
   gives, a margin set from the stalled writer's own beats rather than from
   the text (lowest figure over eight seeds 1,503 against 1,440);
