@@ -95,6 +95,14 @@ written and read back clean (``make views``).
 Not run or not met
 ------------------
 
-- The ECO stage (its incremental route still falls into the trunk-rule loop of
-  run t24), so setup and hold are as routed.
+- The ECO stage, in a folder of its own from ``5_2_route`` with the clock
+  nets left as routed (``QRB_ECO_CLOCK_PASSES=0``): its repairs (81 buffers,
+  52 resized, 14 hold buffers) took setup to +0.08 ps on estimates and left
+  735 nets to route again, and the incremental global route ended without the
+  trunk-rule loop of run t24. Its detailed route stopped twice on DRT-1231 at
+  ``u_tag_table.entry[1752]/D``, which the error message did not name; with the
+  pins taken from the router's lines the third try went on, but the router
+  worked over the whole block (9,775 violations after the first pass, 1,145
+  after the ninth) and the try was stopped. Setup, hold and slew are as
+  routed.
 - ``make liberty-compare`` was not run on these views.

@@ -40,7 +40,8 @@ run. Every failure of that run other than `slack` and
 more (routing, drc, lvs, clocks and rtl, kept from run t24) or the constant bit
 7 of `beat_tag` (structure). Those rows are removed and the bit is allowed in
 `signoff/qrb.toml` since, so what remains open on run t26 is setup, hold and
-data slew. The ECO stage was not run on it.
+data slew. The ECO stage was tried on it and stopped (see Open), so the
+final database is the detailed route finished.
 
 Release 1.0 (88e74b3, run t24's database, `runs/t24-route-of-t23.rst`) was
 declared on the frozen RTL of 32f02d6 and its old outline (138.24 x 206.28 um,
@@ -78,8 +79,8 @@ every path through a macro and the IR figure are estimates.
 | scan enable timed | setup and hold in every mode | 13,638 flop and 508 clock-gate SE pins timed from `scan_en` at both corners in the shift mode | run t26, `scan_enable`; sign-off `slack` (shift) |
 | aging derates, 60 ps clock limit in the SDC | 1.11 late at SS, 1.09 clock at FF | 36 of 36 items measured as written | run t26, `check-derates` |
 | size | 80,000 instances planned at NUM_TAGS 96 (`doc/plan.rst`, Instance count and NUM_TAGS) | 80,071 synthesized cells with the 10 macros | run t26, sign-off `size` |
-| mutants | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20); survivor `u_cfg.load` (see Open) | sign-off `mutants` |
-| coverage | 90% lines and branches | 100% of 1,092 lines and 308 branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20); survivor `u_cfg.load` (see Open) | sign-off `mutants` on f51c940 (28 of 30 in run t26's whole run, before the write_order slot cases) |
+| coverage | 90% lines and branches | 100% of 1,092 lines and 308 branches | sign-off `coverage`, run t26's whole run and f51c940 |
 
 ## Closed and open
 
@@ -111,7 +112,11 @@ Open:
   (`QRB_ECO_CLOCK_PASSES=0`), took setup to +0.08 ps on estimates and left
   735 nets to route again, but its detailed route stopped twice on DRT-1231
   (a pin without an access point) that its error message did not name; the
-  stage now takes the pins from the router's own lines, and its third try was routing when these figures were taken, so no ECO database is part of them;
+  stage now takes the pins from the router's own lines. With that, its third
+  try got past the stop, but its detailed route rerouted far more than the
+  735 nets and stood at 1,145 violations after its ninth pass (9,775 after
+  the first), so it was stopped; the ECO still needs a route that keeps the
+  untouched nets' wires;
 - the clock tree: register spread 90.6 ps at SS against the plan's 40 ps, a
   clock transition of 93.6 ps at SS and 86.6 ps at FF in the clock-layer report
   against 60 ps (sign-off's clock slew at TT, 46.1 ps, passes), and 35 trunk
