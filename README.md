@@ -103,7 +103,9 @@ Closed:
   constrained, exceptions and taps on the placed database (CI);
 - pin orders of every edge in `doc/pins/` (`make pin-orders`), from run t26;
 - the hand-off views of run t26's final database, read back clean
-  (`make views`), and the integration notes (`doc/integration.rst`).
+  (`make views`), and the integration notes (`doc/integration.rst`);
+- CI (`make ci`) passed in 537 s on a clean clone of 3ba8bfd with an empty
+  HOME.
 
 Open:
 - setup, hold and data slew on run t26 (`qrb:slack`, `qrb:electrical`):
