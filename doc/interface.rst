@@ -315,9 +315,10 @@ Commands reach the windows within these bounds, which the bench relies on:
 * a window slot freed by a grant at cycle *g* holds the next command of its
   class, if the class has one queued, from cycle *g* + 4 at the latest,
 * a write whose last W beat is taken at edge *b*, with no other command of its
-  class queued or waiting to be queued and no earlier write of its port waiting
-  for buffer space or a list place, holds a window slot from cycle *b* + 12 at
-  the latest, if one is free.
+  class queued or waiting to be queued, and whose AW and every earlier AW of its
+  port have left their input registers by edge *b*, holds a window slot from
+  cycle *b* + 12 at the latest, if one is free (a port takes at most two W beats
+  of writes whose AW is still in its input register).
 
 No bound is given for a read between its handshake and its class queue under
 load, since it also waits behind its channel, for a full class queue and for
