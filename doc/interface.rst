@@ -5,7 +5,8 @@ This page is what the bridge shows at its pins. It is the contract for the
 RTL, the reference model and the testbench, so every number that a test needs
 is given here once. The arbitration follows the weight-based memory scheme of
 "CoQoS: Coordinating QoS-aware shared resources in NoC-based SoCs", section
-3.3.3, raised by a per-source urgency.
+3.3.3, raised by a per-source urgency and, for a class whose writes hold up a
+port's input, by the class's press (`Write buffer`_).
 
 All signals are sampled at the rising edge of ``clk``. A cycle is named after
 the edge that ends it, so "a flit at cycle *f*" means ``d2d_flit_valid`` is high
@@ -288,10 +289,11 @@ Of the sixteen candidates, one is granted per cycle. Each has a key, compared
 from the most significant field down:
 
 1. slot starved (see below),
-2. class still within its weight in this window,
-3. source urgency (0 to 7, higher wins),
-4. class rank (class 0 wins),
-5. age within the class (older wins).
+2. class pressed (see `Write buffer`_),
+3. class still within its weight in this window,
+4. source urgency (0 to 7, higher wins),
+5. class rank (class 0 wins),
+6. age within the class (older wins).
 
 A slot is starved from the 1,024th cycle after its command entered it, give or
 take two cycles, until the command is granted. A starved candidate loses only
@@ -392,9 +394,20 @@ write's last beat has left in a flit. A write waiting for its beats holds its
 space but no place in its class queue or window, so reads and complete writes
 of its class pass it.
 
-Under a full load of memory writes, of any length and class mix and with the
-registers at their reset values, every flit carries a write beat once the
-buffer has filled, as long as credits and tags are available.
+A class is pressed in cycle *g* when, in cycle *g* - 1, the AW at the head of
+some port's input register was a memory write of that class, its port's list
+had a free place, no older AW of its source and class waited in another
+port's input register, and the AW waited for free space of its size in the
+class or because its source already held space for two ungranted writes of
+the class. Only grants of the class end such a wait,
+and the waiting AW holds every later AW and W beat of its port, so a pressed
+class ranks above the weights (`Arbitration`_): its grants count against its
+weight as any other, and starved slots still rank above it.
+
+Under a full load of memory writes, of any length and class mix, with sources
+on any ports and the registers at their reset values, every flit carries a
+write beat once the buffer has filled, as long as credits and tags are
+available.
 
 Registers
 ---------

@@ -142,8 +142,8 @@ The grant loop
 The arbiter's loop is the one path that cannot be pipelined. Each cycle it goes
 from the sixteen key registers through 120 pairwise compares to a one-hot
 grant, and from there into the eligibility, usage and key registers of the
-next cycle. The key is {starved, within weight, urgency, class rank, age}, ten
-bits behind the candidate bit.
+next cycle. The key is {starved, pressed, within weight, urgency, class rank,
+age}, eleven bits behind the candidate bit.
 
 A grant changes four things that the next cycle's keys depend on: the granted
 slot leaves, its source's bucket is charged, its class's usage grows, and a slot
@@ -160,6 +160,12 @@ into the registered pairwise bits together with urgency and age. Only a pair of 
 looks at the two flags directly, and it takes them from a copy registered in
 the same cycle as the pairwise bits, so every pair compares the same key and
 the grant stays one-hot.
+
+The pressed flag is a register of the enqueue unit, one bit a class, set from
+the AW heads of the cycle before. A grant never changes it within the cycle,
+so it joins the weight bit as a two-bit class level: a pair of different
+classes compares the two levels where it compared the two weight bits, and the
+loop gains no compare level.
 
 Starved slots
 ~~~~~~~~~~~~~
@@ -269,13 +275,27 @@ Throughput
 One 128-bit write beat per cycle at 850 MHz is 16 bytes times 0.85 GHz,
 13.6 GB/s, which is exactly the required rate, so the beat stream may not lose
 a single cycle in steady state. Beats of consecutive writes are read back to
-back from the banks. The bench's ``beat_stream`` run checks under full write
-loads of 16-beat writes of all classes and of one bank, and of one-beat and of
-one- and two-beat writes, that no flit goes without a beat once the buffer has
-filled, and the own check ``make beat-stream`` runs those loads and writes of 1
-to 16 beats over eight seeds. One-beat and mixed-length writes still lose a few
-flits in 12,000 at some seeds, where the AW heads of three ports wait for space
-in one class and the per-source order across ports holds the fourth.
+back from the banks.
+
+An AW that waits in its input register holds every later AW and W beat of its
+port, whatever their class. It waits for free space of its class, for its
+source's two ungranted writes of the class, or for an older AW of its source
+and class on another port, and only grants of its class end the first two. With
+the class rank and the weights alone, the writes that hold that space or count
+against that source can stay ungranted while other classes have candidates,
+until the stalled ports have let every window run empty; the refill then costs
+flits without a beat. The class of such an AW is therefore pressed
+(``doc/interface.rst``, Write buffer) and ranks above the weights until the
+AW moves. A wait for an older AW on another port ends when that port's head
+moves, and the oldest AW of such a chain waits for its own class, which is
+pressed. Pressed grants count against the class's weight as any other, and
+starved slots still rank above them.
+
+The bench's ``beat_stream`` run checks under full write loads, sources in
+turn over all ports and the registers at reset, that no flit goes without a
+beat once the buffer has filled: 16-beat writes of all classes and of one
+bank, one-beat writes, one- and two-beat writes, and writes of 1 to 16 beats.
+The own check ``make beat-stream`` runs the same loads over eight seeds.
 
 Tags and round trip
 ~~~~~~~~~~~~~~~~~~~

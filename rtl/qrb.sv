@@ -470,6 +470,7 @@ module qrb
   logic [CLASSES-1:0]               alloc_long;
   logic [CLASSES-1:0][3:0]          alloc_quarter;
   logic [CLASSES-1:0][3:0]          alloc_source;
+  logic [CLASSES-1:0]               pressed;
 
   qrb_enqueue u_enqueue (
     .clk(clk),
@@ -499,7 +500,8 @@ module qrb
     .alloc_valid(alloc_valid),
     .alloc_long(alloc_long),
     .alloc_quarter(alloc_quarter),
-    .alloc_source(alloc_source)
+    .alloc_source(alloc_source),
+    .pressed(pressed)
   );
 
   // class queues and windows
@@ -706,6 +708,7 @@ module qrb
     .beat_final(beat_final),
     .weight(weight),
     .window(window),
+    .pressed(pressed),
     .grant(grant),
     .grant_any(grant_any),
     .granted(granted),

@@ -1,7 +1,8 @@
 // One grant per cycle among the sixteen window slots, by a pairwise compare of
-// registered keys (starved, within weight, urgency, class, age). Every key bit that a
-// grant can change is formed for both outcomes from registers that already hold the
-// last grant, and the grant only selects between them. No adder follows the compare.
+// registered keys (starved, class pressed, within weight, urgency, class, age). Every
+// key bit that a grant can change is formed for both outcomes from registers that
+// already hold the last grant, and the grant only selects between them. No adder
+// follows the compare.
 module qrb_arbiter
   import qrb_pkg::*;
 (
@@ -27,6 +28,7 @@ module qrb_arbiter
 
   input  logic [CLASSES-1:0][15:0]               weight,
   input  logic [15:0]                            window,
+  input  logic [CLASSES-1:0]                     pressed,
 
   output logic [CANDIDATES-1:0]                  grant,
   output logic                                   grant_any,
@@ -57,11 +59,21 @@ module qrb_arbiter
   // Pairwise compare. over[i][j], for i < j, holds whether i ranks above j on the
   // starved flag, then urgency, and within a class on age as well. None of these depends
   // on a grant, so those bits are registered, and the loop itself compares only candidate
-  // and weight bits. Against each other class, the three outcomes for the two weight bits
-  // are formed first, so the weight bits only select at the end. Where the weight bits
-  // differ, the starved flags still come first. They are taken from a register of the
-  // same cycle as over, so that every pair sees one key.
+  // and class levels. Against each other class, the three outcomes for the two class
+  // levels (pressed, then within weight) are formed first, so the levels only select at
+  // the end. Where the levels differ, the starved flags still come first. They are taken
+  // from a register of the same cycle as over, so that every pair sees one key.
   logic [CANDIDATES-1:0] starved_key;
+
+  // Between classes the pressed flag ranks above the weight bit. Neither changes with a
+  // grant of the same cycle, so the two form one class level that only selects below.
+  logic [CLASSES-1:0][1:0] class_level;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      class_level[c] = {pressed[c], in_weight[c]};
+    end
+  end
 
   always_comb begin
     logic [CLASSES-1:0] starved_any;
@@ -87,9 +99,9 @@ module qrb_arbiter
         below_ok = starved_key[i] ? !starved_any[c] : !candidate_any[c];
         if (c == i / SLOTS) begin
           wins = wins && level_ok;
-        end else if (in_weight[i / SLOTS] && !in_weight[c]) begin
+        end else if (class_level[i / SLOTS] > class_level[c]) begin
           wins = wins && above_ok;
-        end else if (!in_weight[i / SLOTS] && in_weight[c]) begin
+        end else if (class_level[i / SLOTS] < class_level[c]) begin
           wins = wins && below_ok;
         end else begin
           wins = wins && level_ok;

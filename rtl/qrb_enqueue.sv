@@ -5,6 +5,8 @@
 // unless its source already holds space for two writes of the class. An AR or AW head
 // waits while another port holds an older entry of the same source, class and direction,
 // and a listed write waits until the older writes of its source and class have been queued.
+// The class of an AW head that waits for space or for its source is pressed, which the
+// arbiter ranks above the weights.
 module qrb_enqueue
   import qrb_pkg::*;
 (
@@ -42,7 +44,8 @@ module qrb_enqueue
   output logic [CLASSES-1:0]                alloc_valid,
   output logic [CLASSES-1:0]                alloc_long,
   output logic [CLASSES-1:0][3:0]           alloc_quarter,
-  output logic [CLASSES-1:0][3:0]           alloc_source
+  output logic [CLASSES-1:0][3:0]           alloc_source,
+  output logic [CLASSES-1:0]                pressed
 );
 
   logic [CLASSES-1:0][3:0]          first_quarter;
@@ -174,6 +177,28 @@ module qrb_enqueue
             alloc_last[c] <= 2'(p);
           end
         end
+      end
+    end
+  end
+
+  // A class is pressed while an AW head of it, with no older AW of its source and class
+  // waiting on another port, waits for space of the class or for its source's ungranted
+  // writes of the class. Only grants of the class end that wait, and the head holds every
+  // later write of its port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pressed <= '0;
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        logic press;
+        press = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (aw_request[p] && !behind[2 * p + 1] && aw_class[p] == 2'(c) &&
+              (source_full[c][aw_source[p]] || !(aw_long[p] ? any_chunk[c] : any_quarter[c]))) begin
+            press = 1'b1;
+          end
+        end
+        pressed[c] <= press;
       end
     end
   end
