@@ -5,8 +5,8 @@ This page is what the bridge shows at its pins. It is the contract for the
 RTL, the reference model and the testbench, so every number that a test needs
 is given here once. The arbitration follows the weight-based memory scheme of
 "CoQoS: Coordinating QoS-aware shared resources in NoC-based SoCs", section
-3.3.3, raised by a per-source urgency and, for a class whose writes hold up a
-port's input, by the class's press (`Write buffer`_).
+3.3.3, raised by a per-source urgency and, for writes whose grant frees an AW
+that holds up a port's input, by a lift (`Write buffer`_).
 
 All signals are sampled at the rising edge of ``clk``. A cycle is named after
 the edge that ends it, so "a flit at cycle *f*" means ``d2d_flit_valid`` is high
@@ -289,7 +289,7 @@ Of the sixteen candidates, one is granted per cycle. Each has a key, compared
 from the most significant field down:
 
 1. slot starved (see below),
-2. class pressed (see `Write buffer`_),
+2. write lifted (see `Write buffer`_),
 3. class still within its weight in this window,
 4. source urgency (0 to 7, higher wins),
 5. class rank (class 0 wins),
@@ -394,14 +394,24 @@ write's last beat has left in a flit. A write waiting for its beats holds its
 space but no place in its class queue or window, so reads and complete writes
 of its class pass it.
 
-A class is pressed in cycle *g* when, in cycle *g* - 1, the AW at the head of
-some port's input register was a memory write of that class, its port's list
-had a free place, no older AW of its source and class waited in another
-port's input register, and the AW waited for free space of its size in the
-class or because its source already held space for two ungranted writes of
-the class. Only grants of the class end such a wait,
-and the waiting AW holds every later AW and W beat of its port, so a pressed
-class ranks above the weights (`Arbitration`_): its grants count against its
+An AW that waits at the head of its port's input register holds every later
+AW and W beat of the port. Where that holds up an AW of another class, the
+writes of the waiting AW's class are lifted above the weights, since only
+their grants end the wait. A write in a window slot is lifted in cycle *g*
+when it held the slot in cycle *g* - 1 and, in cycle *g* - 1, the AW at the
+head of some port's input register
+
+* was a memory write of the same class, with a free place in its port's list
+  and no answer of the port's write channel pending,
+* had no older AW of its source and class waiting in another port's input
+  register,
+* waited because its source already held space for two ungranted writes of
+  its class, or because its class had no free space of its size, and
+* had an AW of another class behind it in the same input register, or
+  anywhere in the input register of a port whose AW head waited behind one
+  of its entries (same source and class, taken later).
+
+Reads are never lifted. A lifted write's grant counts against its class's
 weight as any other, and starved slots still rank above it.
 
 Under a full load of memory writes, of any length and class mix, with sources

@@ -142,7 +142,7 @@ The grant loop
 The arbiter's loop is the one path that cannot be pipelined. Each cycle it goes
 from the sixteen key registers through 120 pairwise compares to a one-hot
 grant, and from there into the eligibility, usage and key registers of the
-next cycle. The key is {starved, pressed, within weight, urgency, class rank,
+next cycle. The key is {starved, lifted, within weight, urgency, class rank,
 age}, eleven bits behind the candidate bit.
 
 A grant changes four things that the next cycle's keys depend on: the granted
@@ -154,18 +154,13 @@ The one-hot grant then only selects, so no adder sits behind the compare tree.
 An earlier form of the plan took the "still eligible" bit a cycle late, which
 let three 16-beat reads out of a 20-beat balance.
 
-The starved flag is the top of the key but adds no compare level. The key never
-needs the flag as changed by the grant of the same cycle, so the flag is folded
-into the registered pairwise bits together with urgency and age. Only a pair of different classes whose weight bits differ
-looks at the two flags directly, and it takes them from a copy registered in
-the same cycle as the pairwise bits, so every pair compares the same key and
-the grant stays one-hot.
-
-The pressed flag is a register of the enqueue unit, one bit a class, set from
-the AW heads of the cycle before. A grant never changes it within the cycle,
-so it joins the weight bit as a two-bit class level: a pair of different
-classes compares the two levels where it compared the two weight bits, and the
-loop gains no compare level.
+The starved flag and the lift are registered per slot as a two-bit level, and
+urgency, class rank and age as one registered bit per pair of slots. None of
+them needs the grant of the same cycle. The weight bits sit between the two in
+the key, and they are registers that already hold the last grant, so each pair
+compares the two levels, then the two classes' weight bits, and otherwise takes
+its pair bit. That is a select of three register values ahead of the same
+15-input AND as before, so the loop gains no compare level.
 
 Starved slots
 ~~~~~~~~~~~~~
@@ -280,16 +275,24 @@ back from the banks.
 An AW that waits in its input register holds every later AW and W beat of its
 port, whatever their class. It waits for free space of its class, for its
 source's two ungranted writes of the class, or for an older AW of its source
-and class on another port, and only grants of its class end the first two. With
-the class rank and the weights alone, the writes that hold that space or count
-against that source can stay ungranted while other classes have candidates,
-until the stalled ports have let every window run empty; the refill then costs
-flits without a beat. The class of such an AW is therefore pressed
-(``doc/interface.rst``, Write buffer) and ranks above the weights until the
-AW moves. A wait for an older AW on another port ends when that port's head
-moves, and the oldest AW of such a chain waits for its own class, which is
-pressed. Pressed grants count against the class's weight as any other, and
-starved slots still rank above them.
+and class on another port, and only grants of its own class end the first two.
+With the class rank and the weights alone, the writes that hold that space or
+count against that source can stay ungranted while other classes have
+candidates, until the stalled ports have let every window run empty, and the
+refill then costs flits without a beat. The writes of the waiting AW's class
+are therefore lifted (``doc/interface.rst``, Write buffer) while it holds up an
+AW of another class. A wait for an older AW on another port ends when that
+port's head moves, and the oldest AW of such a chain waits for its own class
+or source, so the lift also looks one port along the chain for an AW of
+another class.
+
+The lift is kept narrow, so that it takes from the weights only what the
+stalled ports need. Reads are never lifted, and a port whose AWs are all of
+the head's class lifts nothing, since no other class waits there. A lifted
+write that is not a candidate (its bucket is empty or its beats have not all
+come) changes nothing. A lift of the whole class, reads included, would let a
+slow writer at one port's head keep its class above the weights for as long
+as its beats trickle in.
 
 The bench's ``beat_stream`` run checks under full write loads, sources in
 turn over all ports and the registers at reset, that no flit goes without a

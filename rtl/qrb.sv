@@ -470,7 +470,7 @@ module qrb
   logic [CLASSES-1:0]               alloc_long;
   logic [CLASSES-1:0][3:0]          alloc_quarter;
   logic [CLASSES-1:0][3:0]          alloc_source;
-  logic [CLASSES-1:0]               pressed;
+  logic [CLASSES-1:0]               lift;
 
   qrb_enqueue u_enqueue (
     .clk(clk),
@@ -501,7 +501,7 @@ module qrb
     .alloc_long(alloc_long),
     .alloc_quarter(alloc_quarter),
     .alloc_source(alloc_source),
-    .pressed(pressed)
+    .lift(lift)
   );
 
   // class queues and windows
@@ -708,7 +708,7 @@ module qrb
     .beat_final(beat_final),
     .weight(weight),
     .window(window),
-    .pressed(pressed),
+    .lift(lift),
     .grant(grant),
     .grant_any(grant_any),
     .granted(granted),

@@ -1,5 +1,5 @@
 // One grant per cycle among the sixteen window slots, by a pairwise compare of
-// registered keys (starved, class pressed, within weight, urgency, class, age). Every
+// registered keys (starved, lifted write, within weight, urgency, class, age). Every
 // key bit that a grant can change is formed for both outcomes from registers that
 // already hold the last grant, and the grant only selects between them. No adder
 // follows the compare.
@@ -28,7 +28,7 @@ module qrb_arbiter
 
   input  logic [CLASSES-1:0][15:0]               weight,
   input  logic [15:0]                            window,
-  input  logic [CLASSES-1:0]                     pressed,
+  input  logic [CLASSES-1:0]                     lift,
 
   output logic [CANDIDATES-1:0]                  grant,
   output logic                                   grant_any,
@@ -56,55 +56,32 @@ module qrb_arbiter
   logic [4:0]                 writes;
   logic                       write_left;
 
-  // Pairwise compare. over[i][j], for i < j, holds whether i ranks above j on the
-  // starved flag, then urgency, and within a class on age as well. None of these depends
-  // on a grant, so those bits are registered, and the loop itself compares only candidate
-  // and class levels. Against each other class, the three outcomes for the two class
-  // levels (pressed, then within weight) are formed first, so the levels only select at
-  // the end. Where the levels differ, the starved flags still come first. They are taken
-  // from a register of the same cycle as over, so that every pair sees one key.
-  logic [CANDIDATES-1:0] starved_key;
-
-  // Between classes the pressed flag ranks above the weight bit. Neither changes with a
-  // grant of the same cycle, so the two form one class level that only selects below.
-  logic [CLASSES-1:0][1:0] class_level;
+  // Pairwise compare. Each slot has a registered level of two bits, {starved, lifted},
+  // and over[i][j], for i < j, holds whether i ranks above j on urgency, class rank and,
+  // within a class, age. None of these depends on a grant. Between classes the weight bits
+  // come between the two, and they are registers that already hold the last grant, so the
+  // loop only compares levels and weight bits and selects.
+  logic [CANDIDATES-1:0][1:0] level;
 
   always_comb begin
-    for (int c = 0; c < CLASSES; c++) begin
-      class_level[c] = {pressed[c], in_weight[c]};
-    end
-  end
-
-  always_comb begin
-    logic [CLASSES-1:0] starved_any;
-    logic [CLASSES-1:0] candidate_any;
-    for (int c = 0; c < CLASSES; c++) begin
-      starved_any[c] = |(candidate[c * SLOTS +: SLOTS] & starved_key[c * SLOTS +: SLOTS]);
-      candidate_any[c] = |candidate[c * SLOTS +: SLOTS];
-    end
     for (int i = 0; i < CANDIDATES; i++) begin
       logic wins;
       wins = candidate[i];
-      for (int c = 0; c < CLASSES; c++) begin
-        logic level_ok;
-        logic above_ok;
-        logic below_ok;
-        level_ok = 1'b1;
-        for (int j = c * SLOTS; j < (c + 1) * SLOTS; j++) begin
-          if (j != i && candidate[j] && !(i < j ? over[i][j] : !over[j][i])) begin
-            level_ok = 1'b0;
-          end
-        end
-        above_ok = starved_key[i] || !starved_any[c];
-        below_ok = starved_key[i] ? !starved_any[c] : !candidate_any[c];
-        if (c == i / SLOTS) begin
-          wins = wins && level_ok;
-        end else if (class_level[i / SLOTS] > class_level[c]) begin
-          wins = wins && above_ok;
-        end else if (class_level[i / SLOTS] < class_level[c]) begin
-          wins = wins && below_ok;
+      for (int j = 0; j < CANDIDATES; j++) begin
+        int   low;
+        int   high;
+        logic low_wins;
+        low = i < j ? i : j;
+        high = i < j ? j : i;
+        if (level[low] != level[high]) begin
+          low_wins = level[low] > level[high];
+        end else if (in_weight[low / SLOTS] != in_weight[high / SLOTS]) begin
+          low_wins = in_weight[low / SLOTS];
         end else begin
-          wins = wins && level_ok;
+          low_wins = over[low][high];
+        end
+        if (j != i && candidate[j] && (i == low) != low_wins) begin
+          wins = 1'b0;
         end
       end
       grant[i] = wins;
@@ -195,10 +172,12 @@ module qrb_arbiter
   end
 
   logic [CANDIDATES-1:0][2:0] rank;
+  logic [CANDIDATES-1:0]      lifted;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       rank[i] = urgency[slot_command[i].src];
+      lifted[i] = slot_command[i].write && lift[i / SLOTS];
     end
   end
 
@@ -206,19 +185,17 @@ module qrb_arbiter
     if (!rst_n) begin
       candidate <= '0;
       over <= '0;
-      starved_key <= '0;
+      level <= '0;
     end else begin
       candidate <= candidate_next;
-      starved_key <= starved;
       for (int i = 0; i < CANDIDATES; i++) begin
+        level[i] <= {starved[i], lifted[i]};
         for (int j = i + 1; j < CANDIDATES; j++) begin
-          logic ranks_above;
           if (i / SLOTS == j / SLOTS) begin
-            ranks_above = rank[i] > rank[j] || (rank[i] == rank[j] && older[i][j % SLOTS]);
+            over[i][j] <= rank[i] > rank[j] || (rank[i] == rank[j] && older[i][j % SLOTS]);
           end else begin
-            ranks_above = rank[i] >= rank[j];
+            over[i][j] <= rank[i] >= rank[j];
           end
-          over[i][j] <= (starved[i] && !starved[j]) || (starved[i] == starved[j] && ranks_above);
         end
       end
     end

@@ -5,8 +5,8 @@
 // unless its source already holds space for two writes of the class. An AR or AW head
 // waits while another port holds an older entry of the same source, class and direction,
 // and a listed write waits until the older writes of its source and class have been queued.
-// The class of an AW head that waits for space or for its source is pressed, which the
-// arbiter ranks above the weights.
+// An AW head that waits for space or for its source while it holds up an AW of another
+// class lifts the writes of its class, which the arbiter ranks above the weights.
 module qrb_enqueue
   import qrb_pkg::*;
 (
@@ -45,7 +45,7 @@ module qrb_enqueue
   output logic [CLASSES-1:0]                alloc_long,
   output logic [CLASSES-1:0][3:0]           alloc_quarter,
   output logic [CLASSES-1:0][3:0]           alloc_source,
-  output logic [CLASSES-1:0]                pressed
+  output logic [CLASSES-1:0]                lift
 );
 
   logic [CLASSES-1:0][3:0]          first_quarter;
@@ -181,24 +181,56 @@ module qrb_enqueue
     end
   end
 
-  // A class is pressed while an AW head of it, with no older AW of its source and class
-  // waiting on another port, waits for space of the class or for its source's ungranted
-  // writes of the class. Only grants of the class end that wait, and the head holds every
-  // later write of its port.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pressed <= '0;
-    end else begin
-      for (int c = 0; c < CLASSES; c++) begin
-        logic press;
-        press = 1'b0;
-        for (int p = 0; p < PORTS; p++) begin
-          if (aw_request[p] && !behind[2 * p + 1] && aw_class[p] == 2'(c) &&
-              (source_full[c][aw_source[p]] || !(aw_long[p] ? any_chunk[c] : any_quarter[c]))) begin
-            press = 1'b1;
+  // Lifts. An AW head that waits for space of its class, or for its source's ungranted
+  // writes of the class, holds every later AW and W beat of its port. Where that holds up
+  // an AW of another class, the class's writes are lifted above the weights, since only
+  // their grants end the wait.
+  logic [PORTS-1:0][PORTS-1:0] waits_on;
+
+  // waits_on[p][q]: port p's AW head waits behind an older entry of port q
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      int head;
+      head = entries[2 * p + 1].valid[2] ? 2 : 1;
+      for (int q = 0; q < PORTS; q++) begin
+        waits_on[p][q] = 1'b0;
+        for (int e = 0; e < INPUT_ENTRIES; e++) begin
+          if (q != p && entries[2 * q + 1].valid[e] && entries[2 * q + 1].src[e] == entries[2 * p + 1].src[head] &&
+              entries[2 * q + 1].cos[e] == entries[2 * p + 1].cos[head] &&
+              older[1][INPUT_ENTRIES * q + e][INPUT_ENTRIES * p + head]) begin
+            waits_on[p][q] = 1'b1;
           end
         end
-        pressed[c] <= press;
+      end
+    end
+  end
+
+  // An AW of another class waits behind the head in its own port, or anywhere in a port
+  // whose head waits behind one of its entries
+  always_comb begin
+    lift = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      int   k;
+      int   head;
+      logic crossed;
+      k = 2 * p + 1;
+      head = entries[k].valid[2] ? 2 : 1;
+      crossed = 1'b0;
+      for (int e = 0; e < INPUT_ENTRIES - 1; e++) begin
+        if (e < head && entries[k].valid[e] && entries[k].cos[e] != aw_class[p]) begin
+          crossed = 1'b1;
+        end
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        for (int e = 0; e < INPUT_ENTRIES; e++) begin
+          if (q != p && waits_on[q][p] && entries[2 * q + 1].valid[e] && entries[2 * q + 1].cos[e] != aw_class[p]) begin
+            crossed = 1'b1;
+          end
+        end
+      end
+      if (aw_request[p] && !behind[k] && crossed &&
+          (source_full[aw_class[p]][aw_source[p]] || !(aw_long[p] ? any_chunk[aw_class[p]] : any_quarter[aw_class[p]]))) begin
+        lift[aw_class[p]] = 1'b1;
       end
     end
   end
