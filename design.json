@@ -48,11 +48,11 @@
    "+test=reset",
    "+test=regs",
    "+test=buckets",
-   "+test=weights,urgency",
+   "+test=weights,urgency,slow_writer",
    "+test=tags",
    "+test=errors",
    "+test=wbuf",
-   "+test=beat_stream +seed=2",
+   "+test=beat_stream +seed=2 +seeds=8",
    "+test=mixed +seed=1",
    "+test=window_deadlock,reset_write_abort,starvation,sideband_order,reset_fabric,write_order"
   ]

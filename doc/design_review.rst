@@ -6,7 +6,7 @@ requirements and working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each row is a fault that could
 be shown with a failing case. The plan carries each fix, and no requirement was
-eased. Rows R14 and R15 were found while the specification was written, R16 to R21 in a second reading of the plan against the requirements, and R22 by full write loads on the bench after layout.
+eased. Rows R14 and R15 were found while the specification was written, R16 to R21 in a second reading of the plan against the requirements, R22 and R23 by full write loads on the bench after layout, and R24 and R25 in a review of the fix of R23.
 
 Bench runs are named by their ``+test=`` argument (``tb/qrb_tb.sv``). Flow runs
 are recorded in ``runs/``.
@@ -213,3 +213,36 @@ are recorded in ``runs/``.
        grants also pause while 15 granted writes wait, so the grant-order FIFO
        stays at 16 entries.
      - ``beat_stream``
+   * - R23
+     - high
+     - All four ports write at full load, one-beat or 1- to 16-beat writes of
+       random classes, sources in turn over all ports. An AW head waits for
+       space of class 3, or for its source's two ungranted class 3 writes,
+       while the writes that hold them stay ungranted behind classes of higher
+       rank. The other ports' heads wait behind older AWs of the same source on
+       that port, no AW moves, the windows run empty, and flits leave without a
+       beat (1 to 6 in 12,000 for one-beat writes, 11 to 42 for mixed lengths).
+     - While such a head holds up an AW of another class, in its own port or
+       in a port whose head waits behind it, the writes of its class are lifted
+       above the weights (``doc/interface.rst``, Write buffer).
+     - ``beat_stream`` (loads at eight seeds)
+   * - R24
+     - high
+     - The first form of the R23 fix raised the waiting AW's whole class,
+       reads included, for as long as the AW waited. A class 3 writer whose
+       beats come every 64 cycles holds its third AW at a port's head, and
+       class 3 reads from another port then take 19,902 of 20,000 grants,
+       class 0 reads only as starved slots.
+     - Only writes are lifted, and only where an AW of another class is held
+       up. A lifted write that is not a candidate changes nothing.
+     - ``slow_writer``
+   * - R25
+     - high
+     - A listed write joins its class queue only while the queue has room for
+       it and the held entry (count and held below 127), but an AR head needs
+       only a free entry. With reads of the class arriving every cycle, each
+       freed entry goes to a read and complete writes of the class never
+       enter, so their port's list fills and the port's writes stop.
+     - None yet. It predates the lift, and no bench run covers it. A fix is
+       to make AR heads wait for the same room.
+     - open

@@ -50,71 +50,68 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   make -s -C "$out/obj" -f Vbench.mk -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$out/build.log" 2>&1 ||
   fail "build failed, see $out/build.log"
 
-# Loads of each test, as the bench names them
-declare -A loads
-loads[beat_stream]="16-beat writes of classes 0 to 3|16-beat writes of classes 0 and 1|one-beat writes of classes 0 to 3|writes of 1 or 2 beats of classes 0 to 3"
-loads[beat_stream_mixed]="writes of 1 to 16 beats of classes 0 to 3"
+# Loads of the beat_stream test, as the bench names them
+loads=("16-beat writes of classes 0 to 3" "16-beat writes of classes 0 and 1" "one-beat writes of classes 0 to 3"
+  "writes of 1 or 2 beats of classes 0 to 3" "writes of 1 to 16 beats of classes 0 to 3")
 
 # Runs
 load_runs=0
 missed_runs=0
 missed_cycles=0
 broken=0
+test=beat_stream
 for seed in $(seq 1 "$seeds"); do
-  for test in beat_stream beat_stream_mixed; do
-    log="$out/runs/$test.seed$seed.log"
-    timeout 600 "$out/obj/bench" +verilator+seed+1 +test=$test +seed=$seed +period_ns=1.176 > "$log" 2>&1
-    status=$?
-    misses=0
-    IFS='|' read -r -a names <<< "${loads[$test]}"
-    for load in "${names[@]}"; do
-      load_runs=$((load_runs + 1))
-      line=$(grep -F "testbench: $load: " "$log" | grep 'cycles without a write beat, .* GB/s' | head -n 1)
-      if [ -z "$line" ]; then
-        printf 'beat_stream seed %-2s %-42s FAIL  no result line\n' "$seed" "$load"
-        broken=$((broken + 1))
-        continue
-      fi
-      missing=$(echo "$line" | sed -n 's/.*: \([0-9]*\) of \([0-9]*\) cycles without a write beat.*/\1/p')
-      cycles=$(echo "$line" | sed -n 's/.*: \([0-9]*\) of \([0-9]*\) cycles without a write beat.*/\2/p')
-      rate=$(echo "$line" | sed -n 's/.* \([0-9.]*\) GB\/s at 850 MHz$/\1/p')
-      if [ -z "$missing" ] || [ -z "$cycles" ] || [ -z "$rate" ]; then
-        printf 'beat_stream seed %-2s %-42s FAIL  unparsed line: %s\n' "$seed" "$load" "$line"
-        broken=$((broken + 1))
-        continue
-      fi
-      verdict=ok
-      if [ "$missing" -ne 0 ]; then
-        verdict=FAIL
-        misses=$((misses + 1))
-        missed_runs=$((missed_runs + 1))
-        missed_cycles=$((missed_cycles + missing))
-      fi
-      printf 'beat_stream seed %-2s %-42s %-4s  %5s of %5s cycles without a beat, %s GB/s\n' "$seed" "$load" "$verdict" \
-        "$missing" "$cycles" "$rate"
-    done
-
-    # The only testbench errors allowed here are the misses counted above
-    verdict=$(grep '^BENCH ' "$log" | tail -n 1)
-    model_errors=$(echo "$verdict" | sed -n 's/^BENCH FAIL: \([0-9]*\) model errors, \([0-9]*\) testbench errors$/\1/p')
-    bench_errors=$(echo "$verdict" | sed -n 's/^BENCH FAIL: \([0-9]*\) model errors, \([0-9]*\) testbench errors$/\2/p')
-    if [ "$status" -ne 0 ]; then
-      problem="the bench exited with $status"
-    elif [ "$verdict" = "BENCH PASS" ] && [ "$misses" -eq 0 ]; then
-      problem=
-    elif [ -z "$model_errors" ]; then
-      problem="verdict '${verdict:-none}'"
-    elif [ "$model_errors" -ne 0 ] || [ "$bench_errors" -ne "$misses" ]; then
-      problem="$model_errors model and $bench_errors testbench errors where the misses above explain $misses"
-    else
-      problem=
-    fi
-    if [ -n "$problem" ]; then
-      printf 'beat_stream seed %-2s %-42s FAIL  bench error, %s (see %s)\n' "$seed" "$test" "$problem" "$log"
-      grep 'ERROR' "$log" | grep -v 'cycles without a write beat$' | head -n 3 | sed 's/^/    /'
+  log="$out/runs/$test.seed$seed.log"
+  timeout 600 "$out/obj/bench" +verilator+seed+1 +test=$test +seed=$seed +period_ns=1.176 > "$log" 2>&1
+  status=$?
+  misses=0
+  for load in "${loads[@]}"; do
+    load_runs=$((load_runs + 1))
+    line=$(grep -F "testbench: $load at seed $seed: " "$log" | grep 'cycles without a write beat, .* GB/s' | head -n 1)
+    if [ -z "$line" ]; then
+      printf 'beat_stream seed %-2s %-42s FAIL  no result line\n' "$seed" "$load"
       broken=$((broken + 1))
+      continue
     fi
+    missing=$(echo "$line" | sed -n 's/.*: \([0-9]*\) of \([0-9]*\) cycles without a write beat.*/\1/p')
+    cycles=$(echo "$line" | sed -n 's/.*: \([0-9]*\) of \([0-9]*\) cycles without a write beat.*/\2/p')
+    rate=$(echo "$line" | sed -n 's/.* \([0-9.]*\) GB\/s at 850 MHz$/\1/p')
+    if [ -z "$missing" ] || [ -z "$cycles" ] || [ -z "$rate" ]; then
+      printf 'beat_stream seed %-2s %-42s FAIL  unparsed line: %s\n' "$seed" "$load" "$line"
+      broken=$((broken + 1))
+      continue
+    fi
+    verdict=ok
+    if [ "$missing" -ne 0 ]; then
+      verdict=FAIL
+      misses=$((misses + 1))
+      missed_runs=$((missed_runs + 1))
+      missed_cycles=$((missed_cycles + missing))
+    fi
+    printf 'beat_stream seed %-2s %-42s %-4s  %5s of %5s cycles without a beat, %s GB/s\n' "$seed" "$load" "$verdict" \
+      "$missing" "$cycles" "$rate"
   done
+
+  # The only testbench errors allowed here are the misses counted above
+  verdict=$(grep '^BENCH ' "$log" | tail -n 1)
+  model_errors=$(echo "$verdict" | sed -n 's/^BENCH FAIL: \([0-9]*\) model errors, \([0-9]*\) testbench errors$/\1/p')
+  bench_errors=$(echo "$verdict" | sed -n 's/^BENCH FAIL: \([0-9]*\) model errors, \([0-9]*\) testbench errors$/\2/p')
+  if [ "$status" -ne 0 ]; then
+    problem="the bench exited with $status"
+  elif [ "$verdict" = "BENCH PASS" ] && [ "$misses" -eq 0 ]; then
+    problem=
+  elif [ -z "$model_errors" ]; then
+    problem="verdict '${verdict:-none}'"
+  elif [ "$model_errors" -ne 0 ] || [ "$bench_errors" -ne "$misses" ]; then
+    problem="$model_errors model and $bench_errors testbench errors where the misses above explain $misses"
+  else
+    problem=
+  fi
+  if [ -n "$problem" ]; then
+    printf 'beat_stream seed %-2s %-42s FAIL  bench error, %s (see %s)\n' "$seed" "$test" "$problem" "$log"
+    grep 'ERROR' "$log" | grep -v 'cycles without a write beat$' | head -n 3 | sed 's/^/    /'
+    broken=$((broken + 1))
+  fi
 done
 
 if [ "$broken" -ne 0 ]; then

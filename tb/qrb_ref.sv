@@ -20,10 +20,12 @@ package qrb_ref;
   localparam int WRITE_LIMIT = 15;
   localparam int ENQUEUE_BOUND = 24;
   localparam int QUEUE_PRESSURE = 96;
+  localparam int LIFT_LAG = 4;
 
   // Write buffer of each class in quarters of 4 beats, and ungranted writes per source and class
   localparam int CLASS_QUARTERS = 16;
   localparam int SOURCE_WRITES = 2;
+  localparam int LIST_PLACES = 4;
 
   // A slot may count as starved two cycles early, and its command cannot have entered the
   // slot before it was queued, so two more cycles of margin keep the key checks safe.
@@ -94,6 +96,8 @@ package qrb_ref;
     int          beats_in;
     int          last_beat_in;
     logic        enqueue_sure;
+    logic        moved;
+    int          left_edge;
     logic        granted;
     int          grant_cycle;
     int          flit_edge;
@@ -207,6 +211,11 @@ package qrb_ref;
   int last_answered_seq [8];
   int class_pending [4];
   int space_holders [4][$];
+  int aw_waiting [4][$];
+  int aw_waiting_beats [4];
+  int aw_entries [4][$];
+  int space_writes [4][$];
+  logic liftable [4];
   int answered_seq [8];
 
   int tag_owner [TAG_COUNT];
@@ -287,6 +296,8 @@ package qrb_ref;
   int left_writes_total = 0;
   int last_grant_cycle = 0;
   int order_checks = 0;
+  int sure_orders = 0;
+  int lift_open = 0;
   int idle_checks = 0;
   int beat_pauses = 0;
   int write_pauses = 0;
@@ -363,6 +374,11 @@ package qrb_ref;
       write_order[i].delete();
       class_pending[i] = 0;
       space_holders[i].delete();
+      aw_waiting[i].delete();
+      aw_waiting_beats[i] = 0;
+      aw_entries[i].delete();
+      space_writes[i].delete();
+      liftable[i] = 1'b0;
       freed_at[i] = 0;
       credit_in[i] = 0;
     end
@@ -581,8 +597,135 @@ package qrb_ref;
     return pessimistic_rank(uid, g) <= 4;
   endfunction
 
-  // 1 when a certainly outranks b in cycle g, -1 when b certainly outranks a, 0 when unknown
-  function automatic int key_order(int a, int b, int g);
+  // Lifted writes. The writes of a class are lifted in cycle g when, in cycle g - 1, a memory AW
+  // of that class waited at the head of its port's input register for space or for its source,
+  // and an AW of another class waited behind it, in its own input register or in that of a port
+  // whose head waited behind one of its entries. Reads are never lifted. We do not see the input
+  // registers, so an AW counts as present until we know it has left, and for LIFT_LAG cycles
+  // more. A memory AW has surely left once its port has taken a third W beat of memory writes
+  // from that AW on (a port takes at most two beats of writes whose AW waits), or once it or a
+  // later write of its port has been granted. An AW that the bridge answers itself has left
+  // once its answer has been taken, and every AW has left once a later AW of its port has.
+  function automatic void mark_left(int port, int uid, int e);
+    foreach (aw_entries[port][i]) begin
+      if (request[aw_entries[port][i] % SLOTS].left_edge == 0) request[aw_entries[port][i] % SLOTS].left_edge = e;
+      if (aw_entries[port][i] == uid) break;
+    end
+  endfunction
+
+  function automatic void aw_move(int port, int e);
+    int uid;
+    uid = aw_waiting[port].pop_front();
+    request[uid % SLOTS].moved = 1'b1;
+    aw_waiting_beats[port] -= request[uid % SLOTS].beats_in;
+    mark_left(port, uid, e);
+  endfunction
+
+  // An AW still present can be short of space unless the other writes of its class that may
+  // hold space leave a free quarter (a short write) or an untouched chunk (a long one), and can
+  // wait for its source while two other writes of its source and class may be ungranted.
+  function automatic logic may_hold_space(int uid, int g);
+    request_t r;
+    r = request[uid % SLOTS];
+    return r.uid == uid && (!r.beats_done || r.last_beat_out + LIFT_LAG >= g);
+  endfunction
+
+  function automatic logic may_wait(int uid, int g);
+    request_t r;
+    request_t other;
+    int held;
+    int touched;
+    int same_source;
+    r = request[uid % SLOTS];
+    held = 0;
+    touched = 0;
+    same_source = 0;
+    foreach (space_writes[r.cos][i]) begin
+      other = request[space_writes[r.cos][i] % SLOTS];
+      if (space_writes[r.cos][i] == uid || !may_hold_space(space_writes[r.cos][i], g)) continue;
+      held += quarters(space_writes[r.cos][i]);
+      touched++;
+      if (other.src == r.src && (!other.granted || other.grant_cycle + 1 + LIFT_LAG >= g)) same_source++;
+    end
+    if (same_source >= SOURCE_WRITES) return 1'b1;
+    return quarters(uid) == 1 ? held >= CLASS_QUARTERS : touched >= CLASS_QUARTERS / 4;
+  endfunction
+
+  // Whether aw_entries[port][i], as the port's head, may hold up an AW of a class other than cos.
+  // Same-edge handshakes on two ports count as later, to stay on the safe side.
+  function automatic logic may_hold_up(int port, int i, logic [1:0] cos);
+    request_t head;
+    request_t other;
+    logic other_class;
+    logic waits;
+    for (int j = i + 1; j < aw_entries[port].size(); j++)
+      if (request[aw_entries[port][j] % SLOTS].cos != cos) return 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      if (q == port) continue;
+      other_class = 1'b0;
+      waits = 1'b0;
+      foreach (aw_entries[q][m]) begin
+        other = request[aw_entries[q][m] % SLOTS];
+        if (other.cos != cos) other_class = 1'b1;
+        for (int j = i; j < aw_entries[port].size(); j++) begin
+          head = request[aw_entries[port][j] % SLOTS];
+          if (other.src == head.src && other.cos == head.cos && other.taken >= head.taken) waits = 1'b1;
+        end
+      end
+      if (other_class && waits) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A head lifts nothing while its port's list is full. Memory writes whose AW had surely left
+  // by edge g - 2 and whose last beat has not been taken held a place in cycle g - 1.
+  function automatic int surely_listed(int port, int g);
+    int count;
+    request_t r;
+    count = 0;
+    foreach (write_order[port][i]) begin
+      r = request[write_order[port][i] % SLOTS];
+      if (current(write_order[port][i]) && r.kind == MEMORY && r.left_edge != 0 && r.left_edge <= g - 2) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void find_liftable(int g);
+    request_t r;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = space_writes[c].size() - 1; i >= 0; i--)
+        if (!may_hold_space(space_writes[c][i], g)) space_writes[c].delete(i);
+      liftable[c] = 1'b0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      while (aw_entries[k].size() != 0) begin
+        r = request[aw_entries[k][0] % SLOTS];
+        if (r.uid == aw_entries[k][0] && (r.left_edge == 0 || r.left_edge + LIFT_LAG >= g)) break;
+        void'(aw_entries[k].pop_front());
+      end
+      if (surely_listed(k, g) >= LIST_PLACES) continue;
+      foreach (aw_entries[k][i]) begin
+        r = request[aw_entries[k][i] % SLOTS];
+        if (r.kind != MEMORY || liftable[r.cos]) continue;
+        if (r.left_edge == 0 && !may_wait(aw_entries[k][i], g)) continue;
+        if (may_hold_up(k, i, r.cos)) liftable[r.cos] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Whether a write surely held its window slot in cycle g, with the same margins as a sure
+  // candidate
+  function automatic logic held_slot(int uid, int g);
+    request_t r;
+    r = request[uid % SLOTS];
+    if (!r.enqueue_sure || g - r.settled < ENQUEUE_BOUND + 6) return 1'b0;
+    if (r.write && g - r.last_beat_in < BEAT_SETTLE) return 1'b0;
+    return pessimistic_rank(uid, g) <= 4;
+  endfunction
+
+  // 1 when a certainly outranks b in cycle g, -1 when b certainly outranks a, 0 when unknown,
+  // on every field of the key but the lift
+  function automatic int unlifted_order(int a, int b, int g);
     request_t ra;
     request_t rb;
     logic within_a;
@@ -603,6 +746,24 @@ package qrb_ref;
     return 0;
   endfunction
 
+  // The same on the whole key, with the classes that find_liftable found for cycle g. A write of
+  // a class that may be lifted can rank above any read and any write of another class whatever
+  // the later fields say, so an order against it stays open. Against a write of its own class
+  // it stands when that write held its slot in cycle g - 1 and so was lifted as well. Starved
+  // slots still rank above a lifted write, and unlifted_order already leaves those open.
+  function automatic int key_order(int a, int b, int g);
+    int order;
+    request_t winner;
+    request_t loser;
+    order = unlifted_order(a, b, g);
+    if (order == 0) return 0;
+    winner = request[(order > 0 ? a : b) % SLOTS];
+    loser = request[(order > 0 ? b : a) % SLOTS];
+    if (!loser.write || !liftable[loser.cos]) return order;
+    if (winner.write && winner.cos == loser.cos && held_slot(order > 0 ? a : b, g - 1)) return order;
+    return 0;
+  endfunction
+
   // Only the first entries in queue order can be among the four oldest, and the list keeps
   // grants of the last few cycles, so eight entries are searched.
   function automatic int find_sure_candidate(int g);
@@ -618,6 +779,7 @@ package qrb_ref;
   function automatic void check_arbitration(int granted_uid, int g);
     request_t r;
     int older;
+    int order;
     r = request[granted_uid % SLOTS];
     older = 0;
     foreach (class_list[r.cos][i]) begin
@@ -627,12 +789,16 @@ package qrb_ref;
     end
     if (older >= 4)
       fail($sformatf("grant in cycle %0d of a command behind %0d older commands of its class: %s", g, older, describe(granted_uid)));
+    find_liftable(g);
     foreach (class_list[c]) begin
       foreach (class_list[c][i]) begin
         if (i >= 8) break;
         if (class_list[c][i] == granted_uid || !sure_candidate(class_list[c][i], g)) continue;
         order_checks++;
-        if (key_order(class_list[c][i], granted_uid, g) > 0)
+        order = key_order(class_list[c][i], granted_uid, g);
+        if (order != 0) sure_orders++;
+        else if (unlifted_order(class_list[c][i], granted_uid, g) != 0) lift_open++;
+        if (order > 0)
           fail($sformatf("grant in cycle %0d went to %s (urgency %0d, usage %0d of %0d) over %s (urgency %0d, usage %0d of %0d)",
                          g, describe(granted_uid), urgency[r.src], usage[r.cos], weight[r.cos],
                          describe(class_list[c][i]), urgency[request[class_list[c][i] % SLOTS].src],
@@ -744,6 +910,8 @@ package qrb_ref;
                      bucket[write][src], describe(uid)));
     if (write) begin
       if (int'(r.len) < 2) take_space(uid, $sformatf("%s granted in cycle %0d", describe(uid), g), g);
+      if (!r.moved)
+        while (aw_waiting[r.port].size() != 0 && !request[uid % SLOTS].moved) aw_move(int'(r.port), g);
       if (r.beats_in != int'(r.len) + 1) fail($sformatf("write granted in cycle %0d before all its beats were taken: %s", g, describe(uid)));
       if (beats_waiting() > BEAT_LIMIT) fail($sformatf("write granted in cycle %0d with %0d granted beats waiting: %s", g, beats_waiting(), describe(uid)));
       if (writes_waiting() > WRITE_LIMIT)
@@ -955,6 +1123,7 @@ package qrb_ref;
         uid = answer_queue[channel].pop_front();
         request[uid % SLOTS].answered = 1'b1;
         answered_seq[channel] = request[uid % SLOTS].seq;
+        if (request[uid % SLOTS].write) mark_left(int'(request[uid % SLOTS].port), uid, e);
         if (!request[uid % SLOTS].write || request[uid % SLOTS].beats_in == int'(request[uid % SLOTS].len) + 1) kill(uid);
       end
     end else begin
@@ -996,14 +1165,21 @@ package qrb_ref;
     last_on_channel[channel] = uid;
     if (kind == MEMORY) begin
       if (!write) enqueue(uid, e);
-      else source_queue[queue_index(write, a.src, a.cos)].push_back(uid);
+      else begin
+        source_queue[queue_index(write, a.src, a.cos)].push_back(uid);
+        aw_waiting[port].push_back(uid);
+        space_writes[a.cos].push_back(uid);
+      end
       open_memory[channel].push_back(uid);
       class_pending[a.cos]++;
     end else begin
       answer_queue[channel].push_back(uid);
       last_answered_seq[channel] = request[slot].seq;
     end
-    if (write) write_order[port].push_back(uid);
+    if (write) begin
+      write_order[port].push_back(uid);
+      aw_entries[port].push_back(uid);
+    end
   endfunction
 
   // A read joins its class queue from its handshake, a write from its last beat. Both keep the
@@ -1106,6 +1282,10 @@ package qrb_ref;
     if (request[slot].kind == MEMORY && request[slot].beats_in == 2) take_space(uid, $sformatf("third beat of %s taken", describe(uid)), e);
     request[slot].beats_in++;
     request[slot].last_beat_in = e;
+    if (request[slot].kind == MEMORY && !request[slot].moved) begin
+      aw_waiting_beats[port]++;
+      while (aw_waiting_beats[port] >= 3 && aw_waiting[port].size() != 0) aw_move(port, e);
+    end
     if (request[slot].beats_in == int'(request[slot].len) + 1) begin
       void'(write_order[port].pop_front());
       if (request[slot].kind == MEMORY) begin
@@ -1232,6 +1412,8 @@ package qrb_ref;
     stale_drops = 0;
     unknown_drops = 0;
     order_checks = 0;
+    sure_orders = 0;
+    lift_open = 0;
     idle_checks = 0;
     beat_pauses = 0;
     write_pauses = 0;
@@ -1296,6 +1478,10 @@ package qrb_ref;
     return log_start[index % WINDOW_LOG];
   endfunction
 
+  function automatic int window_length_of(int index);
+    return log_length[index % WINDOW_LOG];
+  endfunction
+
   function automatic void clear_bucket_lows();
     for (int d = 0; d < 2; d++)
       for (int s = 0; s < 16; s++) begin
@@ -1309,6 +1495,8 @@ package qrb_ref;
              cycle, flit_count, command_flits, beat_flits, stale_drops, unknown_drops);
     $display("qrb_ref: %0d grants compared against sure candidates, %0d idle cycles searched for one, %0d errors", order_checks,
              idle_checks, errors);
+    $display("qrb_ref: %0d of those compares with a sure order, %0d left open because a write may have been lifted", sure_orders,
+             lift_open);
     $display("qrb_ref: %0d cycles with more than %0d granted beats waiting, %0d with more than %0d granted writes", beat_pauses,
              BEAT_LIMIT, write_pauses, WRITE_LIMIT);
   endfunction

@@ -571,14 +571,11 @@ module qrb_tb;
         if (chance(illegal_share)) c = illegal_shape(k, 1'b1);
         else if (random_shapes) c = random_shape(k, 1'b1);
         else begin
-          src = sources_in_turn ? next_source : pick_source(k);
+          src = pick_source(k);
           len = pick(write_len_low, write_len_high);
           c = shape(pick(0, 63), pick_address(len, 4, 1, k), len, 4, 1, src, pick_class(src));
         end
-        if (feed_cap == 0 || qrb_ref::class_pending[c.cos] < feed_cap) begin
-          push_write(k, c);
-          next_source = (next_source + 1) % 16;
-        end
+        if (feed_cap == 0 || qrb_ref::class_pending[c.cos] < feed_cap) push_write(k, c);
       end
     end
   endfunction
@@ -629,11 +626,20 @@ module qrb_tb;
     end
   endfunction
 
+  // With sources in turn, each AW takes the next source and a class of it as it goes on the bus,
+  // so that AWs offered in one cycle take them in port order.
   function automatic void masters_choose();
     if (fabric_quiet) return;
     for (int k = 0; k < 4; k++) begin
       if (!read_on[k] && read_queue[k].size() != 0 && !chance(read_gap[k])) read_on[k] = 1'b1;
-      if (!write_on[k] && write_queue[k].size() != 0 && !chance(write_gap[k])) write_on[k] = 1'b1;
+      if (!write_on[k] && write_queue[k].size() != 0 && !chance(write_gap[k])) begin
+        write_on[k] = 1'b1;
+        if (sources_in_turn) begin
+          write_queue[k][0].src = 4'(next_source);
+          write_queue[k][0].cos = 2'(pick_class(next_source));
+          next_source = (next_source + 1) % 16;
+        end
+      end
       if (!beat_on[k] && beat_queue[k].size() != 0 && beat_budget[k] != 0 && !chance(beat_gap[k])) beat_on[k] = 1'b1;
     end
   endfunction
@@ -2365,10 +2371,15 @@ module qrb_tb;
     finish_run();
   endtask
 
-  // Full write load on every port, AWs always waiting and W beats always valid, with sources in
-  // turn and the registers at reset. Once the buffer has filled, every cycle must carry a beat.
-  task automatic beat_stream_load(string load, int len_low, int len_high, logic [3:0] classes, int count);
+  // Full write load on every port, four AWs always waiting and W beats always valid, with sources
+  // in turn and the registers at reset. Once the buffer has filled, every cycle must carry a beat.
+  // Each load starts from $urandom seeded with its own seed, so a load of a longer run repeats in
+  // a run at that seed.
+  task automatic beat_stream_load(string load, int len_low, int len_high, logic [3:0] classes, int count, int load_seed);
     int missing;
+    void'($urandom(load_seed));
+    // the watchdog's limit follows each load, so that +seeds can lengthen the run
+    max_cycles = now + count + 8000;
     default_setup();
     adapter_depth = 32;
     adapter_delay = 4;
@@ -2384,34 +2395,38 @@ module qrb_tb;
     cycles(1500);
     measure(count);
     missing = measured_cycles - measured_beat_flits;
-    $display("testbench: %s: %0d of %0d cycles without a write beat, %.3f GB/s at 850 MHz", load, missing, measured_cycles,
-             real'(measured_bytes) / real'(measured_cycles) * REQUIRED_GHZ);
-    if (missing != 0) bench_fail($sformatf("%s: %0d of %0d cycles without a write beat", load, missing, measured_cycles));
+    $display("testbench: %s at seed %0d: %0d of %0d cycles without a write beat, %.3f GB/s at 850 MHz", load, load_seed, missing,
+             measured_cycles, real'(measured_bytes) / real'(measured_cycles) * REQUIRED_GHZ);
+    if (missing != 0)
+      bench_fail($sformatf("%s at seed %0d: %0d of %0d cycles without a write beat", load, load_seed, missing, measured_cycles));
     stop_feeding();
     wait_idle(4000, load);
   endtask
 
+  // +seeds=N runs the one-beat and the mixed-length loads again at the next N - 1 seeds
   task automatic test_beat_stream();
     int pauses;
-    beat_stream_load("16-beat writes of classes 0 to 3", 15, 15, 4'hF, 20000);
-    beat_stream_load("16-beat writes of classes 0 and 1", 15, 15, 4'h3, 12000);
-    beat_stream_load("one-beat writes of classes 0 to 3", 0, 0, 4'hF, 12000);
+    int seeds;
+    seeds = 1;
+    void'($value$plusargs("seeds=%d", seeds));
+    beat_stream_load("16-beat writes of classes 0 to 3", 15, 15, 4'hF, 20000, seed);
+    beat_stream_load("16-beat writes of classes 0 and 1", 15, 15, 4'h3, 12000, seed);
+    beat_stream_load("one-beat writes of classes 0 to 3", 0, 0, 4'hF, 12000, seed);
 
     // Sixteen writes of one or two beats hold at most 32 beats, so this load meets the 15-write
     // pause and never the 32-beat one.
     pauses = qrb_ref::write_pauses;
-    beat_stream_load("writes of 1 or 2 beats of classes 0 to 3", 0, 1, 4'hF, 12000);
+    beat_stream_load("writes of 1 or 2 beats of classes 0 to 3", 0, 1, 4'hF, 12000, seed);
     $display("testbench: writes of 1 or 2 beats: %0d cycles with more than %0d granted writes waiting", qrb_ref::write_pauses - pauses,
              qrb_ref::WRITE_LIMIT);
     if (qrb_ref::write_pauses == pauses)
       bench_fail($sformatf("writes of 1 or 2 beats never had more than %0d granted writes waiting", qrb_ref::WRITE_LIMIT));
-    finish_run();
-  endtask
 
-  // Writes of every length from 1 to 16 beats. The RTL still loses a few cycles on this load, so
-  // it runs in scripts/beat_stream.sh and not in the sign-off bench.
-  task automatic test_beat_stream_mixed();
-    beat_stream_load("writes of 1 to 16 beats of classes 0 to 3", 0, 15, 4'hF, 12000);
+    beat_stream_load("writes of 1 to 16 beats of classes 0 to 3", 0, 15, 4'hF, 12000, seed);
+    for (int more = seed + 1; more < seed + seeds; more++) begin
+      beat_stream_load("one-beat writes of classes 0 to 3", 0, 0, 4'hF, 12000, more);
+      beat_stream_load("writes of 1 to 16 beats of classes 0 to 3", 0, 15, 4'hF, 12000, more);
+    end
     finish_run();
   endtask
 
@@ -2767,6 +2782,147 @@ module qrb_tb;
     finish_run();
   endtask
 
+  // Source 5 writes 16-beat writes on port 1 with one W beat every 64 cycles, so its third AW
+  // waits at the port's head for the source's two ungranted writes. Port 2 reads one beat every
+  // cycle in class 3 (source 6) and port 3 in class 0 (source 7), with the registers at reset.
+  // Every AW of port 1 is of class 3, so nothing is lifted. With mixed set every third write is
+  // of class 0, so a class 0 AW waits behind the class 3 head while the port's list still has a
+  // free place, and the writes of class 3 are lifted in most cycles. (Classes taken in turn fill
+  // the list of four first, and class 3 is then lifted only between a write's last beat and its
+  // grant.)
+  //
+  // Every round trip is under the target, so all urgencies stay 0, and class 0 always has a
+  // candidate. Within its weight class 0 then loses only to starved slots and lifted writes, a
+  // few cycles in a window, so each window must give it its weight or all it asked for. A class
+  // 3 read wins over class 0 only while class 3 is within its weight or the read is starved,
+  // so class 3's reads may take no more beats in a window than that weight and their starved
+  // beats.
+  task automatic slow_writer_case(logic mixed);
+    string what;
+    int first;
+    int last;
+    int from_edge;
+    int held;
+    int writes;
+    int rises [3];
+    int start;
+    int stop;
+    int asked;
+    int share;
+    int reads;
+    int checked;
+    int short_windows;
+    int fewest;
+    int fewest_window;
+    int over_windows;
+    int most;
+    int most_window;
+    int grants [2][4];
+    what = mixed ? "slow writer of classes 3, 3 and 0" : "slow writer of class 3";
+    foreach (grants[d, c]) grants[d][c] = 0;
+    if (max_cycles < now + 30000) max_cycles = now + 30000;
+    default_setup();
+    adapter_depth = 32;
+    adapter_delay = 4;
+    trip_low = 20;
+    trip_high = 20;
+    feed_sources[2] = 16'h0040;
+    feed_sources[3] = 16'h0080;
+    source_classes[6] = 4'b1000;
+    source_classes[7] = 4'b0001;
+    read_len_low = 0;
+    read_len_high = 0;
+    feed_level = 4;
+    beat_budget[1] = 0;
+    power_up();
+    log_flits = 1'b1;
+    feed_reads = 4'b1100;
+    for (int s = 5; s < 8; s++) rises[s - 5] = qrb_ref::urgency_rises[s];
+
+    // 3,000 cycles to settle, then 20,000 measured
+    writes = 0;
+    held = 0;
+    first = 0;
+    from_edge = 0;
+    for (int t = 0; t < 23000; t++) begin
+      if (write_queue[1].size() < 2) begin
+        push_write(1, shape(writes % 64, pick_address(15, 4, 1, 1), 15, 4, 1, 5, mixed && writes % 3 == 2 ? 0 : 3));
+        writes++;
+      end
+      if (t % 64 == 0) beat_budget[1] = 1;
+      if (t == 3000) begin
+        first = qrb_ref::window_count;
+        from_edge = now;
+      end
+      if (t >= 3000 && aw_valid[1] && !aw_ready[1]) held++;
+      cycles(1);
+    end
+    last = qrb_ref::window_count;
+    foreach (flit_log[i])
+      if (flit_log[i].command && flit_log[i].edge_number > from_edge && flit_log[i].edge_number <= from_edge + 20000)
+        grants[flit_log[i].write][flit_log[i].cos]++;
+
+    // Windows wholly inside the measured cycles. A grant in cycle g is in the flit of g + 1, and
+    // an AR taken at edge n is granted in cycle n + 5 at the earliest.
+    checked = 0;
+    short_windows = 0;
+    over_windows = 0;
+    fewest = -1;
+    fewest_window = -1;
+    most = -1;
+    most_window = -1;
+    for (int w = first + 1; w < last; w++) begin
+      if (qrb_ref::window_was_unsure(w)) continue;
+      checked++;
+      start = qrb_ref::window_start_of(w);
+      stop = start + qrb_ref::window_length_of(w);
+      asked = 0;
+      reads = 0;
+      foreach (ar_log[i]) if (ar_log[i].cos == 2'd0 && ar_log[i].edge_number <= stop - 6) asked++;
+      foreach (flit_log[i]) begin
+        if (!flit_log[i].command || flit_log[i].write) continue;
+        if (flit_log[i].cos == 2'd0 && flit_log[i].edge_number <= start) asked--;
+        if (flit_log[i].cos == 2'd3 && flit_log[i].edge_number > start && flit_log[i].edge_number <= stop)
+          reads += int'(flit_log[i].len) + 1;
+      end
+      share = asked < qrb_ref::window_weight(w, 0) ? asked : qrb_ref::window_weight(w, 0);
+      if (qrb_ref::window_usage(w, 0) < share) short_windows++;
+      if (fewest < 0 || qrb_ref::window_usage(w, 0) < fewest) begin
+        fewest = qrb_ref::window_usage(w, 0);
+        fewest_window = w;
+      end
+      if (reads > qrb_ref::window_weight(w, 3) + qrb_ref::window_starved_of(w, 3)) over_windows++;
+      if (reads > most) begin
+        most = reads;
+        most_window = w;
+      end
+    end
+    $display("testbench: %s: port 1's AW channel held in %0d of 20000 cycles; grants in 20000 cycles: class 0 %0d reads %0d writes, class 3 %0d reads %0d writes",
+             what, held, grants[0][0], grants[1][0], grants[0][3], grants[1][3]);
+    $display("testbench: %s: %0d windows, class 0 got at least %0d beats (window %0d), class 3 reads at most %0d beats (window %0d), weights %0d and %0d",
+             what, checked, fewest, fewest_window, most, most_window, qrb_ref::weight[0], qrb_ref::weight[3]);
+    if (checked < 15) bench_fail($sformatf("%s: only %0d windows could be checked", what, checked));
+    if (short_windows != 0)
+      bench_fail($sformatf("%s: class 0 got less than its weight or its demand in %0d of %0d windows, %0d beats at the least",
+                           what, short_windows, checked, fewest));
+    if (over_windows != 0)
+      bench_fail($sformatf("%s: class 3 reads took more than class 3's weight in %0d of %0d windows, %0d beats at the most", what,
+                           over_windows, checked, most));
+    for (int s = 5; s < 8; s++)
+      if (qrb_ref::urgency_rises[s] != rises[s - 5]) bench_fail($sformatf("%s: urgency of source %0d rose", what, s));
+
+    // let the writer finish
+    feed_reads = '0;
+    beat_budget[1] = -1;
+    wait_idle(4000, what);
+  endtask
+
+  task automatic test_slow_writer();
+    slow_writer_case(1'b0);
+    slow_writer_case(1'b1);
+    finish_run();
+  endtask
+
   // A request that the bridge answers itself, then a memory request of the same port, direction
   // and ID, while the sideband is stalled for 200 cycles. The memory request may reach the link
   // only after the answer has been taken.
@@ -3082,11 +3238,11 @@ module qrb_tb;
       "errors": test_errors();
       "wbuf": test_wbuf();
       "beat_stream": test_beat_stream();
-      "beat_stream_mixed": test_beat_stream_mixed();
       "mixed": test_mixed();
       "window_deadlock": test_window_deadlock();
       "reset_write_abort": test_reset_write_abort();
       "starvation": test_starvation();
+      "slow_writer": test_slow_writer();
       "sideband_order": test_sideband_order();
       "reset_fabric": test_reset_fabric();
       "write_order": test_write_order();
