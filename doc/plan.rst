@@ -297,8 +297,11 @@ as its beats trickle in.
 The bench's ``beat_stream`` run checks under full write loads, sources in
 turn over all ports and the registers at reset, that no flit goes without a
 beat once the buffer has filled: 16-beat writes of all classes and of one
-bank, one-beat writes, one- and two-beat writes, and writes of 1 to 16 beats.
-The own check ``make beat-stream`` runs the same loads over eight seeds.
+bank, one-beat writes, one- and two-beat writes, and writes of 1 to 16 beats,
+the one-beat and mixed-length loads at eight seeds. The own check
+``make beat-stream`` runs every load at seeds 1 to 8. The ``slow_writer`` run
+checks that the lift leaves the weights alone where a slow writer waits at a
+port's head.
 
 Tags and round trip
 ~~~~~~~~~~~~~~~~~~~

@@ -51,8 +51,12 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_repair.odb flow/global_route.tcl $(BACK
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_TCL)
 	$(call flow_stage,detail_route,5_2_route)
 
+# The ECO leaves the clock nets' drivers as the tree stage built them unless asked for
+# clock edge passes (flow/eco.tcl).
+QRB_ECO_CLOCK_PASSES ?= 0
+
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_TCL)
-	$(call flow_stage,eco,5_3_eco)
+	$(call flow_stage,eco,5_3_eco,QRB_ECO_CLOCK_PASSES=$(QRB_ECO_CLOCK_PASSES))
 
 # FINISH_FROM=5_2_route finishes the detailed route without the ECO stage, for a
 # sign-off run of the routed database while the ECO stage runs in another folder.

@@ -132,13 +132,21 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "backend: $touched nets to route again"
-# Only the touched nets get new guides. A full global route here (the stage's first
-# form) gave every net new guides, and the detailed router then routed the whole block
-# again from track assignment on (553,430 vertical wires on run t24, as many as the
-# route stage), which cannot end in 30 minutes. In run t16 an incremental route of
-# 7,803 nets was still in its maze passes after 80 minutes, on a database whose route
-# stage had itself overflowed; its time here is to be read from the stage's log.
+# Only the touched nets get new guides, so the rest keep the route stage's.
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_3_congestion.rpt]
+
+# The detailed router keeps no wire of a net that it does not route: with the guides of
+# the untouched nets taken off, run t26's ECO routed the 735 nets clean and left every
+# other net without its wire. So every signal net loses its wires here and is routed
+# again along its guides, which the incremental global route kept for the untouched nets.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "backend: wires of $destroyed more nets taken off, the whole block routed along its guides"
 save_stage 5_3_eco_grt
 
 set drc_report [file join $report_dir 5_3_eco_drc.rpt]
@@ -196,7 +204,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   eco_route $route_args
 }
 check_antennas -report_file [file join $report_dir 5_3_antennas.rpt]
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "flow: unrouted nets after the ECO"
 }
 set channel [open $drc_report]
