@@ -301,7 +301,8 @@ bank, one-beat writes, one- and two-beat writes, and writes of 1 to 16 beats,
 the one-beat and mixed-length loads at eight seeds. The own check
 ``make beat-stream`` runs every load at seeds 1 to 8. The ``slow_writer`` run
 checks that the lift leaves the weights alone where a slow writer waits at a
-port's head.
+port's head, and ``lift_chain`` that a head holding up another class through a
+second port's head lifts its class's writes in time.
 
 Tags and round trip
 ~~~~~~~~~~~~~~~~~~~

@@ -2923,6 +2923,89 @@ module qrb_tb;
     finish_run();
   endtask
 
+  // Lift through a chain of two ports. Source 1 holds two complete, ungranted class 3 writes, so
+  // its next class 3 AW waits at port 1's head for its source. A later AW of the same source and
+  // class waits behind it at port 2's head, and a class 0 AW waits behind that one. Class 3 has a
+  // weight of 0 and class 0 and 1 reads keep a candidate in every cycle, so only the lift can
+  // grant a class 3 write before its slot starves. Neither port alone holds up another class,
+  // so no class 3 write may go before the class 0 AW is taken.
+  function automatic int first_class_write(int cos, int from_edge);
+    foreach (flit_log[i])
+      if (flit_log[i].command && flit_log[i].write && flit_log[i].cos == 2'(cos) && flit_log[i].edge_number > from_edge)
+        return flit_log[i].edge_number;
+    return -1;
+  endfunction
+
+  task automatic test_lift_chain();
+    int window;
+    int start;
+    int taken;
+    int granted;
+    if (max_cycles < now + 10000) max_cycles = now + 10000;
+    default_setup();
+    adapter_depth = 32;
+    adapter_delay = 4;
+    trip_low = 20;
+    trip_high = 20;
+    power_up();
+    cycles(10);
+
+    // class 3 past its weight from the next window on
+    register_write(8'h23, field_value(0));
+    wait_idle(2000, "lift chain setup");
+    window = qrb_ref::window_count;
+    while (qrb_ref::window_count == window) cycles(1);
+    cycles(4);
+    if (qrb_ref::weight[3] != 0) bench_fail($sformatf("lift chain: class 3 weight %0d, expected 0", qrb_ref::weight[3]));
+
+    // One-beat reads, class 0 on ports 0 and 3 and class 1 on ports 1 and 2, four sources each
+    for (int k = 0; k < 4; k++) feed_sources[k] = 16'h0300 << (2 * k);
+    for (int s = 8; s < 16; s++) source_classes[s] = (s < 10 || s >= 14) ? 4'b0001 : 4'b0010;
+    read_len_low = 0;
+    read_len_high = 0;
+    feed_level = 4;
+    feed_cap = 0;
+    log_flits = 1'b1;
+    feed_reads = 4'hF;
+    cycles(100);
+    start = now;
+
+    // two class 3 writes of source 1 that hold its space, then the waiting head at port 1
+    push_write(1, shape(1, pick_address(0, 4, 1, 1), 0, 4, 1, 1, 3));
+    push_write(1, shape(2, pick_address(0, 4, 1, 1), 0, 4, 1, 1, 3));
+    cycles(60);
+    push_write(1, shape(3, pick_address(0, 4, 1, 1), 0, 4, 1, 1, 3));
+    cycles(150);
+    granted = first_class_write(3, start);
+    if (granted >= 0)
+      bench_fail($sformatf("lift chain: class 3 write granted in the flit of %0d with only class 3 AWs at port 1", granted));
+
+    // same source and class at port 2, taken later, so it waits behind port 1's head
+    push_write(2, shape(4, pick_address(0, 4, 1, 2), 0, 4, 1, 1, 3));
+    cycles(100);
+    granted = first_class_write(3, start);
+    if (granted >= 0)
+      bench_fail($sformatf("lift chain: class 3 write granted in the flit of %0d with only class 3 AWs at ports 1 and 2", granted));
+
+    // A class 0 AW behind port 2's head. Taken at edge n, it is in the register in cycle n + 1,
+    // the class 3 writes are lifted in cycle n + 2 and the grant is in the flit of cycle n + 3.
+    taken = aw_count[2];
+    push_write(2, shape(5, pick_address(0, 4, 1, 2), 0, 4, 1, 5, 0));
+    for (int t = 0; t < 50 && aw_count[2] == taken; t++) cycles(1);
+    if (aw_count[2] == taken) bench_fail("lift chain: port 2 did not take the class 0 AW within 50 cycles");
+    taken = last_aw_edge[2];
+    cycles(40);
+    granted = first_class_write(3, start);
+    $display("testbench: lift chain: class 0 AW taken at edge %0d, first class 3 write in the flit of %0d", taken, granted);
+    if (granted < 0 || granted > taken + 3)
+      bench_fail($sformatf("lift chain: class 0 AW taken at edge %0d behind the chain, no class 3 write in the flit of %0d or earlier",
+                           taken, taken + 3));
+
+    stop_feeding();
+    wait_idle(4000, "lift chain");
+    finish_run();
+  endtask
+
   // A request that the bridge answers itself, then a memory request of the same port, direction
   // and ID, while the sideband is stalled for 200 cycles. The memory request may reach the link
   // only after the answer has been taken.
@@ -3243,6 +3326,7 @@ module qrb_tb;
       "reset_write_abort": test_reset_write_abort();
       "starvation": test_starvation();
       "slow_writer": test_slow_writer();
+      "lift_chain": test_lift_chain();
       "sideband_order": test_sideband_order();
       "reset_fabric": test_reset_fabric();
       "write_order": test_write_order();
