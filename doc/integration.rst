@@ -303,7 +303,9 @@ SPEF. The FF comparison did not run, since the SS one stopped the target.
 Status
 ------
 
-The block is not signed off. Run t26's final database (``5_2_route``
+The block is not signed off. The figures below are run t26's; run t27 (RTL of
+f310bd1, ``runs/t27-write-lift.rst``) moved setup to -139.4 ps at SS, and its
+views in ``build/viewsR`` replace run t26's for the current RTL. Run t26's final database (``5_2_route``
 finished without the ECO stage, flow of 523c5e7, RTL of 576a9b0) passes
 routing, DRC, traced LVS, clocks, power, IR, equivalence and the gate-level
 bench in the whole sign-off run (``runs/signoff.csv``). What remains under
@@ -321,8 +323,6 @@ row                  run t26 final database
                      46.1 ps, passes)
 ``liberty_compare``  ``scan_en`` timed on one side only; model against flat slack not yet
                      explained (see `Liberty against sign-off`_)
-``beat_stream``      one-beat and mixed-length full write loads lose a few flits without a beat at
-                     some seeds (``make beat-stream``)
 ==================== ===============================================================================
 
 Release 1.0 (run t24's database, RTL of 32f02d6, ``runs/t24-route-of-t23.rst``)

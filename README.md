@@ -12,146 +12,147 @@ The specification is `doc/plan.rst` (structure, floorplan, clocking and
 budgets) and `doc/interface.rst` (ports, registers, ordering). The review of the
 plan is `doc/design_review.rst`, and runs are recorded in `runs/`.
 
-![routed layout of run t26: signal and clock wires of M2 to M7, with the ten macros highlighted over them](runs/t26-route.png)
+![routed layout of run t27: signal and clock wires of M2 to M7, with the ten macros highlighted over them](runs/t27-route.png)
 
-The picture is run t26's final database (`runs/t26-write-buffer-and-outline.rst`):
-the RTL of 576a9b0 through the flow of 523c5e7, with the signal and clock wires
-of M2 to M7 (M6 blue, M7 pink, M5 red, M3 and M4 green and yellow) and the ten
-macros highlighted over them: the command column at the west and the write
-buffer's two banks.
+The picture is run t27's final database (`runs/t27-write-lift.rst`): the RTL
+of f310bd1 through the flow of 5411985, with the signal and clock wires of M2
+to M7 (M6 blue, M7 pink, M5 red, M3 and M4 green and yellow) and the ten macros
+highlighted over them: the command column at the west and the write buffer's
+two banks.
 
 ## Status
 
-**The block is not signed off.** The whole sign-off run on run t26's final
-database (`signoff run signoff/qrb.toml`, both modes, every corner, signoff
-1.6d, `runs/signoff.csv`) ends
+**The block is not signed off.** The whole sign-off run on run t27's final
+database (`make signoff FINISH_FROM=5_2_route`, `signoff run
+signoff/qrb.toml`, both modes, every corner, signoff 1.6d,
+`runs/signoff.csv`) ends
 
-    SIGNOFF FAIL qrb (not signed off): 20 passed; failed: rtl, structure, routing, drc, lvs, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL qrb (not signed off): 25 passed; failed: rtl, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-RTL freeze was declared at 32f02d6. The only RTL change since is the write
-buffer of 576a9b0 (review row R22), made because the bench's full write loads
-lost flits without a beat, 13.597 GB/s at 850 MHz against the required 13.6.
+`record` fails because `runs/signoff.csv` still holds run t26's figures: the
+run was not made with `RECORD=1`, and a second run to renew the file did not
+fit before this landed. `rtl` is open (see Open).
 
-Run t26 is the first run of that RTL and of the die of exactly 1.5, from an
-empty build folder through synthesis, placement, the tree, the route stage,
-the detailed route, finish, GDS, views, the own checks and the whole sign-off
-run. Every failure of that run other than `slack` and
-`electrical` was a row of `signoff/pending` under which nothing failed any
-more (routing, drc, lvs, clocks and rtl, kept from run t24) or the constant bit
-7 of `beat_tag` (structure). Those rows are removed and the bit is allowed in
-`signoff/qrb.toml` since, so what remains open on run t26 is setup, hold and
-data slew. The ECO stage was tried on it and stopped (see Open), so the
-final database is the detailed route finished.
+RTL freeze was declared at 32f02d6. Since then the RTL has changed twice, each
+time to mend a failing bench run: the write buffer of 576a9b0 (review row
+R22) and the write lift of f310bd1 (rows R23 and R24), which keeps a write
+beat in every flit under full write loads of one-beat and mixed-length writes,
+sources on any ports. The first form of the lift (8ec4b98) raised a waiting
+AW's whole class, reads included, and was replaced before layout.
 
-Release 1.0 (88e74b3, run t24's database, `runs/t24-route-of-t23.rst`) was
-declared on the frozen RTL of 32f02d6 and its old outline (138.24 x 206.28 um,
-1.4922). Its database does not carry the RTL of 576a9b0, so the hand-off views
-of this README are run t26's. No release has been declared on run t26.
+Run t27 is the first run of the lift, from an empty flow folder through
+synthesis, placement, the tree, the route stage, the detailed route (0
+violations), finish, GDS, views, the own checks and the whole sign-off run.
+Its detailed route ends at -139.4 ps of setup at SS in the flow's report,
+against -29.3 ps on run t26: every failing path starts at one source bit of
+window 2's slot 1 and runs through the bucket selection and its adder into the
+arbiter's candidate registers, over long wires (see Open). The ECO stage
+(`flow/eco.tcl`) now routes the whole block again after its repairs; on run
+t27 its repairs took setup to -34.5 ps on estimates, and its detailed route had
+not finished when this was written, so the final database is the detailed
+route finished.
 
 ## Results against targets
 
 Figures come from the bench and sign-off's function checks on the RTL of
-576a9b0 and from run t26 with the whole sign-off run on its final database.
+f310bd1 (bench of 73dba1a) and from run t27 with the whole sign-off run on its
+final database (`build/flowR`, `5_2_route` finished without the ECO stage).
 SRAM timing and the supply drop rest on the macro's typical-only Liberty, so
 every path through a macro and the IR figure are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| write throughput | at least 13.6 GB/s at 850 MHz | 13.600 GB/s, every flit carries a beat (128,000 bytes in 8,000 cycles; the figure is bytes a cycle times 0.85 GHz) | bench `workload`, 576a9b0 |
-| beat in every flit under full write load | no flit without a beat in steady state (`doc/plan.rst`, Throughput) | at the bench's seed none lost with 16-beat writes of all classes (20,000 cycles) and of one bank, one-beat and one- or two-beat writes (12,000 each); over seeds 1 to 8 one-beat writes lose 1 to 6 flits in 12,000 at seven seeds and writes of 1 to 16 beats 11 to 42 (13.552 to 13.588 GB/s) | bench `beat_stream`; `make beat-stream` |
+| write throughput | at least 13.6 GB/s at 850 MHz | 13.600 GB/s, every flit carries a beat (the figure is bytes a cycle times 0.85 GHz) | bench `workload`, sign-off figure `bench_write_gbps` |
+| beat in every flit under full write load | no flit without a beat in steady state (`doc/plan.rst`, Throughput) | none lost: every full write load at seed 2 and one-beat and 1-to-16-beat writes at seeds 2 to 9 in the sign-off bench, every load at seeds 1 to 8 in `make beat-stream` (40 of 40 loads), 13.600 GB/s | bench `beat_stream`, `make beat-stream` on run t27 |
+| lift leaves the weights alone | a slow writer does not lift its class's reads | class 0 gets 15,203 of 20,000 grants beside a slow class 3 writer (76 with the first form of 8ec4b98) | bench `slow_writer` |
 | idle AR to flit | at most 10 cycles | 6 cycles | bench `credits,latency` |
-| setup at SS, 850 MHz, end of life | slack at least 0 | -29.3 ps in func, 35 of 28,522 endpoints, TNS -448 ps, from port 3's AR skid to command queue 3 | run t26, sign-off `slack` |
-| hold at FF and SS | slack at least 0 | -1.4 ps at FF in func and shift, 1 endpoint (port 0's AR skid) | run t26, sign-off `slack` |
-| data slew | SDC's 90 ps | 318 pins over it at SS (165.9 ps), 17 at TT, 4 at FF | run t26, sign-off `electrical` |
-| port skew | sign-off's port budget | 41.3 ps at SS (at most 58.8) | run t26, sign-off `clocks` |
-| clock transition | at most 60 ps, every corner | 46.1 ps at TT (sign-off `clocks`); 93.6 ps at SS (70 pins over) and 86.6 ps at FF (29 pins) in the clock-layer report | run t26 |
-| register clock spread | under 40 ps (plan's aim) | 90.6 ps at SS, 65.6 ps at FF | run t26 `6_final`, flow report |
-| clock trunks on M6 and M7 | all non-leaf clock nets | 35 trunk nets with wire off M6 and M7 beyond pin access | run t26, clock-layer report |
-| static IR drop | at most 3% per rail | within 3% (sign-off `ir`, estimate) | run t26 |
-| DRC | no violation | no failing rule (258 rules, on 59 of the die's 294 windows) | run t26, sign-off `drc` |
-| detailed route | no violation | 0 violations after nine passes; traced LVS 0 shorts and 0 opens; no antenna violation | run t26, `routing`, `lvs`, `antenna` |
-| global route | no overflow | none at the stage's reserve | run t26 |
-| outline | height 1.5 x width | die 137.70 x 206.55 um, 1.500 (28,441.9 um2, within the frozen 28,520) | run t26, `vt_hold`, `check_floorplan` |
-| starting utilization | 52% | 51.91% | run t26, `vt_hold` |
-| SLVT share | at most 32% | 3.10% of cells | run t26, `vt_hold` |
-| hold buffers | under 8% of cell area | 3.96% (6,471 buffers) | run t26, `vt_hold` |
-| scan | 16 equal chains that shift | 16 chains of 852 or 853 flops, shift passes | run t26, `scan_shift` |
-| scan enable timed | setup and hold in every mode | 13,638 flop and 508 clock-gate SE pins timed from `scan_en` at both corners in the shift mode | run t26, `scan_enable`; sign-off `slack` (shift) |
-| aging derates, 60 ps clock limit in the SDC | 1.11 late at SS, 1.09 clock at FF | 36 of 36 items measured as written | run t26, `check-derates` |
-| size | 80,000 instances planned at NUM_TAGS 96 (`doc/plan.rst`, Instance count and NUM_TAGS) | 80,071 synthesized cells with the 10 macros | run t26, sign-off `size` |
-| mutants | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20); survivor `u_cfg.load` (see Open) | sign-off `mutants` on f51c940 (28 of 30 in run t26's whole run, before the write_order slot cases) |
-| coverage | 90% lines and branches | 100% of 1,092 lines and 308 branches | sign-off `coverage`, run t26's whole run and f51c940 |
+| setup at SS, 850 MHz, end of life | slack at least 0 | -139.4 ps in func, 311 of 28,589 endpoints, TNS -6,506 ps, from window 2's slot source bit through the bucket selection to the arbiter's candidates | run t27, sign-off `slack` |
+| hold at FF and SS | slack at least 0 | -11.8 ps at SS (3 endpoints) and -8.0 ps at FF (4), AXI port 1 inputs to its skid registers, func and shift | run t27, sign-off `slack` |
+| data slew | SDC's 90 ps | 1,162 pins over it at SS (202 ps), 251 at TT, 175 at FF | run t27, sign-off `electrical` |
+| clock transition | at most 60 ps, every corner | 127.5 ps at SS (115 pins over) and 133.8 ps at FF (60 pins) in the clock-layer report | run t27 |
+| register clock spread | under 40 ps (plan's aim) | 85.2 ps at SS, 72.5 ps at FF | run t27 `6_final`, flow report |
+| clock trunks on M6 and M7 | all non-leaf clock nets | 44 faults in the clock-layer report (trunk wire off M6 and M7, and transition) | run t27, clock-layer report |
+| static IR drop | at most 3% per rail | within 3% (sign-off `ir`, estimate) | run t27 |
+| power | estimate | 98.2 mW (sign-off `power`, typical-only SRAM view) | run t27 |
+| DRC | no violation | no failing rule (on 59 of the die's 294 windows) | run t27, sign-off `drc` |
+| detailed route | no violation | 0 violations after 29 passes (80 minutes at eight threads); traced LVS clean | run t27, `routing`, `lvs` |
+| global route | no overflow | none | run t27 |
+| outline | height 1.5 x width | die 137.70 x 206.55 um, 1.500 (28,441.9 um2, within the frozen 28,520) | run t27, `vt_hold`, `check_floorplan` |
+| starting utilization | 52% | 52.58% (target 52 +- 1%) | run t27, `vt_hold` |
+| SLVT share | at most 32% | 3.79% of cells | run t27, `vt_hold` |
+| hold buffers | under 8% of cell area | 3.83% (6,390 buffers) | run t27, `vt_hold` |
+| scan | 16 equal chains that shift | 16 chains of 853 or 854 flops, shift passes | run t27, `scan_shift` |
+| scan enable timed | setup and hold in every mode | 13,654 flop and 543 clock-gate SE pins timed from `scan_en` at both corners in the shift mode | run t27, `scan_enable` |
+| size | 80,000 instances planned at NUM_TAGS 96 | 81,863 synthesized cells with the 10 macros | run t27, sign-off `size` |
+| mutants | 85% of 30, 70% of 20 | passes; survivors `u_cfg.load` and `u_enqueue.waits_on` (see Open) | run t27's whole run |
+| coverage | 90% lines and branches | passes | run t27's whole run |
 
 ## Closed and open
 
 Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`) and review table
-  (`doc/design_review.rst`, R1 to R22);
+  (`doc/design_review.rst`, R1 to R24; R25 is open);
 - the two Rumur models (`make model`), each failing on a broken rule;
-- RTL of every unit at full size with NUM_TAGS 96, and the bench of twelve runs
-  with its reference model, which pass sign-off's design, bench, coverage,
-  mutants, gatesim, equiv, rtl, structure and crossings checks;
-- the write throughput of 13.6 GB/s at 850 MHz, taken at the required clock;
+- RTL of every unit at full size with NUM_TAGS 96, and the bench of twelve
+  entries with its reference model, which pass sign-off's design, bench,
+  coverage, mutants, gatesim, equiv, structure and crossings checks on run t27;
+- the write throughput of 13.6 GB/s at 850 MHz with a write beat in every
+  flit under full write loads of every length and class mix, sources on any
+  ports (the write lift of f310bd1; loads (a) and (b) at eight seeds in the
+  sign-off bench, seen failing on 576a9b0, and `slow_writer` and `lift_chain`
+  for the lift's narrowness and reach);
 - a die of exactly 1.5, measured on the die by `check_floorplan` and
   `vt_hold` (each seen failing on the old margins, `make flow-selftest`);
-- `scan_en` timed in the shift mode, and the own check `scan_enable`
-  (seen failing on the old shift SDC, `make checks-selftest`);
-- a detailed route with no violation, DRC and traced LVS clean, in run t26:
-  the chains restitched in clock-tree order took the hold buffers off the scan
-  inputs, and the route converged in 38 minutes;
+- `scan_en` timed in the shift mode, and the own check `scan_enable`;
+- run t27 from an empty flow folder: detailed route with no violation, DRC,
+  traced LVS, routing, IR, power, clocks (port skew and clock slew), sdc,
+  constrained and exceptions passing in the whole sign-off run;
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
-- pin orders of every edge in `doc/pins/` (`make pin-orders`), from run t26;
-- the hand-off views of run t26's final database, read back clean
-  (`make views`), and the integration notes (`doc/integration.rst`);
-- CI (`make ci`) passed in 537 s on a clean clone of 3ba8bfd with an empty
+- CI (`make ci`) passed in 513 s on a clean clone of 5411985 with an empty
   HOME.
 
 Open:
-- setup, hold and data slew on run t26 (`qrb:slack`, `qrb:electrical`):
-  -29.3 ps on 35 endpoints, -1.4 ps on one, 318 slew pins at SS. The ECO
-  stage (`flow/eco.tcl`), run with the clock nets left as routed
-  (`QRB_ECO_CLOCK_PASSES=0`), took setup to +0.08 ps on estimates and left
-  735 nets to route again, but its detailed route stopped twice on DRT-1231
-  (a pin without an access point) that its error message did not name; the
-  stage now takes the pins from the router's own lines. With that, its third
-  try got past the stop, but its detailed route rerouted far more than the
-  735 nets and stood at 1,145 violations after its ninth pass (9,775 after
-  the first), so it was stopped; the ECO still needs a route that keeps the
-  untouched nets' wires;
-- the clock tree: register spread 90.6 ps at SS against the plan's 40 ps, a
-  clock transition of 93.6 ps at SS and 86.6 ps at FF in the clock-layer report
-  against 60 ps (sign-off's clock slew at TT, 46.1 ps, passes), and 35 trunk
-  nets with wire off M6 and M7 (`clock_layers`, `clock_transition`);
-- the beat stream under full write loads of one-beat and of mixed-length
-  writes (`beat_stream`, `make beat-stream`): 1 to 6 flits in 12,000 without
-  a beat for one-beat writes at seven of eight seeds, and 11 to 42 for writes
-  of 1 to 16 beats (13.552 to 13.588 GB/s), where the AW heads of three ports
-  wait for space in one class and the per-source order across ports holds the
-  fourth. The bench's own seed passes every load that it runs;
-- `make liberty-compare` fails on run t26's views: `scan_en` is timed on the
-  flat side only, and the model's port slack lies -234 to +447 ps from flat
-  timing at SS, not yet explained (`liberty_compare`);
-- one surviving mutant that changes no output: `u_cfg.load` stuck at 1 in
-  `rtl/qrb_cfg.sv`. `scripts/answer_take.sh` compares every output cycle by
-  cycle on all bench runs and on a test that holds answers behind `sb_ready`
-  and `cpl_drained`, and none differs; the command's proof did not finish on
-  it. A second survivor of the new RTL, `u_enqueue.ahead_match[43]`, is
-  caught since the write_order run covers every list slot of every port;
-  its case relies on one exact offset between a read and a write, with two
-  cycles of margin each way, since the enqueue turn is not visible at the
-  pins;
-- the wbuf run's bar allows 10% below the rate that half the class buffer
-  gives, a margin set from the stalled writer's own beats rather than from
-  the text (lowest figure over eight seeds 1,503 against 1,440);
+- setup, hold and data slew on run t27 (`qrb:slack`, `qrb:electrical`):
+  -139.4 ps on 311 endpoints at SS, against -29.3 ps on run t26. Every worst
+  path starts at one source bit of window 2's slot 1 and runs through the
+  bucket selection and its carry chain into the arbiter's candidate registers,
+  over long wires (eight buffers on the way); that logic did not change with
+  the lift, and the placer put it further apart than in run t26. Hold misses
+  -11.8 ps at SS and -8.0 ps at FF on AXI port 1 inputs; 1,162 slew pins at SS.
+  The ECO stage (`flow/eco.tcl`, `make eco`) now routes the whole block again
+  after its repairs, since the detailed router drops the wires of nets that it
+  does not route (run t26's trial). On run t27 its repairs took setup to
+  -34.5 ps on estimates (12 endpoints, `build/flow/logs/5_3_eco.log`); its
+  detailed route had not ended when this was written, so it is not signed
+  off. The grant loop's timing target (keep it met) is not shown on this run;
+- sign-off's `rtl` check fails on run t27's final netlist: 374 RTL registers
+  and 346 netlist registers find no partner, so one output (`d2d_ready`),
+  409 register next states and 48 macro inputs are reported as differing.
+  `equiv` (RTL against the synthesized netlist) and the gate-level bench pass,
+  and run t26's final netlist matched in full; the cause is not yet found;
+- the clock tree: register spread 85.2 ps at SS against the plan's 40 ps, a
+  clock transition of 127.5 ps at SS and 133.8 ps at FF against 60 ps, and 44
+  faults in the clock-layer report (`clock_layers`, `clock_transition`);
+- review row R25: a listed write needs room for itself and the held entry in
+  its class queue, an AR head only a free entry, so reads arriving every cycle
+  keep complete writes of their class out of the queue for good. Found in the
+  review of the lift, no fix and no bench run yet;
+- two surviving mutants in run t27's whole run: `u_cfg.load` stuck at 1
+  (changes no output; `scripts/answer_take.sh` finds no difference) and the
+  source compare of `u_enqueue.waits_on` stuck at 0. The bench's `lift_chain`
+  case fails on that mutant when run alone (no class 3 write 40 cycles past
+  its bound), so why sign-off's mutant run lets it live is not yet known;
+- `make liberty-compare` was not run on run t27's views (it failed on run
+  t26's: `scan_en` timed on the flat side only, model against flat slack not
+  explained);
+- the starting utilization is 52.58%, against the 52% that sized the frozen
+  core, since the lift added 186.6 um2 of cells (13,668.3 against 13,481.7);
 - DRC ran on 59 of the die's 294 windows, as the command samples them;
-- run time: run t26 took about four hours from synthesis to the end of its
-  whole sign-off run on this machine, but as stages in two checkouts at a
-  fixed commit, not as one `make signoff` from a clean checkout;
+- the whole sign-off run of this record ran as `make signoff` on a copy of the
+  flow folder at a fixed commit, not from a clean checkout;
 - CI places its database without the placer's timing mode (in `build/ci`),
-  so its placement is not the flow's own; the checks that it makes on it (the
-  early sign-off groups and `check_floorplan`) read nothing that the timing
-  mode sets.
+  so its placement is not the flow's own.
 
 ## Building and testing
 
@@ -176,7 +177,7 @@ Other targets:
 | `make synth-units`, `make unit-cells-selftest` | cells and area of each unit from a hierarchical synthesis in `build/synth_units/` (table in `unit_cells.rst`), and the split on a stat report cut short, which must fail |
 | `make flow-selftest` | each stop of the flow, and the floorplan check, on a bad input |
 | `make scan-shift`, `make reset-x`, `make vt-hold`, `make check-derates`, `make scan-enable` | the own checks on the design |
-| `make beat-stream` | every full write load of the bench's `beat_stream` and `beat_stream_mixed` tests at seeds 1 to 8; fails on any flit without a write beat |
+| `make beat-stream` | every full write load of the bench's `beat_stream` test at seeds 1 to 8; fails on any flit without a write beat |
 | `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | the back-end stages and the hand-off views, in `build/flow/` and `build/views/` |
 | `make clock-layers`, `make clock-layers-selftest` | the clock-layer and clock-transition report on the final database, and the same on its bad input |
 | `make pin-orders` | the committed pin orders of each edge (`doc/pins/`), from the placed pins |
