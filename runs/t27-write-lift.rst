@@ -103,7 +103,8 @@ Not run or not met
   took setup from -139.4 to -34.5 ps on estimates (12 endpoints), inserted 36
   hold buffers and left 3,266 nets to route again. Since run t26's trial
   showed that the detailed router drops the wires of nets without guides, the
-  stage now routes the whole block again along its guides; that route had not
-  ended when this record was written, so no figure of it is given.
+  stage now routes the whole block again along its guides. That route fell
+  from 14,097 to 11,477 violations over its second and third passes and was
+  stopped to land this record, so it left no database.
 - ``make liberty-compare`` was not run on these views.
 - The sign-off run's ``rtl`` failure is not explained yet.

@@ -109,7 +109,7 @@ Closed:
   constrained and exceptions passing in the whole sign-off run;
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
-- CI (`make ci`) passed in 513 s on a clean clone of 5411985 with an empty
+- CI (`make ci`) passed in 550 s on a clean clone of d43b95b with an empty
   HOME.
 
 Open:
@@ -123,9 +123,9 @@ Open:
   The ECO stage (`flow/eco.tcl`, `make eco`) now routes the whole block again
   after its repairs, since the detailed router drops the wires of nets that it
   does not route (run t26's trial). On run t27 its repairs took setup to
-  -34.5 ps on estimates (12 endpoints, `build/flow/logs/5_3_eco.log`); its
-  detailed route had not ended when this was written, so it is not signed
-  off. The grant loop's timing target (keep it met) is not shown on this run;
+  -34.5 ps on estimates (12 endpoints); its detailed route stood at 11,477
+  violations after its third pass when it was stopped to land this, so it
+  has no database and is not signed off. The grant loop's timing target (keep it met) is not shown on this run;
 - sign-off's `rtl` check fails on run t27's final netlist: 374 RTL registers
   and 346 netlist registers find no partner, so one output (`d2d_ready`),
   409 register next states and 48 macro inputs are reported as differing.
