@@ -16,6 +16,12 @@ ORFS_MAKE    = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
                NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(QRB_DONT_USE)' \
                'QRB_VERILOG_FILES=$(abspath $(QRB_VERILOG_FILES))' QRB_SDC=$(abspath $(QRB_SDC))
 
+# The platform Makefile names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one plain
+# rule, so under a parallel make both run yosys in the same results folder at once and one
+# reads mem.json while the other writes it (a CI run stopped in mem_dump.py with a JSON
+# decode error). Its synthesis therefore runs as a serial make (-j 1); yosys and abc keep
+# their own threads.
+
 # Flavours open to placement repair; synthesis maps to LVT only
 QRB_VT  ?= LVT SLVT
 
@@ -37,7 +43,7 @@ $(FLOW_DIR)/1_synth.odb: $(QRB_VERILOG_FILES) flow/config.mk
 	@mkdir -p $(FLOW_DIR)/logs
 	@test -n "$(QRB_VERILOG_FILES)" || { echo "flow: no RTL files (design.json key files)"; exit 1; }
 	rm -rf $(ORFS_WORK)
-	$(ORFS_MAKE) synth
+	$(ORFS_MAKE) -j 1 synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
@@ -57,7 +63,7 @@ synth-units: $(UNITS_RESULTS)/1_synth.odb
 $(UNITS_RESULTS)/1_synth.odb: $(QRB_VERILOG_FILES) flow/config.mk
 	@test -n "$(QRB_VERILOG_FILES)" || { echo "flow: no RTL files (design.json key files)"; exit 1; }
 	rm -rf $(UNITS_WORK)
-	YOSYS_MAX_THREADS=2 $(ORFS_MAKE) WORK_HOME=$(abspath $(UNITS_WORK)) NUM_CORES=2 \
+	YOSYS_MAX_THREADS=2 $(ORFS_MAKE) -j 1 WORK_HOME=$(abspath $(UNITS_WORK)) NUM_CORES=2 \
 	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
 
 # A report cut short must fail the split
