@@ -507,6 +507,7 @@ module qrb
   // class queues and windows
   logic [CANDIDATES-1:0]            slot_valid;
   command_t [CANDIDATES-1:0]        slot_command;
+  logic [CANDIDATES-1:0][BUCKETS-1:0] slot_bucket;
   logic [CANDIDATES-1:0]            starved;
   logic [CANDIDATES-1:0][3:0]       older;
   logic [CANDIDATES-1:0][3:0]       blocked_by;
@@ -571,6 +572,7 @@ module qrb
     .grant(grant[3:0]),
     .slot_valid(slot_valid[3:0]),
     .slot_command(slot_command[3:0]),
+    .slot_bucket(slot_bucket[3:0]),
     .starved(starved[3:0]),
     .older(older[3:0]),
     .blocked_by(blocked_by[3:0])
@@ -585,6 +587,7 @@ module qrb
     .grant(grant[7:4]),
     .slot_valid(slot_valid[7:4]),
     .slot_command(slot_command[7:4]),
+    .slot_bucket(slot_bucket[7:4]),
     .starved(starved[7:4]),
     .older(older[7:4]),
     .blocked_by(blocked_by[7:4])
@@ -599,6 +602,7 @@ module qrb
     .grant(grant[11:8]),
     .slot_valid(slot_valid[11:8]),
     .slot_command(slot_command[11:8]),
+    .slot_bucket(slot_bucket[11:8]),
     .starved(starved[11:8]),
     .older(older[11:8]),
     .blocked_by(blocked_by[11:8])
@@ -613,6 +617,7 @@ module qrb
     .grant(grant[15:12]),
     .slot_valid(slot_valid[15:12]),
     .slot_command(slot_command[15:12]),
+    .slot_bucket(slot_bucket[15:12]),
     .starved(starved[15:12]),
     .older(older[15:12]),
     .blocked_by(blocked_by[15:12])
@@ -677,6 +682,7 @@ module qrb
     .clk(clk),
     .rst_n(unit_rst_n[LEAF_BUCKET]),
     .slot_command(slot_command),
+    .slot_bucket(slot_bucket),
     .grant(grant),
     .rate(rate),
     .depth(depth),

@@ -9,6 +9,7 @@ module qrb_bucket
   input  logic                               rst_n,
 
   input  command_t [CANDIDATES-1:0]          slot_command,
+  input  logic [CANDIDATES-1:0][BUCKETS-1:0] slot_bucket,
   input  logic [CANDIDATES-1:0]              grant,
 
   // rates and depths in force, and a register write that takes effect at this edge
@@ -51,16 +52,11 @@ module qrb_bucket
     end
   end
 
-  // A candidate picks its bucket by a decode and an AND-OR, so that each slot's source
-  // bits drive a few decode gates instead of every select of a 32-way multiplexer.
+  // A candidate picks its bucket by an AND-OR with the one-hot select that its window
+  // slot keeps (bit {write, src}), so no decode stands between the slot and the select.
   logic [CANDIDATES-1:0][BUCKETS-1:0] candidate_bucket;
 
-  always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) begin
-      candidate_bucket[i] = '0;
-      candidate_bucket[i][{slot_command[i].write, slot_command[i].src}] = 1'b1;
-    end
-  end
+  assign candidate_bucket = slot_bucket;
 
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin

@@ -1,7 +1,9 @@
 // The four oldest commands of one class. Slots keep their place; an age matrix
 // orders them, and a fill takes the lowest empty slot and is younger than all others.
 // A granted slot empties at the grant edge. Each slot also keeps the time of its fill,
-// and its starved flag is up from its 1,023rd cycle in the slot until the grant.
+// and its starved flag is up from its 1,023rd cycle in the slot until the grant. Its
+// token bucket, one of the 32 by write and source, is decoded at the fill and kept
+// one-hot beside the command, so the grant loop's bucket select starts at a register.
 module qrb_window
   import qrb_pkg::*;
 (
@@ -15,6 +17,7 @@ module qrb_window
 
   output logic [3:0]          slot_valid,
   output command_t [3:0]      slot_command,
+  output logic [3:0][BUCKETS-1:0] slot_bucket,
   output logic [3:0]          starved,
   output logic [3:0][3:0]     older,
   output logic [3:0][3:0]     blocked_by
@@ -90,15 +93,18 @@ module qrb_window
       .gclk(slot_clk[s])
     );
 
-    command_t   stored;
-    logic [9:0] stamp;
+    command_t           stored;
+    logic [BUCKETS-1:0] stored_bucket;
+    logic [9:0]         stamp;
 
     always_ff @(posedge slot_clk[s]) begin
       stored <= fill_command;
+      stored_bucket <= BUCKETS'(1) << {fill_command.write, fill_command.src};
       stamp <= clock_now;
     end
 
     assign slot_command[s] = stored;
+    assign slot_bucket[s] = stored_bucket;
     assign filled_at[s] = stamp;
   end
 
