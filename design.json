@@ -48,7 +48,7 @@
    "+test=reset",
    "+test=regs",
    "+test=buckets",
-   "+test=weights,urgency,slow_writer,lift_chain",
+   "+test=weights,urgency,slow_writer,lift_chain,lift_ring",
    "+test=tags",
    "+test=errors",
    "+test=wbuf",

@@ -2924,11 +2924,11 @@ module qrb_tb;
   endtask
 
   // Lift through a chain of two ports. Source 1 holds two complete, ungranted class 3 writes, so
-  // its next class 3 AW waits at port 1's head for its source. A later AW of the same source and
-  // class waits behind it at port 2's head, and a class 0 AW waits behind that one. Class 3 has a
-  // weight of 0 and class 0 and 1 reads keep a candidate in every cycle, so only the lift can
-  // grant a class 3 write before its slot starves. Neither port alone holds up another class,
-  // so no class 3 write may go before the class 0 AW is taken.
+  // its next class 3 AW waits at the head port's input register for its source. A later AW of the
+  // same source and class waits behind it at the chain port's head, and a class 0 AW waits behind
+  // that one. Class 3 has a weight of 0 and class 0 and 1 reads keep a candidate in every cycle,
+  // so only the lift can grant a class 3 write before its slot starves. Neither port alone holds
+  // up another class, so no class 3 write may go before the class 0 AW is taken.
   function automatic int first_class_write(int cos, int from_edge);
     foreach (flit_log[i])
       if (flit_log[i].command && flit_log[i].write && flit_log[i].cos == 2'(cos) && flit_log[i].edge_number > from_edge)
@@ -2936,12 +2936,8 @@ module qrb_tb;
     return -1;
   endfunction
 
-  task automatic test_lift_chain();
+  task automatic lift_chain_setup();
     int window;
-    int start;
-    int taken;
-    int granted;
-    if (max_cycles < now + 10000) max_cycles = now + 10000;
     default_setup();
     adapter_depth = 32;
     adapter_delay = 4;
@@ -2967,42 +2963,72 @@ module qrb_tb;
     feed_cap = 0;
     log_flits = 1'b1;
     feed_reads = 4'hF;
+  endtask
+
+  task automatic lift_chain_case(int head_port, int chain_port);
+    string what;
+    int start;
+    int taken;
+    int granted;
+    what = $sformatf("lift chain from port %0d to port %0d", head_port, chain_port);
     cycles(100);
     start = now;
 
-    // two class 3 writes of source 1 that hold its space, then the waiting head at port 1
-    push_write(1, shape(1, pick_address(0, 4, 1, 1), 0, 4, 1, 1, 3));
-    push_write(1, shape(2, pick_address(0, 4, 1, 1), 0, 4, 1, 1, 3));
+    // two class 3 writes of source 1 that hold its space, then the waiting head
+    push_write(head_port, shape(1, pick_address(0, 4, 1, head_port), 0, 4, 1, 1, 3));
+    push_write(head_port, shape(2, pick_address(0, 4, 1, head_port), 0, 4, 1, 1, 3));
     cycles(60);
-    push_write(1, shape(3, pick_address(0, 4, 1, 1), 0, 4, 1, 1, 3));
+    push_write(head_port, shape(3, pick_address(0, 4, 1, head_port), 0, 4, 1, 1, 3));
     cycles(150);
     granted = first_class_write(3, start);
     if (granted >= 0)
-      bench_fail($sformatf("lift chain: class 3 write granted in the flit of %0d with only class 3 AWs at port 1", granted));
+      bench_fail($sformatf("%s: class 3 write granted in the flit of %0d with only class 3 AWs at port %0d", what, granted,
+                           head_port));
 
-    // same source and class at port 2, taken later, so it waits behind port 1's head
-    push_write(2, shape(4, pick_address(0, 4, 1, 2), 0, 4, 1, 1, 3));
+    // same source and class at the chain port, taken later, so it waits behind the head
+    push_write(chain_port, shape(4, pick_address(0, 4, 1, chain_port), 0, 4, 1, 1, 3));
     cycles(100);
     granted = first_class_write(3, start);
     if (granted >= 0)
-      bench_fail($sformatf("lift chain: class 3 write granted in the flit of %0d with only class 3 AWs at ports 1 and 2", granted));
+      bench_fail($sformatf("%s: class 3 write granted in the flit of %0d with only class 3 AWs at ports %0d and %0d", what,
+                           granted, head_port, chain_port));
 
-    // A class 0 AW behind port 2's head. Taken at edge n, it is in the register in cycle n + 1,
-    // the class 3 writes are lifted in cycle n + 2 and the grant is in the flit of cycle n + 3.
-    taken = aw_count[2];
-    push_write(2, shape(5, pick_address(0, 4, 1, 2), 0, 4, 1, 5, 0));
-    for (int t = 0; t < 50 && aw_count[2] == taken; t++) cycles(1);
-    if (aw_count[2] == taken) bench_fail("lift chain: port 2 did not take the class 0 AW within 50 cycles");
-    taken = last_aw_edge[2];
+    // A class 0 AW behind the chain port's head. Taken at edge n, it is in the register in cycle
+    // n + 1, the class 3 writes are lifted in cycle n + 2 and the grant is in the flit of cycle n + 3.
+    taken = aw_count[chain_port];
+    push_write(chain_port, shape(5, pick_address(0, 4, 1, chain_port), 0, 4, 1, 5, 0));
+    for (int t = 0; t < 50 && aw_count[chain_port] == taken; t++) cycles(1);
+    if (aw_count[chain_port] == taken)
+      bench_fail($sformatf("%s: port %0d did not take the class 0 AW within 50 cycles", what, chain_port));
+    taken = last_aw_edge[chain_port];
     cycles(40);
     granted = first_class_write(3, start);
-    $display("testbench: lift chain: class 0 AW taken at edge %0d, first class 3 write in the flit of %0d", taken, granted);
+    $display("testbench: %s: class 0 AW taken at edge %0d, first class 3 write in the flit of %0d", what, taken, granted);
     if (granted < 0 || granted > taken + 3)
-      bench_fail($sformatf("lift chain: class 0 AW taken at edge %0d behind the chain, no class 3 write in the flit of %0d or earlier",
-                           taken, taken + 3));
+      bench_fail($sformatf("%s: class 0 AW taken at edge %0d behind the chain, no class 3 write in the flit of %0d or earlier",
+                           what, taken, taken + 3));
+  endtask
 
+  task automatic test_lift_chain();
+    if (max_cycles < now + 10000) max_cycles = now + 10000;
+    lift_chain_setup();
+    lift_chain_case(1, 2);
     stop_feeding();
     wait_idle(4000, "lift chain");
+    finish_run();
+  endtask
+
+  // The same chain from port 2 to 3, 3 to 0 and 0 to 1. The lift compares each entry of the
+  // head port with the chain port's head in logic of its own, so every pair of ports is driven.
+  task automatic test_lift_ring();
+    if (max_cycles < now + 12000) max_cycles = now + 12000;
+    lift_chain_setup();
+    for (int k = 2; k < 5; k++) begin
+      feed_reads = 4'hF;
+      lift_chain_case(k % 4, (k + 1) % 4);
+      stop_feeding();
+      wait_idle(4000, "lift ring");
+    end
     finish_run();
   endtask
 
@@ -3327,6 +3353,7 @@ module qrb_tb;
       "starvation": test_starvation();
       "slow_writer": test_slow_writer();
       "lift_chain": test_lift_chain();
+      "lift_ring": test_lift_ring();
       "sideband_order": test_sideband_order();
       "reset_fabric": test_reset_fabric();
       "write_order": test_write_order();
