@@ -8,6 +8,11 @@ export SDC_FILE      = $(QRB_SDC)
 
 # Front end
 export SYNTH_HDL_FRONTEND = slang
+# No array becomes a memory. Yosys merged the entries of the bucket levels and the
+# urgency sums into wide memory words and named the flops by word, so names such as
+# u_bucket.level[1][0] (bucket 16, bit 0) pointed at other entries of the RTL's array,
+# and the split of the sums into words changed from one synthesis to the next.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SYNTH_HIERARCHICAL = 0
 
 # Corner and cells
