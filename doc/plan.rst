@@ -151,6 +151,9 @@ of the same source that waited behind it becomes a candidate. For each slot we
 compute in the grant cycle what each of these bits would be if that slot were
 granted, from count and usage registers that already hold the previous grant.
 The one-hot grant then only selects, so no adder sits behind the compare tree.
+Each window slot also keeps its bucket as a 32-bit one-hot select (bit
+{write, src}), decoded on the fill path and written with the command, so the
+loop's bucket select starts at a register instead of a 5-to-32 decode.
 An earlier form of the plan took the "still eligible" bit a cycle late, which
 let three 16-beat reads out of a 20-beat balance.
 
