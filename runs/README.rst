@@ -329,3 +329,25 @@ or fill.
      - 0 router violations after pass 8
      - 15,072.5 at ``6_final``
      - ``t26-write-buffer-and-outline.rst``
+   * - t27
+     - 5411985 (RTL of f310bd1), from synthesis, eight threads
+     - final database without the ECO stage (``6_final``), views, own checks, whole sign-off run; the ECO stage's route stopped after pass 3
+     - -139.4 (flow report at ``6_final``)
+     - -6,503.0
+     - -16.0 at FF, -16.1 at SS
+     - 85.2 / 127.5 (``6_final``)
+     - 0 at the stage's reserve
+     - 0 router violations after pass 29
+     - 15,592 at ``5_1_grt`` (design area less macros)
+     - ``t27-write-lift.rst``
+   * - t28
+     - de7bab5 (RTL of de44a61), from synthesis, eight threads
+     - last global route (``5_1_grt``); detailed route stopped in pin access
+     - -44.1 (global-route estimates)
+     - -137.4
+     - -9.2 at FF, +8.2 at SS
+     - 73.1 / 101.2 (``5_1_grt``)
+     - 0 at the stage's reserve
+     - not routed
+     - 15,494 at ``5_1_grt`` (design area less macros)
+     - ``t28-bucket-select.rst``

@@ -38,7 +38,18 @@ time to mend a failing bench run: the write buffer of 576a9b0 (review row
 R22) and the write lift of f310bd1 (rows R23 and R24), which keeps a write
 beat in every flit under full write loads of one-beat and mixed-length writes,
 sources on any ports. The first form of the lift (8ec4b98) raised a waiting
-AW's whole class, reads included, and was replaced before layout.
+AW's whole class, reads included, and was replaced before layout. A third
+change (de44a61) keeps each window slot's token bucket as a one-hot word
+beside the command, so the grant loop's bucket select starts at a register
+instead of a decode; it mends run t27's worst paths and changes no behaviour.
+
+**The RTL at the head of this tree (de44a61) has not been through a finished
+layout.** Every layout and sign-off figure below is run t27's, on the RTL of
+f310bd1. Run t28 took de44a61 from synthesis to the route stage's last global
+route (`runs/t28-bucket-select.rst`): no overflow, setup -44.1 ps at SS on
+estimates (TNS -137.4 ps, against -98.0 ps and -1,298.9 ps for run t27 at the
+same stage), hold +8.2 ps at SS and -9.2 ps at FF. Its detailed route was not
+run, so no routed or signed-off figure exists for de44a61.
 
 Run t27 is the first run of the lift, from an empty flow folder through
 synthesis, placement, the tree, the route stage, the detailed route (0
@@ -67,6 +78,7 @@ every path through a macro and the IR figure are estimates.
 | lift leaves the weights alone | a slow writer does not lift its class's reads | class 0 gets 15,203 of 20,000 grants beside a slow class 3 writer (76 with the first form of 8ec4b98) | bench `slow_writer` |
 | idle AR to flit | at most 10 cycles | 6 cycles | bench `credits,latency` |
 | setup at SS, 850 MHz, end of life | slack at least 0 | -139.4 ps in func, 311 of 28,589 endpoints, TNS -6,506 ps, from window 2's slot source bit through the bucket selection to the arbiter's candidates | run t27, sign-off `slack` |
+| setup at SS, RTL of de44a61 | slack at least 0 | -44.1 ps on global-route estimates (TNS -137.4 ps), bucket registers to the arbiter's candidates with the capture clock 93 ps early; not routed | run t28 `5_1_grt`, flow report |
 | hold at FF and SS | slack at least 0 | -11.8 ps at SS (3 endpoints) and -8.0 ps at FF (4), AXI port 1 inputs to its skid registers, func and shift | run t27, sign-off `slack` |
 | data slew | SDC's 90 ps | 1,162 pins over it at SS (202 ps), 251 at TT, 175 at FF | run t27, sign-off `electrical` |
 | clock transition | at most 60 ps, every corner | 127.5 ps at SS (115 pins over) and 133.8 ps at FF (60 pins) in the clock-layer report | run t27 |
@@ -84,7 +96,7 @@ every path through a macro and the IR figure are estimates.
 | scan | 16 equal chains that shift | 16 chains of 853 or 854 flops, shift passes | run t27, `scan_shift` |
 | scan enable timed | setup and hold in every mode | 13,654 flop and 543 clock-gate SE pins timed from `scan_en` at both corners in the shift mode | run t27, `scan_enable` |
 | size | 80,000 instances planned at NUM_TAGS 96 | 81,863 synthesized cells with the 10 macros | run t27, sign-off `size` |
-| mutants | 85% of 30, 70% of 20 | passes; survivors `u_cfg.load` and `u_enqueue.waits_on` (see Open) | run t27's whole run |
+| mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 caught; survivor `u_cfg.load` (see Open) | `signoff run --only lock,design,bench,mutants,coverage` on the bench of 153b2c1 |
 | coverage | 90% lines and branches | passes | run t27's whole run |
 
 ## Closed and open
@@ -109,8 +121,14 @@ Closed:
   constrained and exceptions passing in the whole sign-off run;
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
-- CI (`make ci`) passed in 550 s on a clean clone of d43b95b with an empty
-  HOME.
+- CI (`make ci`) passed in 610 s on a clean clone of 2531ce7 with an empty
+  HOME; later commits change documents only. The platform's synthesis now
+  runs as a serial make, since its rule with two targets ran yosys twice at
+  once in one folder under `make ci`'s four jobs and stopped one CI run on a
+  half-written `mem.json`;
+- the bench's `lift_ring` run, which catches the source-compare mutant of
+  `u_enqueue.waits_on` that `lift_chain` let live (the mutant sits on port
+  2's spare entry against port 3's head, a pair that `lift_chain` never uses).
 
 Open:
 - setup, hold and data slew on run t27 (`qrb:slack`, `qrb:electrical`):
@@ -125,12 +143,25 @@ Open:
   does not route (run t26's trial). On run t27 its repairs took setup to
   -34.5 ps on estimates (12 endpoints); its detailed route stood at 11,477
   violations after its third pass when it was stopped to land this, so it
-  has no database and is not signed off. The grant loop's timing target (keep it met) is not shown on this run;
+  has no database and is not signed off. The grant loop's timing target (keep it met) is not shown on this run.
+  The bucket select of de44a61 takes the decode off the loop; on run t28's
+  global route the worst path is -44.1 ps, bucket registers to the arbiter's
+  candidates, with the candidates' clock 93 ps ahead of the launching flop's.
+  Routing, ECO and sign-off of de44a61 are still to run;
 - sign-off's `rtl` check fails on run t27's final netlist: 374 RTL registers
   and 346 netlist registers find no partner, so one output (`d2d_ready`),
   409 register next states and 48 macro inputs are reported as differing.
-  `equiv` (RTL against the synthesized netlist) and the gate-level bench pass,
-  and run t26's final netlist matched in full; the cause is not yet found;
+  `equiv` (RTL against the synthesized netlist) and the gate-level bench pass.
+  Cause: yosys made memories of `u_bucket.level` and `u_urgency.sum`, merged
+  their entries into wide words and named the flops by word, so
+  `u_bucket.level[1][0..17]` in the netlist is bucket 16 and the urgency sums
+  were split into four words of 68 bits (one of 272 on run t26, whose netlist
+  matched). Those 69 registers were paired with other entries of the RTL's
+  arrays, and the rest failed through their cones. Synthesis now reads the RTL
+  with `--no-implicit-memories` (63af55e), so no array becomes a memory; a
+  synthesis of de44a61 with it names the flops `u_bucket.level[0..575]` and
+  `u_urgency.sum[0..271]`. The `rtl` check has not yet run on a netlist
+  made with the setting;
 - the clock tree: register spread 85.2 ps at SS against the plan's 40 ps, a
   clock transition of 127.5 ps at SS and 133.8 ps at FF against 60 ps, and 44
   faults in the clock-layer report (`clock_layers`, `clock_transition`);
@@ -138,11 +169,9 @@ Open:
   its class queue, an AR head only a free entry, so reads arriving every cycle
   keep complete writes of their class out of the queue for good. Found in the
   review of the lift, no fix and no bench run yet;
-- two surviving mutants in run t27's whole run: `u_cfg.load` stuck at 1
-  (changes no output; `scripts/answer_take.sh` finds no difference) and the
-  source compare of `u_enqueue.waits_on` stuck at 0. The bench's `lift_chain`
-  case fails on that mutant when run alone (no class 3 write 40 cycles past
-  its bound), so why sign-off's mutant run lets it live is not yet known;
+- one surviving mutant, `u_cfg.load` stuck at 1 (changes no output;
+  `scripts/answer_take.sh` finds no difference). The command's proof did not
+  finish, so it stays a survivor;
 - `make liberty-compare` was not run on run t27's views (it failed on run
   t26's: `scan_en` timed on the flat side only, model against flat slack not
   explained);
