@@ -160,8 +160,14 @@ Open:
   arrays, and the rest failed through their cones. Synthesis now reads the RTL
   with `--no-implicit-memories` (63af55e), so no array becomes a memory; a
   synthesis of de44a61 with it names the flops `u_bucket.level[0..575]` and
-  `u_urgency.sum[0..271]`. The `rtl` check has not yet run on a netlist
-  made with the setting;
+  `u_urgency.sum[0..271]`. The `rtl` check has not run on a final netlist
+  made with the setting. Run alone on the synthesized netlist of de44a61 with
+  it (as the netlist under test), it is still open but closer: 4 of 6 items
+  pass (macro inputs now among them), 177 next states and `d2d_ready` differ,
+  and 184 RTL and 154 netlist registers find no partner (90 bits of
+  `u_bucket.level`, `bucket_write`, `u_enqueue.older`, `u_cfg.target_write`,
+  `u_cfg.pick` and others). Synthesis without the FSM pass (`-nofsm`) was
+  tried as well and left 417 and 381 without a partner, so it was not kept;
 - the clock tree: register spread 85.2 ps at SS against the plan's 40 ps, a
   clock transition of 127.5 ps at SS and 133.8 ps at FF against 60 ps, and 44
   faults in the clock-layer report (`clock_layers`, `clock_transition`);
