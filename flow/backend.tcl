@@ -400,3 +400,85 @@ proc legalise {} {
     detailed_placement
   }
 }
+
+# Useful skew
+# A register that misses setup as the capturing end, while the paths that it launches
+# and the hold paths into it have room, gets its clock later: its clock pins on one leaf
+# net move behind a buffer of their own, placed at their centre. Each leaf keeps at least
+# one register on its old net, so no clock net climbs above the leaf level (and under
+# the trunk rule). A pass adds at most one buffer to a register's clock; the launch and
+# hold room are judged afresh each pass. The delay of a BUFx4f at a leaf is about 25 ps
+# at SS, so a register qualifies when it launches with that much more than it misses,
+# plus the setup margin, and the hold slack at its data pin at FF exceeds 30 ps plus the
+# hold margin. Its scan input is left to the hold repair that follows.
+proc useful_skew {passes {setup_margin 20.0} {hold_room 30.0}} {
+  set block [ord::get_db_block]
+  set added_all 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    update_timing
+    set groups [dict create]
+    set judged 0
+    # Path ends are read out first: a later search frees them.
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -corner WC -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      lappend failing [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach entry $failing {
+      lassign $entry pin_name slack
+      set cell [get_cells -of_objects [get_pins $pin_name]]
+      set inst [sta::sta_to_db_inst $cell]
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL" ||
+          ![get_property [pin_of $clock] is_register_clock]} continue
+      set need [expr {-$slack}]
+      incr judged
+      set launch [find_timing_paths -path_delay max -corner WC -from [pin_of $clock]]
+      if {![llength $launch]} continue
+      set launch_slack [get_property [lindex $launch 0] slack]
+      if {$launch_slack < $need + 25.0 + $setup_margin} continue
+      set data [$inst findITerm D]
+      if {$data eq "NULL"} continue
+      set hold [find_timing_paths -path_delay min -corner BC -to [pin_of $data]]
+      if {[llength $hold] && [get_property [lindex $hold 0] slack] < $hold_room + 10.0} continue
+      set net [$clock getNet]
+      # a leaf net only, and one that keeps another register
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [pin_of $iterm] is_register_clock]} {
+          incr registers
+        }
+      }
+      if {$registers < 2} continue
+      dict lappend groups [$net getName] $clock
+    }
+    set added 0
+    dict for {name clocks} $groups {
+      set net [$block findNet $name]
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [pin_of $iterm] is_register_clock]} {
+          incr registers
+        }
+      }
+      if {[llength $clocks] >= $registers} {
+        set clocks [lrange $clocks 0 end-1]
+      }
+      if {![llength $clocks]} continue
+      set xs [lmap iterm $clocks {lindex [pin_centre $iterm] 0}]
+      set ys [lmap iterm $clocks {lindex [pin_centre $iterm] 1}]
+      set x [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+      set y [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap iterm $clocks {pin_of $iterm}] \
+        -location [list $x $y] -buffer_name clkbuf_skew -net_name clknet_skew
+      [[lindex $clocks 0] getNet] setSigType CLOCK
+      incr added
+      puts [format "backend: useful skew pass %d, %d registers of %s behind a buffer at (%.1f, %.1f)" \
+        $pass [llength $clocks] $name $x $y]
+    }
+    puts "backend: useful skew pass $pass judged $judged failing endpoints, added $added buffers"
+    incr added_all $added
+    if {!$added} break
+  }
+  return $added_all
+}

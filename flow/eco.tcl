@@ -111,7 +111,15 @@ for {set pass 0} {$pass < $clock_passes} {incr pass} {
 }
 
 # Repairs
-# New and changed nets are estimated from placement until they are routed.
+# New and changed nets are estimated from placement until they are routed. Registers
+# that capture late paths and launch early ones first get a later clock (useful_skew in
+# backend.tcl): on run t28 the arbiter's candidate registers missed setup by up to
+# 44 ps at the last global route and launched with 132 ps to spare.
+# The resizer legalises each buffer that it inserts through the detailed placer, which
+# divides by zero (pointOffMacro) until it has run once in the session; on the legal
+# routed placement this pass moves nothing.
+detailed_placement
+useful_skew 2
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose

@@ -85,6 +85,11 @@ legalise
 global_route {*}$estimate_route -congestion_report_file [file join $report_dir 5_1_congestion_design.rpt]
 estimate_parasitics -global_routing
 
+# Registers that capture late paths and launch early ones get a later clock first
+# (useful_skew in backend.tcl); on run t28 the arbiter's candidate registers missed
+# setup by up to 44 ps at the last global route and launched with 132 ps to spare.
+useful_skew 2
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
 # Hold at FF read 22 ps worse on the extracted wires of run t16 than on these estimates,
 # with a margin of 10 ps (-12.2 ps in the flow, -9.0 ps in sign-off).
