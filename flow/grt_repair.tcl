@@ -85,11 +85,12 @@ legalise
 global_route {*}$estimate_route -congestion_report_file [file join $report_dir 5_1_congestion_design.rpt]
 estimate_parasitics -global_routing
 
-# Registers that capture late paths and launch early ones get a later clock first
-# (useful_skew in backend.tcl); on run t28 the arbiter's candidate registers missed
-# setup by up to 44 ps at the last global route and launched with 132 ps to spare.
-useful_skew 2
-estimate_parasitics -global_routing
+# Useful skew (useful_skew in backend.tcl) runs in the ECO stage only. Here, ahead of
+# setup repair, 598 endpoints missed in run t29 and the step put 354 groups of
+# registers behind buffers of their own: the last global route then read TNS
+# -2,864.8 ps and a register clock spread of 122.2 ps at SS, against -137.4 ps and
+# 73.1 ps for run t28 without it (run t29 was also synthesized with
+# --no-implicit-memories, so the two runs differ in that as well).
 repair_timing -setup -repair_tns 100 -max_iterations 100 -verbose
 # Hold at FF read 22 ps worse on the extracted wires of run t16 than on these estimates,
 # with a margin of 10 ps (-12.2 ps in the flow, -9.0 ps in sign-off).
