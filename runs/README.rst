@@ -351,3 +351,14 @@ or fill.
      - not routed
      - 15,494 at ``5_1_grt`` (design area less macros)
      - ``t28-bucket-select.rst``
+   * - t29
+     - 439d521 (RTL of de44a61, synthesis with ``--no-implicit-memories``, useful skew in the route stage), from synthesis, eight threads
+     - last global route (``5_1_grt``); stopped there
+     - -37.0 (global-route estimates)
+     - -2,864.8
+     - +7.1 at FF, +21.7 at SS
+     - 122.2 / 115.2 (``5_1_grt``)
+     - 0
+     - not routed
+     - not read
+     - this table and the commit message of cd0e886
