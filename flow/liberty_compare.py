@@ -4,6 +4,9 @@ import sys
 from pathlib import Path
 
 folder, corner = Path(sys.argv[1]), sys.argv[2]
+# A model port may differ from flat timing by the rounding of its tables and the
+# fanout-free port edge; beyond this it is a fault.
+TOLERANCE_PS = 25.0
 sides = {}
 for side in ("flat", "model"):
     with open(folder / f"liberty_compare_{side}_{corner}.csv") as handle:
@@ -27,6 +30,13 @@ for port, flat in sides["flat"].items():
             faults.append(f"{port} {check}: timed on one side only (flat '{flat[column]}', model '{model[column]}')")
         elif flat[column]:
             rows[group][check].append((float(model[column]) - float(flat[column]), port))
+for name, _ in groups:
+    for check in ("setup", "hold"):
+        beyond = [(value, port) for value, port in rows[name][check] if abs(value) > TOLERANCE_PS]
+        if beyond:
+            worst = max(beyond, key=lambda item: abs(item[0]))
+            faults.append(f"{name} {check}: {len(beyond)} ports differ by more than {TOLERANCE_PS:.0f} ps "
+                          f"(worst {worst[1]}, {worst[0]:+.1f} ps)")
 missing = set(sides["model"]) - set(sides["flat"])
 faults += [f"{port} is a pin of the model only" for port in sorted(missing)]
 

@@ -97,6 +97,9 @@ set_input_delay 0 -clock clk $inputs
 set_output_delay 0 -clock clk [get_ports -filter "direction == output"]
 set_input_transition 20 $inputs
 set_load 5 [get_ports *]
+# The views are of the func mode, whose SDC holds scan_en at 0, so the model holds no
+# arc from it: the flat side holds it too.
+set_case_analysis 0 [get_ports scan_en]
 if {$side eq "flat"} {
   set_propagated_clock [all_clocks]
   source constraints/derate.sdc
