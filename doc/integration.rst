@@ -28,10 +28,9 @@ rebuilding them. From a final database that already exists::
 
     make views
 
-Run t26 took its detailed-routed database to the views without the ECO
-stage::
+Run t28 took its database through the ECO stage to the views::
 
-    make finish gds views FINISH_FROM=5_2_route
+    make eco finish gds views
 
 ================================ ==========================================================
 file                             contents
@@ -277,52 +276,56 @@ Both sides see the same clock at ``clk``, port delays of 0 against it, a 20 ps
 input edge and 5 fF loads, so the difference of each port's worst setup and
 hold slack is the model's own error. The report gives it by interface in
 ``build/views/liberty_compare_SS.rpt`` and ``_FF.rpt``, and fails on a port that
-is timed on one side only. On run t26's views it fails: ``scan_en`` is timed
-on the flat side only, since the functional model is written with the scan
-enable held by case analysis and has no arc for it. At SS the model's slack
-less the flat slack, by interface, is::
+is timed on one side only or whose two slacks differ by more than 25 ps. The
+views are of the func mode, whose constraints hold ``scan_en`` at 0, so the
+flat side holds it too. On run t28's views it fails at SS, the model's slack
+less the flat slack, by interface, being::
 
     interface                check   ports      min      max     mean
-    AXI                      setup    1124   -234.2    447.0   -213.0
-    AXI                      hold     1124   -219.9    421.4    407.8
-    die-to-die               setup     249   -217.3    445.6    423.9
-    die-to-die               hold      249   -223.7    415.4   -212.9
-    completions, sideband    setup      30   -228.5    428.3    188.0
-    completions, sideband    hold       30   -222.4    414.1     11.4
-    ring                     setup     576   -224.0    438.9    104.0
-    ring                     hold      576   -225.2    417.9     96.5
-    reset, scan              setup      33   -231.7    431.5     91.1
-    reset, scan              hold       33   -224.9    414.9    103.9
+    AXI                      setup    1124   -244.8    462.3   -227.2
+    AXI                      hold     1124   -229.3    440.5    426.1
+    die-to-die               setup     249   -234.0    469.6    442.3
+    die-to-die               hold      249   -234.0    436.9   -225.6
+    completions, sideband    setup      30   -241.3    451.2    197.4
+    completions, sideband    hold       30   -233.7    434.0     11.5
+    ring                     setup     576   -240.0    462.3    111.4
+    ring                     hold      576   -236.6    442.5    102.4
+    reset, scan              setup      33   -241.8    452.4     95.3
+    reset, scan              hold       33   -236.5    435.4    108.9
 
-The differences fall in two groups about 640 ps apart, far more than any
-model error, so the comparison itself, or the clock latency in one of its two
-sides, is in question. It is not yet explained, and until it is, the Liberty
-views are not to be used for the top's port timing in place of the netlist and
-SPEF. The FF comparison did not run, since the SS one stopped the target.
+Outputs read about +450 ps in setup and -216 ps in hold, inputs about -234 ps
+in setup and +437 ps in hold, far more than any model error and of the order
+of the clock's insertion delay, so the comparison itself, or the clock latency
+in one of its two sides, is in question. It is not yet explained, and until it
+is, the Liberty views are not to be used for the top's port timing in place of
+the netlist and SPEF. The FF comparison did not run, since the SS one stopped
+the target.
 
 Status
 ------
 
-The block is not signed off. The figures below are run t26's; run t27 (RTL of
-f310bd1, ``runs/t27-write-lift.rst``) moved setup to -139.4 ps at SS, and its
-views in ``build/viewsR`` replace run t26's for the current RTL. Run t26's final database (``5_2_route``
-finished without the ECO stage, flow of 523c5e7, RTL of 576a9b0) passes
-routing, DRC, traced LVS, clocks, power, IR, equivalence and the gate-level
-bench in the whole sign-off run (``runs/signoff.csv``). What remains under
-``signoff/pending``:
+The block is not signed off. The current RTL (de44a61) was laid out as run
+t28 (``runs/t28-bucket-select.rst``): flow of de7bab5 to the detailed route,
+the ECO stage of 439d521, finish and the views. Its whole sign-off run
+(``runs/signoff.csv``) passes routing, traced LVS, power, IR, equivalence, the
+RTL against the netlist, the gate-level bench, hold at every corner and port
+skew. The clock figures in the tables above are still run t26's; on run t28
+the register clock spread is 89.6 ps at SS and 60.5 ps at FF. What remains
+under ``signoff/pending``:
 
 ==================== ===============================================================================
-row                  run t26 final database
+row                  run t28 final database
 ==================== ===============================================================================
-``qrb:slack``        setup -29.3 ps at SS in func (35 endpoints, -448 ps in all, port 3's AR skid to
-                     command queue 3), hold -1.4 ps at FF in func and shift (1 endpoint, port 0's
-                     AR skid)
-``qrb:electrical``   318 pins over 90 ps at SS (worst 165.9 ps), 17 at TT and 4 at FF
-``clock_layers``     35 clock nets above the leaf level with wire off M6 and M7 beyond pin access
-``clock_transition`` 93.6 ps at SS and 86.6 ps at FF against 60 ps (sign-off's clock slew at TT,
-                     46.1 ps, passes)
-``liberty_compare``  ``scan_en`` timed on one side only; model against flat slack not yet
-                     explained (see `Liberty against sign-off`_)
+``qrb:slack``        setup -6.6 ps at SS in func (3 endpoints, -7.9 ps in all), port 0's W skid to
+                     the write buffer's macro (typical-only model, an estimate)
+``qrb:electrical``   44 pins over 90 ps at SS (worst 107.8 ps); TT and FF pass
+``qrb:drc``          one V1.S.2 marker in the 59 of 294 windows that the deck sampled
+``qrb:clocks``       clock slew 73.4 ps at TT on 7 of 14,166 clock pins
+``clock_layers``     38 faults in the clock-layer report (trunk wire off M6 and M7 beyond pin
+                     access, and transition)
+``clock_transition`` 98.2 ps at SS (56 pins) and 70.5 ps at FF (15 pins) against 60 ps
+``liberty_compare``  model against flat slack beyond 25 ps on every interface, not yet explained
+                     (see `Liberty against sign-off`_)
 ==================== ===============================================================================
 
 Release 1.0 (run t24's database, RTL of 32f02d6, ``runs/t24-route-of-t23.rst``)

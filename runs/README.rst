@@ -341,15 +341,15 @@ or fill.
      - 15,592 at ``5_1_grt`` (design area less macros)
      - ``t27-write-lift.rst``
    * - t28
-     - de7bab5 (RTL of de44a61), from synthesis, eight threads
-     - last global route (``5_1_grt``); detailed route stopped in pin access
-     - -44.1 (global-route estimates)
-     - -137.4
-     - -9.2 at FF, +8.2 at SS
-     - 73.1 / 101.2 (``5_1_grt``)
+     - de7bab5 (RTL of de44a61), from synthesis, eight threads; ECO stage of 439d521
+     - final database after the ECO (``6_final``), views, own checks, whole sign-off run (setup -6.6 ps, hold +5.3 ps in sign-off); a second ECO round reached -1.1 ps in the flow's report
+     - -6.6 (flow report at ``6_final``)
+     - -6.6
+     - +4.5 at FF, +24.5 at SS
+     - 89.6 / 98.2 (``6_final``)
      - 0 at the stage's reserve
-     - not routed
-     - 15,494 at ``5_1_grt`` (design area less macros)
+     - 0 router violations (detailed route and ECO); one V1.S.2 marker in sign-off
+     - 15,349.1 at ``6_final`` (sign-off figure)
      - ``t28-bucket-select.rst``
    * - t29
      - 439d521 (RTL of de44a61, synthesis with ``--no-implicit-memories``, useful skew in the route stage), from synthesis, eight threads
