@@ -32,8 +32,9 @@ database (`make signoff RECORD=1`, run stage by stage in `build/flow28`;
 `rtl` failed only on the pending row `qrb:rtl`, under which nothing failed any
 more (the netlist and the RTL match on this run), so the row was removed.
 `drc` (one V1.S.2 marker) and `clocks` (clock slew at TT) got pending rows
-`qrb:drc` and `qrb:clocks` after the run; whether a run with the new list
-reads them as open is in Open.
+`qrb:drc` and `qrb:clocks` after the run; `signoff run --only rtl,clocks,drc`
+on the same database with the new list reads rtl PASS and drc and clocks
+OPEN.
 
 RTL freeze was declared at 32f02d6. Since then the RTL has changed three
 times, each to mend a failing run: the write buffer of 576a9b0 (review row
@@ -122,7 +123,8 @@ Closed:
   read back;
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
-- CI (`make ci`); see the last line of this list for the run of this tree.
+- CI (`make ci`) passed in 591 s on a clean clone of 8a42798 with an empty
+  HOME; later commits change documents only.
 
 Open:
 - setup -6.6 ps at SS on 3 endpoints (`qrb:slack`): port 0's W skid into the
@@ -141,9 +143,9 @@ Open:
   SS and 70.5 ps at FF against 60 ps, and 38 faults in the clock-layer report
   (`clock_layers`, `clock_transition`);
 - the pending rows `qrb:drc` and `qrb:clocks` were added and `qrb:rtl` removed
-  after run t28's whole sign-off run; a run of `rtl`, `clocks` and `drc` alone
-  on the same database with the new list is reported in the last line of this
-  list;
+  after run t28's whole sign-off run. `signoff run --only rtl,clocks,drc` on
+  the same database with the new list then read rtl PASS, drc and clocks OPEN;
+  the whole run was not repeated with it;
 - the clock-layer report's self-test (`make clock-layers-selftest`) fails on
   run t28's final database: the report fails the bad case, but the worst SS
   transition (`clkbuf_edge_26/A`, 98.2 ps) is not at a load of the net that
