@@ -379,11 +379,17 @@ Write buffer
 
 Each class has 64 beats of buffer in four chunks of 16 beats, and each chunk
 is four quarters of 4 beats. An AW takes its space when it leaves its
-channel's input register. A write of up to four beats takes a free quarter of
-its class, and a longer write a whole free chunk. Its command then waits in its
+channel's input register, one quarter for every four beats or part of four. A
+write of up to four beats takes any free quarter of its class, a write of 5 to
+8 beats quarters 0 and 1 or 2 and 3 of a chunk, a write of 9 to 12 beats
+quarters 0 to 2 of a chunk, and a longer write a whole chunk. Its command then waits in its
 port's list of accepted writes, which holds up to four, in AW order. The W
 beats fill the space of the oldest write of the list. Once its last beat is in
-the buffer, the write leaves the list for its class queue. A source holds space
+the buffer, the write leaves the list for its class queue. A complete write and
+the reads of its class need the same room to enter the class queue, at least
+two free entries as counted in the cycle before, and the enqueue unit serves
+them in turn, so reads that keep a class queue full never keep a write out of
+it. A source holds space
 for at most two ungranted writes of a class, so a source whose W beats are slow
 or whose bucket is empty leaves at least half of the class's buffer to the rest
 of its class. An AW that finds no free space of its size, whose source already
@@ -408,8 +414,10 @@ head of some port's input register
 * waited because its source already held space for two ungranted writes of
   its class, or because its class had no free space of its size, and
 * had an AW of another class behind it in the same input register, or
-  anywhere in the input register of a port whose AW head waited behind one
-  of its entries (same source and class, taken later).
+  anywhere in the input register of a port whose AW head waited on it. A head
+  waits on a port when it waits behind one of that port's entries (same
+  source and class, taken later), or behind an entry of a port whose head
+  waits on it in turn, so a chain of waiting heads counts to its end.
 
 Reads are never lifted. A lifted write's grant counts against its class's
 weight as any other, and starved slots still rank above it.

@@ -231,10 +231,17 @@ macros side by side, a 192-bit word of 128 data, 16 strobe and 16 parity bits
 and ``wlast``. Each bank takes one write and one read per cycle.
 
 Each class owns 64 beats, as four chunks of 16 beats or 16 quarters of 4
-beats, taken when the AW leaves its input register. A write of up to four beats
-takes the lowest free quarter of its class and a longer write the highest free
-chunk, so short writes gather in the low chunks and leave whole chunks for the
-long ones. A source may hold space for two ungranted writes of a class at most,
+beats, taken when the AW leaves its input register, one quarter for every four
+beats. A write of up to four beats takes the lowest free quarter of its class.
+A write of 5 to 8 beats takes half a chunk (quarters 0 and 1, or 2 and 3), a
+write of 9 to 12 beats quarters 0 to 2, and a longer write the whole chunk.
+Halves and three-quarter spans go first into chunks already in use, and
+otherwise into the highest free chunk, so short writes gather in the low
+chunks and whole chunks stay free for the long ones. Every span starts at a
+quarter whose low bits are clear where the beat index runs, so the beat's
+place is still the first quarter ORed with the index. A write of 5 to 8 beats
+always has ``len[2]`` set, so its queued command carries the half in that bit.
+A source may hold space for two ungranted writes of a class at most,
 so a writer with slow W beats or an empty bucket leaves at least half the
 class's buffer to the others. Its count per source and class stays two bits, as
 it was for whole chunks, and falls at the write's issue to the buffer, a cycle
@@ -286,8 +293,9 @@ refill then costs flits without a beat. The writes of the waiting AW's class
 are therefore lifted (``doc/interface.rst``, Write buffer) while it holds up an
 AW of another class. A wait for an older AW on another port ends when that
 port's head moves, and the oldest AW of such a chain waits for its own class
-or source, so the lift also looks one port along the chain for an AW of
-another class.
+or source, so the lift follows the chain to its end for an AW of another
+class. With four ports a chain is at most three heads long, so the enqueue
+unit forms the chains from the direct waits in two squaring steps.
 
 The lift is kept narrow, so that it takes from the weights only what the
 stalled ports need. Reads are never lifted, and a port whose AWs are all of

@@ -156,7 +156,7 @@ module qrb
   logic [PORTS-1:0]                 aw_request;
   logic [PORTS-1:0][1:0]            aw_class;
   logic [PORTS-1:0][3:0]            aw_source;
-  logic [PORTS-1:0]                 aw_long;
+  logic [PORTS-1:0][1:0]            aw_span;
   logic [PORTS-1:0]                 aw_take;
   logic [PORTS-1:0][3:0]            write_quarter;
   logic [PORTS-1:0]                 write_ahead;
@@ -214,7 +214,7 @@ module qrb
     .aw_request(aw_request[0]),
     .aw_class(aw_class[0]),
     .aw_source(aw_source[0]),
-    .aw_long(aw_long[0]),
+    .aw_span(aw_span[0]),
     .aw_take(aw_take[0]),
     .aw_quarter(write_quarter[0]),
     .aw_ahead(write_ahead[0]),
@@ -286,7 +286,7 @@ module qrb
     .aw_request(aw_request[1]),
     .aw_class(aw_class[1]),
     .aw_source(aw_source[1]),
-    .aw_long(aw_long[1]),
+    .aw_span(aw_span[1]),
     .aw_take(aw_take[1]),
     .aw_quarter(write_quarter[1]),
     .aw_ahead(write_ahead[1]),
@@ -358,7 +358,7 @@ module qrb
     .aw_request(aw_request[2]),
     .aw_class(aw_class[2]),
     .aw_source(aw_source[2]),
-    .aw_long(aw_long[2]),
+    .aw_span(aw_span[2]),
     .aw_take(aw_take[2]),
     .aw_quarter(write_quarter[2]),
     .aw_ahead(write_ahead[2]),
@@ -430,7 +430,7 @@ module qrb
     .aw_request(aw_request[3]),
     .aw_class(aw_class[3]),
     .aw_source(aw_source[3]),
-    .aw_long(aw_long[3]),
+    .aw_span(aw_span[3]),
     .aw_take(aw_take[3]),
     .aw_quarter(write_quarter[3]),
     .aw_ahead(write_ahead[3]),
@@ -467,7 +467,7 @@ module qrb
   logic [CLASSES-1:0][15:0]         quarter_free;
   logic [CLASSES-1:0][SOURCES-1:0]  source_full;
   logic [CLASSES-1:0]               alloc_valid;
-  logic [CLASSES-1:0]               alloc_long;
+  logic [CLASSES-1:0][1:0]          alloc_span;
   logic [CLASSES-1:0][3:0]          alloc_quarter;
   logic [CLASSES-1:0][3:0]          alloc_source;
   logic [CLASSES-1:0]               lift;
@@ -484,7 +484,7 @@ module qrb
     .aw_request(aw_request),
     .aw_class(aw_class),
     .aw_source(aw_source),
-    .aw_long(aw_long),
+    .aw_span(aw_span),
     .aw_take(aw_take),
     .write_quarter(write_quarter),
     .write_ahead(write_ahead),
@@ -493,12 +493,13 @@ module qrb
     .listed_source(listed_source),
     .listed_class(listed_class),
     .queue_space(queue_space),
+    .queue_roomy(queue_roomy),
     .enq_valid(enq_valid),
     .enq_command(enq_command),
     .quarter_free(quarter_free),
     .source_full(source_full),
     .alloc_valid(alloc_valid),
-    .alloc_long(alloc_long),
+    .alloc_span(alloc_span),
     .alloc_quarter(alloc_quarter),
     .alloc_source(alloc_source),
     .lift(lift)
@@ -787,7 +788,7 @@ module qrb
     .beat_data(beat_data),
     .beat_grant(beat_grant),
     .alloc_valid(alloc_valid),
-    .alloc_long(alloc_long),
+    .alloc_span(alloc_span),
     .alloc_quarter(alloc_quarter),
     .alloc_source(alloc_source),
     .quarter_free(quarter_free),

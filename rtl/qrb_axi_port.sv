@@ -51,7 +51,7 @@ module qrb_axi_port
   output logic         aw_request,
   output logic [1:0]   aw_class,
   output logic [3:0]   aw_source,
-  output logic         aw_long,
+  output logic [1:0]   aw_span,
   input  logic         aw_take,
   input  logic [3:0]   aw_quarter,
   input  logic         aw_ahead,
@@ -292,7 +292,7 @@ module qrb_axi_port
   assign aw_request = aw_valid & aw_memory & list_space & !write_answer_busy;
   assign aw_class = aw_head.cos;
   assign aw_source = aw_head.src;
-  assign aw_long = aw_head.len[3:2] != 2'd0;
+  assign aw_span = aw_head.len[3:2];
   assign aw_answer_move = aw_valid & !aw_memory & write_idle & list_space & !write_answer_busy;
   assign aw_pop = aw_take | aw_answer_move;
 

@@ -32,6 +32,8 @@ module qrb_cmd_queue
   logic [63:0] word_in;
   logic [63:0] word_out;
   logic        flag_in;
+  logic        half_in;
+  logic        half_out;
   command_t    unpacked;
 
   // stage register in front of the macro
@@ -94,11 +96,14 @@ module qrb_cmd_queue
 
   // Packing. The command is 70 bits. Writes and FIXED or WRAP reads have at most 16
   // beats, so their length field carries the burst type in len[7:6] and the buffer
-  // chunk in len[5:4]. A one-bit flop array marks the two other forms: an INCR read,
+  // chunk in len[5:4]. A write of 5 to 8 beats always has len[2] set, so that bit carries
+  // the half of the chunk instead. A one-bit flop array marks the two other forms: an INCR read,
   // which needs all of len, and a write of up to four beats, whose quarter takes
   // len[5:2].
   //   word[0] write, [2:1] port, [8:3] id, [12:9] src, [52:13] addr, [60:53] len, [63:61] size
   assign flag_in = held.write ? held.len[3:2] == 2'd0 : held.burst == BURST_INCR;
+  assign half_in = held.write && held.len[3:2] == 2'd1 ? held.quarter[1] : held.len[2];
+  assign half_out = word_out[0] && !word_out[56];
 
   always_comb begin
     word_in[0] = held.write;
@@ -108,7 +113,7 @@ module qrb_cmd_queue
     word_in[52:13] = held.addr;
     word_in[63:61] = held.size;
     if (!flag_in) begin
-      word_in[60:53] = {held.burst, held.quarter[3:2], held.len[3:0]};
+      word_in[60:53] = {held.burst, held.quarter[3:2], held.len[3], half_in, held.len[1:0]};
     end else if (held.write) begin
       word_in[60:53] = {held.burst, held.quarter, held.len[1:0]};
     end else begin
@@ -147,9 +152,9 @@ module qrb_cmd_queue
     unpacked.addr = word_out[52:13];
     unpacked.size = word_out[63:61];
     if (!read_flagged) begin
-      unpacked.len = {4'd0, word_out[56:53]};
+      unpacked.len = {4'd0, word_out[56], half_out ? 1'b1 : word_out[55], word_out[54:53]};
       unpacked.burst = word_out[60:59];
-      unpacked.quarter = {word_out[58:57], 2'd0};
+      unpacked.quarter = {word_out[58:57], half_out & word_out[55], 1'b0};
     end else if (unpacked.write) begin
       unpacked.len = {6'd0, word_out[54:53]};
       unpacked.burst = word_out[60:59];

@@ -1,12 +1,12 @@
 // Moves commands into the class queues, one per class and cycle, round robin over the
 // eight channels: the AR head of each port, and the oldest complete write of each port's
-// list. An AW head leaves its input register when it gets buffer space of its class, a
-// quarter for up to four beats and a whole chunk for more, one write per class and cycle,
-// unless its source already holds space for two writes of the class. An AR or AW head
-// waits while another port holds an older entry of the same source, class and direction,
-// and a listed write waits until the older writes of its source and class have been queued.
-// An AW head that waits for space or for its source while it holds up an AW of another
-// class lifts the writes of its class, which the arbiter ranks above the weights.
+// list. An AW head leaves its input register when it gets buffer space of its class, one
+// quarter per four beats, one write per class and cycle, unless its source already holds
+// space for two writes of the class. An AR or AW head waits while another port holds an
+// older entry of the same source, class and direction, and a listed write waits until the
+// older writes of its source and class have been queued. An AW head that waits for space
+// or for its source while it holds up an AW of another class, in its own port or in any
+// port whose head waits on it through a chain of heads, lifts the writes of its class.
 module qrb_enqueue
   import qrb_pkg::*;
 (
@@ -24,7 +24,7 @@ module qrb_enqueue
   input  logic [PORTS-1:0]                  aw_request,
   input  logic [PORTS-1:0][1:0]             aw_class,
   input  logic [PORTS-1:0][3:0]             aw_source,
-  input  logic [PORTS-1:0]                  aw_long,
+  input  logic [PORTS-1:0][1:0]             aw_span,
   output logic [PORTS-1:0]                  aw_take,
   output logic [PORTS-1:0][3:0]             write_quarter,
   output logic [PORTS-1:0]                  write_ahead,
@@ -36,44 +36,86 @@ module qrb_enqueue
   input  logic [15:0][1:0]                  listed_class,
 
   input  logic [CLASSES-1:0]                queue_space,
+  input  logic [CLASSES-1:0]                queue_roomy,
   output logic [CLASSES-1:0]                enq_valid,
   output command_t [CLASSES-1:0]            enq_command,
 
   input  logic [CLASSES-1:0][15:0]          quarter_free,
   input  logic [CLASSES-1:0][SOURCES-1:0]   source_full,
   output logic [CLASSES-1:0]                alloc_valid,
-  output logic [CLASSES-1:0]                alloc_long,
+  output logic [CLASSES-1:0][1:0]           alloc_span,
   output logic [CLASSES-1:0][3:0]           alloc_quarter,
   output logic [CLASSES-1:0][3:0]           alloc_source,
   output logic [CLASSES-1:0]                lift
 );
 
-  logic [CLASSES-1:0][3:0]          first_quarter;
-  logic [CLASSES-1:0]               any_quarter;
-  logic [CLASSES-1:0][1:0]          last_chunk;
-  logic [CLASSES-1:0]               any_chunk;
+  logic [CLASSES-1:0][3:0]          fits;
+  logic [CLASSES-1:0][3:0][3:0]     fit_quarter;
   logic [CLASSES-1:0][CHANNELS-1:0] wanted;
   logic [CLASSES-1:0][CHANNELS-1:0] chosen;
   logic [CLASSES-1:0][2:0]          last;
 
-  // Free space of each class. Short writes take the lowest free quarter and long writes
-  // the highest free chunk, so that short writes gather in the low chunks and leave whole
-  // chunks for long ones.
+  // Free space of each class, by span (awlen[3:2]). A write of up to four beats takes a
+  // free quarter, one of 5 to 8 beats either half of a chunk, one of 9 to 12 beats
+  // quarters 0 to 2, and a longer one the whole chunk. Each goes where it breaks up the
+  // least: a quarter first beside a held one in its half, then into a chunk in use, then
+  // the lowest free one; halves and three-quarter spans first into a chunk in use, then
+  // the highest free chunk. Free halves and chunks so stay whole for the longer writes.
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      any_quarter[c] = |quarter_free[c];
-      first_quarter[c] = 4'd0;
-      for (int q = 15; q >= 0; q--) begin
-        if (quarter_free[c][q]) begin
-          first_quarter[c] = 4'(q);
+      logic [3:0] chunk;
+      logic       shared_half;
+      logic       shared_three;
+      logic [2:0][15:0] choice;
+      logic [2:0][3:0]  lowest;
+      fits[c] = '0;
+      fit_quarter[c] = '0;
+      for (int q = 0; q < 16; q++) begin
+        choice[0][q] = quarter_free[c][q];
+        choice[1][q] = quarter_free[c][q] && !(&quarter_free[c][4 * (q / 4) +: 4]);
+        choice[2][q] = quarter_free[c][q] && !quarter_free[c][q ^ 1];
+      end
+      for (int r = 0; r < 3; r++) begin
+        lowest[r] = 4'd0;
+        for (int q = 15; q >= 0; q--) begin
+          if (choice[r][q]) begin
+            lowest[r] = 4'(q);
+          end
         end
       end
-      any_chunk[c] = 1'b0;
-      last_chunk[c] = 2'd0;
+      fits[c][0] = |choice[0];
+      fit_quarter[c][0] = |choice[2] ? lowest[2] : |choice[1] ? lowest[1] : lowest[0];
+      shared_half = 1'b0;
+      shared_three = 1'b0;
+      for (int k = 3; k >= 0; k--) begin
+        chunk = quarter_free[c][4 * k +: 4];
+        if (!(&chunk) && &chunk[1:0]) begin
+          fits[c][1] = 1'b1;
+          shared_half = 1'b1;
+          fit_quarter[c][1] = {2'(k), 2'd0};
+        end
+        if (!(&chunk) && &chunk[3:2]) begin
+          fits[c][1] = 1'b1;
+          shared_half = 1'b1;
+          fit_quarter[c][1] = {2'(k), 2'd2};
+        end
+        if (!(&chunk) && &chunk[2:0]) begin
+          fits[c][2] = 1'b1;
+          shared_three = 1'b1;
+          fit_quarter[c][2] = {2'(k), 2'd0};
+        end
+      end
       for (int k = 0; k < 4; k++) begin
-        if (&quarter_free[c][4 * k +: 4]) begin
-          any_chunk[c] = 1'b1;
-          last_chunk[c] = 2'(k);
+        chunk = quarter_free[c][4 * k +: 4];
+        if (&chunk) begin
+          fits[c][3:1] = 3'b111;
+          fit_quarter[c][3] = {2'(k), 2'd0};
+          if (!shared_half) begin
+            fit_quarter[c][1] = {2'(k), 2'd2};
+          end
+          if (!shared_three) begin
+            fit_quarter[c][2] = {2'(k), 2'd0};
+          end
         end
       end
     end
@@ -160,7 +202,7 @@ module qrb_enqueue
       logic [7:0] doubled;
       for (int p = 0; p < PORTS; p++) begin
         alloc_wanted[c][p] = aw_request[p] && !behind[2 * p + 1] && aw_class[p] == 2'(c) &&
-                             !source_full[c][aw_source[p]] && (aw_long[p] ? any_chunk[c] : any_quarter[c]);
+                             !source_full[c][aw_source[p]] && fits[c][aw_span[p]];
       end
       doubled = round_robin8({alloc_wanted[c], alloc_wanted[c]}, {1'b0, alloc_last[c]});
       alloc_chosen[c] = doubled[3:0] | doubled[7:4];
@@ -182,10 +224,13 @@ module qrb_enqueue
   end
 
   // Lifts. An AW head that waits for space of its class, or for its source's ungranted
-  // writes of the class, holds every later AW and W beat of its port. Where that holds up
-  // an AW of another class, the class's writes are lifted above the weights, since only
-  // their grants end the wait.
+  // writes of the class, holds every later AW and W beat of its port, and every port whose
+  // head waits on it, directly or through other heads. Where that holds up an AW of another
+  // class, the class's writes are lifted above the weights, since only their grants end
+  // the wait.
   logic [PORTS-1:0][PORTS-1:0] waits_on;
+  logic [PORTS-1:0][PORTS-1:0] waits_two;
+  logic [PORTS-1:0][PORTS-1:0] waits_chain;
 
   // waits_on[p][q]: port p's AW head waits behind an older entry of port q
   always_comb begin
@@ -205,8 +250,28 @@ module qrb_enqueue
     end
   end
 
+  // Chains of up to three waiting heads, which is as long as four ports allow
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        waits_two[p][q] = waits_on[p][q];
+        for (int m = 0; m < PORTS; m++) begin
+          waits_two[p][q] = waits_two[p][q] | (waits_on[p][m] & waits_on[m][q]);
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        waits_chain[p][q] = waits_two[p][q];
+        for (int m = 0; m < PORTS; m++) begin
+          waits_chain[p][q] = waits_chain[p][q] | (waits_two[p][m] & waits_two[m][q]);
+        end
+      end
+    end
+  end
+
   // An AW of another class waits behind the head in its own port, or anywhere in a port
-  // whose head waits behind one of its entries
+  // whose head waits on it
   always_comb begin
     lift = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -223,13 +288,13 @@ module qrb_enqueue
       end
       for (int q = 0; q < PORTS; q++) begin
         for (int e = 0; e < INPUT_ENTRIES; e++) begin
-          if (q != p && waits_on[q][p] && entries[2 * q + 1].valid[e] && entries[2 * q + 1].cos[e] != aw_class[p]) begin
+          if (q != p && waits_chain[q][p] && entries[2 * q + 1].valid[e] && entries[2 * q + 1].cos[e] != aw_class[p]) begin
             crossed = 1'b1;
           end
         end
       end
       if (aw_request[p] && !behind[k] && crossed &&
-          (source_full[aw_class[p]][aw_source[p]] || !(aw_long[p] ? any_chunk[aw_class[p]] : any_quarter[aw_class[p]]))) begin
+          (source_full[aw_class[p]][aw_source[p]] || !fits[aw_class[p]][aw_span[p]])) begin
         lift[aw_class[p]] = 1'b1;
       end
     end
@@ -240,15 +305,16 @@ module qrb_enqueue
     for (int c = 0; c < CLASSES; c++) begin
       aw_take = aw_take | alloc_chosen[c];
       alloc_valid[c] = |alloc_chosen[c];
-      alloc_long[c] = |(alloc_chosen[c] & aw_long);
-      alloc_quarter[c] = alloc_long[c] ? {last_chunk[c], 2'd0} : first_quarter[c];
+      alloc_span[c] = '0;
       alloc_source[c] = '0;
       for (int p = 0; p < PORTS; p++) begin
+        alloc_span[c] = alloc_span[c] | ({2{alloc_chosen[c][p]}} & aw_span[p]);
         alloc_source[c] = alloc_source[c] | ({4{alloc_chosen[c][p]}} & aw_source[p]);
       end
+      alloc_quarter[c] = fit_quarter[c][alloc_span[c]];
     end
     for (int p = 0; p < PORTS; p++) begin
-      write_quarter[p] = aw_long[p] ? {last_chunk[aw_class[p]], 2'd0} : first_quarter[aw_class[p]];
+      write_quarter[p] = fit_quarter[aw_class[p]][aw_span[p]];
     end
   end
 
@@ -275,11 +341,13 @@ module qrb_enqueue
     one_ahead: assert property (@(posedge clk) disable iff (!rst_n) !aw_take[p] || $onehot0(ahead_match[p]));
   end
 
-  // requests by class
+  // Requests by class. An AR head needs the same room as a listed write, whose offer is
+  // registered against roomy. On space alone, the reads would take each entry that a grant
+  // frees in a full queue and the writes of the class would never get in.
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       for (int k = 0; k < CHANNELS; k++) begin
-        wanted[c][k] = request[k][c] && queue_space[c] && (k % 2 == 1 || !behind[k]);
+        wanted[c][k] = request[k][c] && queue_space[c] && (k % 2 == 1 || (queue_roomy[c] && !behind[k]));
       end
     end
   end

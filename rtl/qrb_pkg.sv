@@ -44,8 +44,9 @@ package qrb_pkg;
     logic [1:0]  cos;
   } request_t;
 
-  // Queued command. A write holds buffer quarter `quarter` of its class, or for more
-  // than four beats the whole chunk quarter[3:2], with quarter[1:0] zero.
+  // Queued command. A write holds the buffer quarters of its class from `quarter` on, one
+  // per four beats. A write of 5 to 8 beats starts at quarter 0 or 2 of its chunk, and a
+  // longer one at quarter 0.
   typedef struct packed {
     logic        write;
     logic [1:0]  port;

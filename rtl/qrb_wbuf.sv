@@ -16,7 +16,7 @@ module qrb_wbuf
   output logic [PORTS-1:0]                  beat_grant,
 
   input  logic [CLASSES-1:0]                alloc_valid,
-  input  logic [CLASSES-1:0]                alloc_long,
+  input  logic [CLASSES-1:0][1:0]           alloc_span,
   input  logic [CLASSES-1:0][3:0]           alloc_quarter,
   input  logic [CLASSES-1:0][3:0]           alloc_source,
   output logic [CLASSES-1:0][15:0]          quarter_free,
@@ -147,7 +147,7 @@ module qrb_wbuf
   logic       out_bank;
   logic [1:0] out_class;
   logic [3:0] out_quarter;
-  logic       out_long;
+  logic [1:0] out_span;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,7 +163,7 @@ module qrb_wbuf
       beat_final <= issue_final;
       out_class <= current.cls;
       out_quarter <= current.quarter;
-      out_long <= current.len[3:2] != 2'd0;
+      out_span <= current.len[3:2];
       beat_tag <= {1'b0, current.tag};
     end
   end
@@ -243,12 +243,13 @@ module qrb_wbuf
   assign beat_out = out_bank ? bank_read_data[1][160:0] : bank_read_data[0][160:0];
 
   // Space: free quarters, and writes per source and class that hold space and are not
-  // granted yet. A long write takes and returns the four quarters of its chunk.
+  // granted yet. A write takes and returns the quarters from its first one to the last
+  // that its span reaches.
   logic [CLASSES-1:0][SOURCES-1:0][1:0] held;
   logic                                 release_pending;
   logic [1:0]                           release_class;
   logic [3:0]                           release_quarter;
-  logic                                 release_long;
+  logic [1:0]                           release_span;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,8 +262,12 @@ module qrb_wbuf
   always_ff @(posedge clk) begin
     release_class <= out_class;
     release_quarter <= out_quarter;
-    release_long <= out_long;
+    release_span <= out_span;
   end
+
+  function automatic logic spans(logic [3:0] first, logic [1:0] span, int q);
+    return first[3:2] == 2'(q / 4) && 2'(q % 4) >= first[1:0] && 3'(q % 4) <= {1'b0, first[1:0]} + {1'b0, span};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,9 +287,9 @@ module qrb_wbuf
           held[c][s] <= held[c][s] + {1'b0, up} - {1'b0, down};
         end
         for (int q = 0; q < 16; q++) begin
-          if (taken && (alloc_long[c] ? alloc_quarter[c][3:2] == 2'(q / 4) : alloc_quarter[c] == 4'(q))) begin
+          if (taken && spans(alloc_quarter[c], alloc_span[c], q)) begin
             quarter_free[c][q] <= 1'b0;
-          end else if (returned && (release_long ? release_quarter[3:2] == 2'(q / 4) : release_quarter == 4'(q))) begin
+          end else if (returned && spans(release_quarter, release_span, q)) begin
             quarter_free[c][q] <= 1'b1;
           end
         end
