@@ -48,13 +48,13 @@
    "+test=reset",
    "+test=regs",
    "+test=buckets",
-   "+test=weights,urgency,slow_writer,lift_chain,lift_ring",
+   "+test=weights,urgency,slow_writer,lift_chain,lift_ring,lift_long_chain",
    "+test=tags",
    "+test=errors",
    "+test=wbuf",
    "+test=beat_stream +seed=2 +seeds=8",
    "+test=mixed +seed=1",
-   "+test=window_deadlock,reset_write_abort,starvation,sideband_order,reset_fabric,write_order"
+   "+test=window_deadlock,reset_write_abort,starvation,sideband_order,reset_fabric,write_order,read_flood"
   ]
  },
  "spec": "doc/interface.rst",

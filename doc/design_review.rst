@@ -6,7 +6,7 @@ requirements and working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each row is a fault that could
 be shown with a failing case. The plan carries each fix, and no requirement was
-eased. Rows R14 and R15 were found while the specification was written, R16 to R21 in a second reading of the plan against the requirements, R22 and R23 by full write loads on the bench after layout, and R24 and R25 in a review of the fix of R23.
+eased. Rows R14 and R15 were found while the specification was written, R16 to R21 in a second reading of the plan against the requirements, R22 and R23 by full write loads on the bench after layout, R24 and R25 in a review of the fix of R23, and R26 and R27 by full write loads over 300 random draws after the layout of that fix.
 
 Bench runs are named by their ``+test=`` argument (``tb/qrb_tb.sv``). Flow runs
 are recorded in ``runs/``.
@@ -243,6 +243,31 @@ are recorded in ``runs/``.
        only a free entry. With reads of the class arriving every cycle, each
        freed entry goes to a read and complete writes of the class never
        enter, so their port's list fills and the port's writes stop.
-     - None yet. It predates the lift, and no bench run covers it. A fix is
-       to make AR heads wait for the same room.
-     - open
+     - An AR head waits for the same registered room as a listed write, and
+       the enqueue unit serves both in turn.
+     - ``read_flood``
+   * - R26
+     - high
+     - One-beat writes at full load, classes at random. Port 1's head waits
+       for class 3 space or for its source's ungranted class 3 writes, port
+       3's head waits behind it, and the heads of ports 2 and 0 wait behind
+       entries of port 3. The AWs of other classes sit only in ports 2 and 0,
+       two ports along the chain, so the R23 lift (one port along) does not
+       lift class 3, the class 3 writes that hold the space stay ungranted, the
+       windows of the other classes run empty and a flit leaves without a beat.
+     - The lift follows the chain of waiting heads to its end, at most three
+       heads with four ports.
+     - ``lift_long_chain``
+   * - R27
+     - high
+     - Writes of 1 to 16 beats at full load, classes at random. Every write of
+       more than four beats took a whole chunk, so a class could hold all four
+       chunks with 30 beats of data. Every port's head waits for a chunk of that
+       class, the writes that hold the chunks are granted but wait behind 32
+       earlier beats, and the granted beats run out before a chunk returns
+       (1 to 7 flits without a beat in 10 of 3,000 loads).
+     - A write takes one quarter per four beats: half a chunk for 5 to 8
+       beats, three quarters for 9 to 12. Each write goes where it breaks up
+       the least free space. Loads of one or two classes with mixed lengths
+       still lose flits (``doc/plan.rst``, Throughput).
+     - ``beat_stream`` (mixed-length loads at the draws that failed)

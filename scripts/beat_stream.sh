@@ -50,16 +50,18 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   make -s -C "$out/obj" -f Vbench.mk -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$out/build.log" 2>&1 ||
   fail "build failed, see $out/build.log"
 
-# Loads of the beat_stream test, as the bench names them
-loads=("16-beat writes of classes 0 to 3" "16-beat writes of classes 0 and 1" "one-beat writes of classes 0 to 3"
+# Loads of the beat_stream and beat_narrow tests, as the bench names them
+stream_loads=("16-beat writes of classes 0 to 3" "16-beat writes of classes 0 and 1" "one-beat writes of classes 0 to 3"
   "writes of 1 or 2 beats of classes 0 to 3" "writes of 1 to 16 beats of classes 0 to 3")
+narrow_loads=("writes of 1 to 16 beats of class 3" "writes of 1 to 16 beats of classes 0 and 1")
 
 # Runs
 load_runs=0
 missed_runs=0
 missed_cycles=0
 broken=0
-test=beat_stream
+for test in beat_stream beat_narrow; do
+if [ $test = beat_stream ]; then loads=("${stream_loads[@]}"); else loads=("${narrow_loads[@]}"); fi
 for seed in $(seq 1 "$seeds"); do
   log="$out/runs/$test.seed$seed.log"
   timeout 600 "$out/obj/bench" +verilator+seed+1 +test=$test +seed=$seed +period_ns=1.176 > "$log" 2>&1
@@ -112,6 +114,7 @@ for seed in $(seq 1 "$seeds"); do
     grep 'ERROR' "$log" | grep -v 'cycles without a write beat$' | head -n 3 | sed 's/^/    /'
     broken=$((broken + 1))
   fi
+done
 done
 
 if [ "$broken" -ne 0 ]; then

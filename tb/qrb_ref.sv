@@ -600,12 +600,13 @@ package qrb_ref;
   // Lifted writes. The writes of a class are lifted in cycle g when, in cycle g - 1, a memory AW
   // of that class waited at the head of its port's input register for space or for its source,
   // and an AW of another class waited behind it, in its own input register or in that of a port
-  // whose head waited behind one of its entries. Reads are never lifted. We do not see the input
-  // registers, so an AW counts as present until we know it has left, and for LIFT_LAG cycles
-  // more. A memory AW has surely left once its port has taken a third W beat of memory writes
-  // from that AW on (a port takes at most two beats of writes whose AW waits), or once it or a
-  // later write of its port has been granted. An AW that the bridge answers itself has left
-  // once its answer has been taken, and every AW has left once a later AW of its port has.
+  // whose head waited on it, directly or through a chain of waiting heads. Reads are never
+  // lifted. We do not see the input registers, so an AW counts as present until we know it has
+  // left, and for LIFT_LAG cycles more. A memory AW has surely left once its port has taken a
+  // third W beat of memory writes from that AW on (a port takes at most two beats of writes
+  // whose AW waits), or once it or a later write of its port has been granted. An AW that the
+  // bridge answers itself has left once its answer has been taken, and every AW has left once a
+  // later AW of its port has.
   function automatic void mark_left(int port, int uid, int e);
     foreach (aw_entries[port][i]) begin
       if (request[aw_entries[port][i] % SLOTS].left_edge == 0) request[aw_entries[port][i] % SLOTS].left_edge = e;
@@ -622,8 +623,10 @@ package qrb_ref;
   endfunction
 
   // An AW still present can be short of space unless the other writes of its class that may
-  // hold space leave a free quarter (a short write) or an untouched chunk (a long one), and can
-  // wait for its source while two other writes of its source and class may be ungranted.
+  // hold space leave enough free quarters and, for a write of two quarters or more, an untouched
+  // chunk. Each write holds quarters of one chunk only, so fewer than four of them always leave
+  // one. It can also wait for its source while two other writes of its source and class may be
+  // ungranted.
   function automatic logic may_hold_space(int uid, int g);
     request_t r;
     r = request[uid % SLOTS];
@@ -648,32 +651,47 @@ package qrb_ref;
       if (other.src == r.src && (!other.granted || other.grant_cycle + 1 + LIFT_LAG >= g)) same_source++;
     end
     if (same_source >= SOURCE_WRITES) return 1'b1;
-    return quarters(uid) == 1 ? held >= CLASS_QUARTERS : touched >= CLASS_QUARTERS / 4;
+    return held + quarters(uid) > CLASS_QUARTERS || (quarters(uid) > 1 && touched >= CLASS_QUARTERS / 4);
   endfunction
 
-  // Whether aw_entries[port][i], as the port's head, may hold up an AW of a class other than cos.
-  // Same-edge handshakes on two ports count as later, to stay on the safe side.
-  function automatic logic may_hold_up(int port, int i, logic [1:0] cos);
-    request_t head;
-    request_t other;
-    logic other_class;
-    logic waits;
-    for (int j = i + 1; j < aw_entries[port].size(); j++)
-      if (request[aw_entries[port][j] % SLOTS].cos != cos) return 1'b1;
-    for (int q = 0; q < 4; q++) begin
-      if (q == port) continue;
-      other_class = 1'b0;
-      waits = 1'b0;
-      foreach (aw_entries[q][m]) begin
-        other = request[aw_entries[q][m] % SLOTS];
-        if (other.cos != cos) other_class = 1'b1;
-        for (int j = i; j < aw_entries[port].size(); j++) begin
-          head = request[aw_entries[port][j] % SLOTS];
-          if (other.src == head.src && other.cos == head.cos && other.taken >= head.taken) waits = 1'b1;
+  // Whether an entry of port q may wait behind an entry of a port in chain. The entries of port
+  // count from i, its head, on, and those of the other ports all count, since any of them may be
+  // present. Same-edge handshakes on two ports count as later, to stay on the safe side.
+  function automatic logic may_wait_on(int q, logic [3:0] chain, int port, int i);
+    request_t entry;
+    request_t ahead;
+    foreach (aw_entries[q][m]) begin
+      entry = request[aw_entries[q][m] % SLOTS];
+      for (int k = 0; k < 4; k++) begin
+        if (!chain[k]) continue;
+        for (int j = k == port ? i : 0; j < aw_entries[k].size(); j++) begin
+          ahead = request[aw_entries[k][j] % SLOTS];
+          if (entry.src == ahead.src && entry.cos == ahead.cos && entry.taken >= ahead.taken) return 1'b1;
         end
       end
-      if (other_class && waits) return 1'b1;
     end
+    return 1'b0;
+  endfunction
+
+  // Whether aw_entries[port][i], as the port's head, may hold up an AW of a class other than cos,
+  // behind it or anywhere in a port whose head may wait on it, directly or through other heads.
+  // The chain grows by every port with an entry that may wait behind one of its ports.
+  function automatic logic may_hold_up(int port, int i, logic [1:0] cos);
+    logic [3:0] chain;
+    logic grown;
+    for (int j = i + 1; j < aw_entries[port].size(); j++)
+      if (request[aw_entries[port][j] % SLOTS].cos != cos) return 1'b1;
+    chain = 4'b0001 << port;
+    do begin
+      grown = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if (chain[q] || !may_wait_on(q, chain, port, i)) continue;
+        foreach (aw_entries[q][m])
+          if (request[aw_entries[q][m] % SLOTS].cos != cos) return 1'b1;
+        chain[q] = 1'b1;
+        grown = 1'b1;
+      end
+    end while (grown);
     return 1'b0;
   endfunction
 
@@ -1186,7 +1204,9 @@ package qrb_ref;
   // order of their source from the handshake on, so a write took its place there at its AW.
   // A write also waits for every earlier write of its source and class to be queued, which on
   // another port can take as long as that write's beats do. Its enqueue bound therefore counts
-  // from the latest of their last beats (settled), and it is unsure when one of them is.
+  // from the latest of their last beats (settled), and it is unsure when one of them is. An
+  // earlier write leaves the source queue at its grant, so settled only ever grows and passes on
+  // to the writes behind.
   function automatic void enqueue(int uid, int e);
     int slot;
     int qi;
@@ -1203,7 +1223,7 @@ package qrb_ref;
       foreach (source_queue[qi][i]) begin
         other = source_queue[qi][i] % SLOTS;
         if (request[other].beats_in != int'(request[other].len) + 1) break;
-        if (request[other].queued > latest) latest = request[other].queued;
+        if (request[other].settled > latest) latest = request[other].settled;
         request[other].settled = latest;
         if (!sure) request[other].enqueue_sure = 1'b0;
         sure = sure && request[other].enqueue_sure;
@@ -1214,13 +1234,13 @@ package qrb_ref;
     young.push_back(uid);
   endfunction
 
-  // Buffer space. A memory write of up to four beats holds one quarter of its class and a longer
-  // one a whole chunk of four quarters, until its last beat has left. We count it from its third
-  // beat on, because we allow up to two beats to wait in front of the buffer. A write of one or
-  // two beats has no third beat, so it is counted from its grant, by which its beats are surely
-  // in the buffer. The space counted may never exceed 16 quarters of a class.
+  // Buffer space. A memory write holds one quarter of its class for every four beats or part of
+  // four, until its last beat has left. We count it from its third beat on, because we allow up
+  // to two beats to wait in front of the buffer. A write of one or two beats has no third beat,
+  // so it is counted from its grant, by which its beats are surely in the buffer. The space
+  // counted may never exceed 16 quarters of a class.
   function automatic int quarters(int uid);
-    return int'(request[uid % SLOTS].len) < 4 ? 1 : 4;
+    return int'(request[uid % SLOTS].len) / 4 + 1;
   endfunction
 
   // A write is ungranted up to the end of the cycle after its grant

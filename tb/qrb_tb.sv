@@ -2371,6 +2371,75 @@ module qrb_tb;
     finish_run();
   endtask
 
+  // Ports 1 to 3 keep two one-beat class 1 reads on their AR channels, faster than the link takes
+  // them, so class 1's queue fills and stays full. Port 0 then writes one beat in classes 1, 2, 1,
+  // 2, 1 and 2, and the class 1 writes must get into the queue while the reads go on.
+  //
+  // The adapter holds 8 credits and returns each 24 cycles after it takes the flit. A depth of
+  // R + 3 keeps one flit per cycle, so 8 flits leave every 27 cycles. A complete class 1 write
+  // enters the queue after at most one read of each of the three AR channels, and then has at
+  // most the 128 entries of the queue and the 4 window slots of its class ahead of it. With the
+  // three class 2 writes and the six beats, at most 144 flits go first, which take 486 cycles.
+  // The bound adds the way from the AW handshake into the queue and a margin.
+  localparam int READ_FLOOD_BOUND = 600;
+
+  task automatic test_read_flood();
+    int sources [6] = '{12, 13, 14, 15, 12, 13};
+    int taken [6];
+    int start;
+    int count;
+    int granted;
+    int reads;
+    if (max_cycles < now + 10000) max_cycles = now + 10000;
+    default_setup();
+    adapter_depth = 8;
+    adapter_delay = 24;
+    trip_low = 20;
+    trip_high = 20;
+    feed_level = 2;
+    feed_cap = 0;
+    read_len_low = 0;
+    read_len_high = 0;
+    for (int s = 4; s < 16; s++) source_classes[s] = 4'b0010;
+    power_up();
+    log_flits = 1'b1;
+    feed_reads = 4'b1110;
+    start = now;
+
+    // With 140 class 1 requests pending, at most 13 of them in the window and the AR input
+    // registers, the queue has fewer than two free entries.
+    for (int t = 0; t < 2000 && qrb_ref::class_pending[1] < 140; t++) cycles(1);
+    $display("testbench: read flood: class 1 reads from cycle %0d, %0d pending at cycle %0d", start, qrb_ref::class_pending[1], now);
+    if (qrb_ref::class_pending[1] < 140) bench_fail("read flood: class 1's queue did not fill");
+
+    // the writes, one AW handshake per cycle
+    count = aw_count[0];
+    for (int i = 0; i < 6; i++) push_write(0, shape(20 + i, pick_address(0, 4, 1, 0), 0, 4, 1, sources[i], i % 2 == 0 ? 1 : 2));
+    for (int t = 0; t < 100 && aw_count[0] < count + 6; t++) begin
+      cycles(1);
+      if (aw_count[0] > count) taken[aw_count[0] - count - 1] = last_aw_edge[0];
+    end
+    if (aw_count[0] < count + 6) bench_fail($sformatf("read flood: port 0 took %0d of 6 AWs within 100 cycles", aw_count[0] - count));
+    while (now <= taken[4] + READ_FLOOD_BOUND) cycles(1);
+
+    for (int i = 0; i < 6; i += 2) begin
+      granted = first_command(2'd0, 1'b1, 6'(20 + i), taken[0]);
+      reads = 0;
+      foreach (flit_log[f])
+        if (flit_log[f].command && !flit_log[f].write && flit_log[f].cos == 2'd1 && flit_log[f].edge_number > taken[i] &&
+            (flit_log[f].edge_number < granted || granted < 0) && flit_log[f].edge_number <= taken[i] + READ_FLOOD_BOUND)
+          reads++;
+      $display("testbench: read flood: class 1 write of source %0d taken at edge %0d, in the flit of %0d, after %0d class 1 reads",
+               sources[i], taken[i], granted, reads);
+      if (granted < 0 || granted > taken[i] + READ_FLOOD_BOUND)
+        bench_fail($sformatf("read flood: class 1 write of source %0d taken at edge %0d not granted within %0d cycles, while %0d class 1 reads were",
+                             sources[i], taken[i], READ_FLOOD_BOUND, reads));
+    end
+    stop_feeding();
+    wait_idle(4000, "read flood");
+    finish_run();
+  endtask
+
   // Full write load on every port, four AWs always waiting and W beats always valid, with sources
   // in turn and the registers at reset. Once the buffer has filled, every cycle must carry a beat.
   // Each load starts from $urandom seeded with its own seed, so a load of a longer run repeats in
@@ -2403,6 +2472,11 @@ module qrb_tb;
     wait_idle(4000, load);
   endtask
 
+  // Of load seeds 1 to 3,000, these lost flits under mixed lengths while every write of more than
+  // four beats took a whole chunk. The first load of a run draws other traffic from its seed than
+  // a later load does, so they hold for later loads only.
+  localparam int CHUNK_SEEDS [8] = '{45, 298, 417, 1616, 1625, 2075, 2481, 2627};
+
   // +seeds=N runs the one-beat and the mixed-length loads again at the next N - 1 seeds
   task automatic test_beat_stream();
     int pauses;
@@ -2427,6 +2501,17 @@ module qrb_tb;
       beat_stream_load("one-beat writes of classes 0 to 3", 0, 0, 4'hF, 12000, more);
       beat_stream_load("writes of 1 to 16 beats of classes 0 to 3", 0, 15, 4'hF, 12000, more);
     end
+
+    foreach (CHUNK_SEEDS[i]) beat_stream_load("writes of 1 to 16 beats of classes 0 to 3", 0, 15, 4'hF, 12000, CHUNK_SEEDS[i]);
+    finish_run();
+  endtask
+
+  // Full write loads of mixed lengths on one class and on two. Every port's head then waits on the
+  // same one or two classes, whose 64 beats each must hold the writes being filled as well as the
+  // granted beats.
+  task automatic test_beat_narrow();
+    beat_stream_load("writes of 1 to 16 beats of class 3", 0, 15, 4'h8, 12000, seed);
+    beat_stream_load("writes of 1 to 16 beats of classes 0 and 1", 0, 15, 4'h3, 12000, seed);
     finish_run();
   endtask
 
@@ -3032,6 +3117,98 @@ module qrb_tb;
     finish_run();
   endtask
 
+  task automatic wait_taken(int port, int count, string what);
+    for (int t = 0; t < 50 && aw_count[port] < count; t++) cycles(1);
+    if (aw_count[port] < count)
+      bench_fail($sformatf("%s: port %0d took %0d of %0d AWs within 50 cycles", what, port, aw_count[port], count));
+  endtask
+
+  // A chain of waiting heads two ports long. Source 2 holds two complete, ungranted class 3 writes,
+  // so its next class 3 AW waits at port 1's head, with two more class 3 AWs behind it. Port 3
+  // holds a later AW of source 2 at its head, then a class 3 AW of source 3. While every AW of the
+  // chain is of class 3, nothing may lift class 3. With the credits held back, port 2 then takes a
+  // class 3 AW of source 3, which waits behind port 3's, and two class 0 AWs, and port 0 a class 3
+  // AW of source 3, which waits behind both, then one of class 3 and one of class 2. The AWs of
+  // classes 0 and 2 are two ports along the chain from port 1, so class 3 is lifted, and the
+  // first grant once the credits come back must be a class 3 write.
+  //
+  // A head that waits alone moves to the spare entry of its input register, which then takes
+  // only one more AW, so each port's AWs are offered back to back.
+  task automatic test_lift_long_chain();
+    string what;
+    int start;
+    int count [4];
+    int back;
+    int first;
+    int granted;
+    string kind;
+    what = "lift along a chain of two ports";
+    if (max_cycles < now + 10000) max_cycles = now + 10000;
+    lift_chain_setup();
+    cycles(100);
+    start = now;
+    foreach (count[k]) count[k] = aw_count[k];
+
+    // two class 3 writes that hold source 2's space, then port 1's waiting head and two more
+    push_write(1, shape(1, pick_address(0, 4, 1, 1), 0, 4, 1, 2, 3));
+    push_write(1, shape(2, pick_address(0, 4, 1, 1), 0, 4, 1, 2, 3));
+    cycles(60);
+    push_write(1, shape(3, pick_address(0, 4, 1, 1), 0, 4, 1, 2, 3));
+    push_write(1, shape(4, pick_address(0, 4, 1, 1), 0, 4, 1, 2, 3));
+    push_write(1, shape(5, pick_address(0, 4, 1, 1), 0, 4, 1, 2, 3));
+    wait_taken(1, count[1] + 5, what);
+
+    // port 3 behind port 1, still all of class 3
+    push_write(3, shape(6, pick_address(0, 4, 1, 3), 0, 4, 1, 2, 3));
+    push_write(3, shape(7, pick_address(0, 4, 1, 3), 0, 4, 1, 3, 3));
+    push_write(3, shape(8, pick_address(0, 4, 1, 3), 0, 4, 1, 1, 3));
+    wait_taken(3, count[3] + 3, what);
+    cycles(100);
+    granted = first_class_write(3, start);
+    if (granted >= 0)
+      bench_fail($sformatf("%s: class 3 write granted in the flit of %0d with only class 3 AWs in the chain", what, granted));
+
+    // no credits from here on, until the bridge has spent its own
+    adapter_returns = 1'b0;
+    for (int t = 0; t < 200 && adapter_held != 0; t++) cycles(1);
+    if (adapter_held != 0) bench_fail($sformatf("%s: the bridge still held %0d credits after 200 cycles", what, adapter_held));
+
+    // port 2 behind port 3, and port 0 behind both
+    push_write(2, shape(9, pick_address(0, 4, 1, 2), 0, 4, 1, 3, 3));
+    push_write(2, shape(10, pick_address(0, 4, 1, 2), 0, 4, 1, 5, 0));
+    push_write(2, shape(11, pick_address(0, 4, 1, 2), 0, 4, 1, 5, 0));
+    wait_taken(2, count[2] + 3, what);
+    push_write(0, shape(12, pick_address(0, 4, 1, 0), 0, 4, 1, 3, 3));
+    push_write(0, shape(13, pick_address(0, 4, 1, 0), 0, 4, 1, 1, 3));
+    push_write(0, shape(14, pick_address(0, 4, 1, 0), 0, 4, 1, 6, 2));
+    wait_taken(0, count[0] + 3, what);
+    cycles(20);
+
+    // the adapter returns a credit for each of its free entries, one per cycle
+    back = now;
+    adapter_returns = 1'b1;
+    adapter_backlog = adapter_depth - adapter_buffer.size() - adapter_held;
+    cycles(40);
+    first = -1;
+    foreach (flit_log[i])
+      if (first < 0 && flit_log[i].command && flit_log[i].edge_number > back) first = i;
+    granted = first_class_write(3, back);
+    if (first < 0) begin
+      bench_fail($sformatf("%s: no grant within 40 cycles of the credits' return at edge %0d", what, back));
+    end else begin
+      if (flit_log[first].write) kind = "write";
+      else kind = "read";
+      $display("testbench: %s: credits back from edge %0d, first grant a class %0d %s in the flit of %0d, first class 3 write in the flit of %0d",
+               what, back, flit_log[first].cos, kind, flit_log[first].edge_number, granted);
+      if (granted != flit_log[first].edge_number)
+        bench_fail($sformatf("%s: AWs of classes 0 and 2 wait two ports along, first grant after the credits' return a class %0d %s",
+                             what, flit_log[first].cos, kind));
+    end
+    stop_feeding();
+    wait_idle(4000, what);
+    finish_run();
+  endtask
+
   // A request that the bridge answers itself, then a memory request of the same port, direction
   // and ID, while the sideband is stalled for 200 cycles. The memory request may reach the link
   // only after the answer has been taken.
@@ -3346,7 +3523,9 @@ module qrb_tb;
       "tags": test_tags();
       "errors": test_errors();
       "wbuf": test_wbuf();
+      "read_flood": test_read_flood();
       "beat_stream": test_beat_stream();
+      "beat_narrow": test_beat_narrow();
       "mixed": test_mixed();
       "window_deadlock": test_window_deadlock();
       "reset_write_abort": test_reset_write_abort();
@@ -3354,6 +3533,7 @@ module qrb_tb;
       "slow_writer": test_slow_writer();
       "lift_chain": test_lift_chain();
       "lift_ring": test_lift_ring();
+      "lift_long_chain": test_lift_long_chain();
       "sideband_order": test_sideband_order();
       "reset_fabric": test_reset_fabric();
       "write_order": test_write_order();
