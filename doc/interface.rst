@@ -422,10 +422,12 @@ head of some port's input register
 Reads are never lifted. A lifted write's grant counts against its class's
 weight as any other, and starved slots still rank above it.
 
-Under a full load of memory writes, of any length and class mix, with sources
-on any ports and the registers at their reset values, every flit carries a
-write beat once the buffer has filled, as long as credits and tags are
-available.
+Under a full load of memory writes of any length, each of a class drawn at
+random from all four, with sources on any ports and the registers at their
+reset values, every flit carries a write beat once the buffer has filled, as
+long as credits and tags are available. So does a full load of 16-beat writes
+on two classes. A full load of mixed lengths on one class or on two can leave
+flits without a beat.
 
 Registers
 ---------

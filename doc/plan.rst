@@ -305,15 +305,35 @@ come) changes nothing. A lift of the whole class, reads included, would let a
 slow writer at one port's head keep its class above the weights for as long
 as its beats trickle in.
 
+A write's space is also what keeps the heads moving. While every port's head
+waits on one class, that class's 64 beats must hold the writes still filling
+as well as the granted beats queued ahead of the flits, and a space that
+returns only when the queued beats have run out leaves the refill too late.
+Each write therefore takes one quarter per four beats, and goes where it
+breaks up the least free space, so that a class holds close to its beats of
+data and keeps whole halves and chunks for the longer writes.
+
 The bench's ``beat_stream`` run checks under full write loads, sources in
 turn over all ports and the registers at reset, that no flit goes without a
 beat once the buffer has filled: 16-beat writes of all classes and of one
 bank, one-beat writes, one- and two-beat writes, and writes of 1 to 16 beats,
-the one-beat and mixed-length loads at eight seeds. The own check
+the one-beat and mixed-length loads at eight seeds, and the mixed-length load
+at eight more seeds at which whole-chunk space lost flits. The own check
 ``make beat-stream`` runs every load at seeds 1 to 8. The ``slow_writer`` run
 checks that the lift leaves the weights alone where a slow writer waits at a
-port's head, and ``lift_chain`` that a head holding up another class through a
-second port's head lifts its class's writes in time.
+port's head, ``lift_chain`` that a head holding up another class through a
+second port's head lifts its class's writes in time, and ``lift_long_chain``
+the same two ports along a chain. ``read_flood`` checks that complete writes
+enter a class queue that reads keep full.
+
+Mixed lengths on one class, or on two, still lose flits. With every head on
+one class, its 64 beats must hold the writes being filled and up to 32 granted
+beats, and the gaps that mixed spans leave make that too little. The own
+check's ``beat_narrow`` loads (``make beat-stream`` on 2177073) find 35 to
+72 of 12,000 flits without a beat for class 3 alone at every seed from 1 to 8,
+and 1 to 5 for classes 0 and 1 at three of the eight seeds. This is open. A
+mend needs space taken by the beat, since no order of grants returns space
+sooner.
 
 Tags and round trip
 ~~~~~~~~~~~~~~~~~~~
