@@ -302,6 +302,9 @@ module qrb_enqueue
 
   always_comb begin
     aw_take = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      write_quarter[p] = fit_quarter[aw_class[p]][aw_span[p]];
+    end
     for (int c = 0; c < CLASSES; c++) begin
       aw_take = aw_take | alloc_chosen[c];
       alloc_valid[c] = |alloc_chosen[c];
@@ -311,10 +314,10 @@ module qrb_enqueue
         alloc_span[c] = alloc_span[c] | ({2{alloc_chosen[c][p]}} & aw_span[p]);
         alloc_source[c] = alloc_source[c] | ({4{alloc_chosen[c][p]}} & aw_source[p]);
       end
-      alloc_quarter[c] = fit_quarter[c][alloc_span[c]];
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      write_quarter[p] = fit_quarter[aw_class[p]][aw_span[p]];
+      alloc_quarter[c] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        alloc_quarter[c] = alloc_quarter[c] | ({4{alloc_chosen[c][p]}} & write_quarter[p]);
+      end
     end
   end
 
