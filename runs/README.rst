@@ -362,3 +362,25 @@ or fill.
      - not routed
      - not read
      - this table and the commit message of cd0e886
+   * - t30
+     - 4622abb (write space by span, lift along chains, queue room), from synthesis, ten threads
+     - first pass of the detailed route; stopped there (utilization 53.2% at the floorplan failed ``check_floorplan``)
+     - -44.4 (global-route estimates)
+     - -1,272.1
+     - -2.6 at FF, +5.2 at SS
+     - 98.6 / 81.6 (``5_1_grt``)
+     - 0
+     - not routed
+     - 13,803.6 synthesized
+     - ``t30-write-space.rst``
+   * - t31
+     - 1b3240b (same function, 13,704.1 um2 synthesized), from synthesis (two threads) at ten threads
+     - clock tree and its repair (``4_cts``) when recorded; the route stage and on were still running
+     - -1.4
+     - -1.4
+     - +8.1 at FF, +25.8 at SS
+     - 86.8 / 86.4 (``4_cts``)
+     - not routed
+     - not routed
+     - 13,704.1 synthesized
+     - ``t30-write-space.rst``

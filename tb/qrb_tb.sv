@@ -2515,6 +2515,22 @@ module qrb_tb;
     finish_run();
   endtask
 
+  // One full write load from the plusargs, for sweeps over many seeds (scripts/beat_sweep.sh)
+  task automatic test_beat_load();
+    int len_low;
+    int len_high;
+    int classes;
+    len_low = 0;
+    len_high = 15;
+    classes = 15;
+    void'($value$plusargs("len_low=%d", len_low));
+    void'($value$plusargs("len_high=%d", len_high));
+    void'($value$plusargs("classes=%d", classes));
+    beat_stream_load($sformatf("writes of %0d to %0d beats of class mask %0d", len_low + 1, len_high + 1, classes), len_low, len_high,
+                     4'(classes), 12000, seed);
+    finish_run();
+  endtask
+
   task automatic test_mixed();
     default_setup();
     adapter_depth = pick(4, 40);
@@ -3526,6 +3542,7 @@ module qrb_tb;
       "read_flood": test_read_flood();
       "beat_stream": test_beat_stream();
       "beat_narrow": test_beat_narrow();
+      "beat_load": test_beat_load();
       "mixed": test_mixed();
       "window_deadlock": test_window_deadlock();
       "reset_write_abort": test_reset_write_abort();

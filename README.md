@@ -14,15 +14,21 @@ plan is `doc/design_review.rst`, and runs are recorded in `runs/`.
 
 ![routed layout of run t28: signal and clock wires of M2 to M7, with the ten macros highlighted over them](runs/t28-route.png)
 
-The picture is run t28's final database (`runs/t28-bucket-select.rst`): the
-RTL of de44a61 through the flow of de7bab5 and the ECO stage of 439d521, with
+The picture is run t28's final database (`runs/t28-bucket-select.rst`), the
+last routed layout, of the RTL of de44a61 and not of the RTL at the head of
+this tree: the flow of de7bab5 and the ECO stage of 439d521, with
 the signal and clock wires of M2 to M7 (M6 blue, M7 pink, M5 red, M3 and M4
 green and yellow) and the ten macros highlighted over them: the command column
 at the west and the write buffer's two banks.
 
 ## Status
 
-**The block is not signed off.** The whole sign-off run on run t28's final
+**The block is not signed off, and the RTL at the head of this tree
+(1b3240b) has no routed layout yet.** Run t31, its layout, was started from
+synthesis and had not reached detailed routing when this tree was written, so
+every layout and sign-off figure below is run t28's, of the RTL of de44a61.
+
+The whole sign-off run on run t28's final
 database (`make signoff RECORD=1`, run stage by stage in `build/flow28`;
 `signoff run signoff/qrb.toml`, both modes, every corner, signoff 1.6d;
 `runs/signoff.csv` written from it) ends
@@ -36,14 +42,20 @@ more (the netlist and the RTL match on this run), so the row was removed.
 on the same database with the new list reads rtl PASS and drc and clocks
 OPEN.
 
-RTL freeze was declared at 32f02d6. Since then the RTL has changed three
+RTL freeze was declared at 32f02d6. Since then the RTL has changed four
 times, each to mend a failing run: the write buffer of 576a9b0 (review row
-R22), the write lift of f310bd1 (rows R23 and R24), which keeps a write beat
-in every flit under full write loads of one-beat and mixed-length writes,
-sources on any ports, and the bucket select of de44a61, which keeps each
-window slot's token bucket as a one-hot word beside the command, so that the
-grant loop's bucket select starts at a register (run t27's worst paths). The
-RTL at the head of this tree is de44a61, and run t28 is its layout.
+R22), the write lift of f310bd1 (rows R23 and R24), the bucket select of
+de44a61, which keeps each window slot's token bucket as a one-hot word beside
+the command, so that the grant loop's bucket select starts at a register (run
+t27's worst paths), and the write space of 4622abb and 1b3240b (rows R25 to
+R27, `runs/t30-write-space.rst`). A write now takes one quarter of its class's
+buffer per four beats, the lift follows a chain of waiting heads to its end,
+and an AR head needs the same class-queue room as a complete write, so reads
+that keep a class queue full no longer keep the class's writes out. Run t28
+is the layout of de44a61. Run t30, the layout of 4622abb, was stopped in its
+detailed route because that RTL put the floorplan at 53.2% utilization, over
+the 52% +- 1 that `check_floorplan` holds; 1b3240b computes the same function
+with a shallower path and reads 52.8%.
 
 Run t28 went from an empty flow folder through synthesis, placement, the
 tree, the route stage, the detailed route (0 violations, setup -41.7 ps), the
@@ -58,16 +70,18 @@ database reached -1.1 ps in the flow's report and was not signed off.
 
 ## Results against targets
 
-Figures come from the bench and sign-off's function checks on the RTL of
-de44a61 (bench of 153b2c1) and from run t28 with the whole sign-off run on its
-final database (`build/flow28`, `6_final` after the ECO stage). SRAM timing,
+Function figures come from the bench and sign-off's function checks on the
+RTL of 1b3240b (`make bench`, bench of 2177073). Layout and sign-off figures
+come from run t28 with the whole sign-off run on its final database
+(`build/flow28`, `6_final` after the ECO stage), which is the RTL of de44a61. SRAM timing,
 power and the supply drop rest on the macro's typical-only Liberty, so every
 path through a macro, the power and the IR figure are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | write throughput | at least 13.6 GB/s at 850 MHz | 13.600 GB/s, every flit carries a beat (the figure is bytes a cycle times 0.85 GHz) | bench `workload`, sign-off figure `bench_write_gbps` |
-| beat in every flit under full write load | no flit without a beat in steady state (`doc/plan.rst`, Throughput) | none lost: every full write load at seed 2 and one-beat and 1-to-16-beat writes at seeds 2 to 9 in the sign-off bench, every load at seeds 1 to 8 in `make beat-stream` (40 of 40 loads), 13.600 GB/s | bench `beat_stream`, `make beat-stream` on run t28 |
+| beat in every flit under full write load | no flit without a beat in steady state, any length and class mix (`doc/interface.rst`, Write buffer) | classes drawn from all four: none lost, in the sign-off bench (every load at seed 2, one-beat and 1-to-16-beat writes at seeds 2 to 9, and 1-to-16-beat writes at eight seeds that failed before), in `make beat-stream` (40 of 40 loads) and over 3,000 seeds each of one-beat and 1-to-16-beat loads. Mixed lengths on class 3 alone: 35 to 72 of 12,000 flits lost at every seed of 1 to 8; on classes 0 and 1: 1 to 5 lost at three of eight seeds (open) | bench `beat_stream`, `make beat-stream` on 2177073, `runs/t30-write-space.rst` |
+| complete writes beside reads that fill their class queue | granted while the reads go on | each class 1 write granted 441 to 467 cycles after its AW, among 133 to 139 class 1 reads (none in 600 cycles on 43fc066) | bench `read_flood` |
 | lift leaves the weights alone | a slow writer does not lift its class's reads | class 0 gets 15,203 of 20,000 grants beside a slow class 3 writer | bench `slow_writer` |
 | idle AR to flit | at most 10 cycles | 6 cycles | bench `credits,latency` |
 | setup at SS, 850 MHz, end of life | slack at least 0 | -6.6 ps in func, 3 of 29,634 endpoints, TNS -7.9 ps: port 0's W skid to the write buffer's macro (estimate), then -1.3 ps from `axi1_wvalid` to port 1's W skid | run t28, sign-off `slack` |
@@ -85,7 +99,7 @@ path through a macro, the power and the IR figure are estimates.
 | RTL against netlist | every register partnered | passes but for the stale pending row | run t28, sign-off `rtl` |
 | global route | no overflow | none | run t28 |
 | outline | height 1.5 x width | die 137.70 x 206.55 um, 1.500 (28,441.9 um2, within the frozen 28,520) | run t28, `vt_hold`, `check_floorplan` |
-| starting utilization | 52% | 52.78% (target 52 +- 1%) | run t28, `vt_hold` |
+| starting utilization | 52% | 52.78% on run t28 (target 52 +- 1%); 52.8% at the floorplan for 1b3240b | run t28, `vt_hold`; `check_floorplan` in CI |
 | SLVT share | at most 32% | 2.11% of cells | run t28, `vt_hold` |
 | hold buffers | under 8% of cell area | 3.94% (6,565 buffers) | run t28, `vt_hold` |
 | scan | 16 equal chains that shift | 16 chains of 885 or 886 flops, shift passes | run t28, `scan_shift` |
@@ -98,16 +112,22 @@ path through a macro, the power and the IR figure are estimates.
 
 Closed:
 - specification (`doc/plan.rst`, `doc/interface.rst`) and review table
-  (`doc/design_review.rst`, R1 to R24; R25 is open);
+  (`doc/design_review.rst`, R1 to R27);
 - the two Rumur models (`make model`), each failing on a broken rule;
 - RTL of every unit at full size with NUM_TAGS 96, and the bench with its
-  reference model, which pass sign-off's design, bench, coverage, mutants,
-  gatesim, equiv, structure and crossings checks on run t28;
+  reference model. On 1b3240b `make bench` passes sign-off's lock, design,
+  bench, coverage and mutants checks; gatesim, equiv, structure and crossings
+  last passed on run t28's netlist of de44a61;
 - the write throughput of 13.6 GB/s at 850 MHz with a write beat in every
-  flit under full write loads of every length and class mix, sources on any
-  ports (the write lift of f310bd1; loads (a) and (b) at eight seeds in the
-  sign-off bench, seen failing on 576a9b0, and `slow_writer`, `lift_chain` and
-  `lift_ring` for the lift's narrowness and reach);
+  flit under full write loads of any length with classes drawn from all four,
+  sources on any ports: the write space by span and the lift along whole
+  chains of 4622abb (review rows R26 and R27; `lift_long_chain` and the
+  mixed-length load at eight more seeds in the sign-off bench, each seen
+  failing on 43fc066; 3,000 seeds each of one-beat and mixed-length loads
+  with none lost, against 10 losing on 43fc066), with `slow_writer`,
+  `lift_chain` and `lift_ring` for the lift's narrowness and reach;
+- complete writes enter a class queue that reads keep full (review row R25,
+  `read_flood`, seen failing on 43fc066);
 - the grant loop's timing after routing: the bucket select of de44a61 and the
   ECO stage's useful skew leave +4.5 ps at SS into the arbiter's candidate
   registers on run t28's final database, where run t27 missed by 139.4 ps;
@@ -123,10 +143,28 @@ Closed:
   read back;
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
-- CI (`make ci`) passed in 591 s on a clean clone of 8a42798 with an empty
-  HOME; later commits change documents only.
+- CI (`make ci`) passed in 653 s on a clean clone of 1b3240b with an empty
+  HOME; the later commits add the bench test `beat_load`, the sweep script,
+  the run record and documents, and CI is run again on them.
 
 Open:
+- the layout of the RTL at the head (1b3240b): run t31 was started from
+  synthesis (`build/flow31`, ten threads) and had not reached detailed routing
+  when this tree was written, so the RTL changes of 4622abb and 1b3240b have
+  no routed layout, ECO, views or sign-off run yet, and the sign-off figures
+  here (`runs/signoff.csv`, the pending rows) are run t28's, of de44a61.
+  After its tree's repair run t31 read setup -1.4 ps at SS, hold +8.1 ps at
+  FF and a register clock spread of 86.8 ps (run t28: -2.5 ps, +9.9 ps,
+  74.0 ps);
+  Run t30 (4622abb) reached its last global route with setup -44.4 ps, TNS
+  -1,272.1 ps and a register clock spread of 98.6 ps at SS, against -44.1,
+  -137.4 and 73.1 ps on run t28, and was stopped in its detailed route;
+- full write loads of mixed lengths on one class or on two still lose flits:
+  35 to 72 of 12,000 for class 3 alone at seeds 1 to 8 and 1 to 5 for classes
+  0 and 1 at three of eight seeds (`make beat-stream` fails on these
+  `beat_narrow` loads, a listed miss). The interface's rule that every flit
+  carries a beat holds for loads with classes drawn from all four; a mend
+  needs space taken by the beat (`doc/plan.rst`, Throughput);
 - setup -6.6 ps at SS on 3 endpoints (`qrb:slack`): port 0's W skid into the
   write buffer's macro (typical-only model, an estimate) and `axi1_wvalid`
   into port 1's W skid (-1.3 ps). A second round of the ECO stage on the final
@@ -157,16 +195,12 @@ Open:
   to +470 ps in setup, inputs about -234 ps in setup at SS), of the order of
   the clock's insertion delay; the cause is not traced, and FF was not
   compared, since the target stops at the first corner that fails;
-- review row R25: a listed write needs room for itself and the held entry in
-  its class queue, an AR head only a free entry, so reads arriving every cycle
-  keep complete writes of their class out of the queue for good. Found in the
-  review of the lift, no fix and no bench run yet;
 - one surviving mutant, `u_cfg.load` stuck at 1 (changes no output;
   `scripts/answer_take.sh` finds no difference). The command's proof did not
   finish, so it stays a survivor;
 - synthesis: run t28 was synthesized before `--no-implicit-memories` (63af55e)
-  and its `rtl` check passes; a synthesis with the setting has not been taken
-  through a layout. Run t29 (the head of 439d521 from synthesis, with the
+  and its `rtl` check passes; runs t30 and t31 are synthesized with it, and
+  neither has yet reached sign-off's `rtl` check. Run t29 (the head of 439d521 from synthesis, with the
   setting and useful skew ahead of the route stage's setup repair) read TNS
   -2,864.8 ps at its last global route and was stopped; useful skew then left
   the route stage (cd0e886);
@@ -202,7 +236,8 @@ Other targets:
 | `make synth-units`, `make unit-cells-selftest` | cells and area of each unit from a hierarchical synthesis in `build/synth_units/` (table in `unit_cells.rst`), and the split on a stat report cut short, which must fail |
 | `make flow-selftest` | each stop of the flow, and the floorplan check, on a bad input |
 | `make scan-shift`, `make reset-x`, `make vt-hold`, `make check-derates`, `make scan-enable` | the own checks on the design |
-| `make beat-stream` | every full write load of the bench's `beat_stream` test at seeds 1 to 8; fails on any flit without a write beat |
+| `make beat-stream` | every full write load of the bench's `beat_stream` test, and the one- and two-class mixed-length loads of `beat_narrow`, at seeds 1 to 8; fails on any flit without a write beat |
+| `scripts/beat_sweep.sh` | one full write load (`--len`, `--classes`) over a range of load seeds on the bench that `make beat-stream` built; fails on any flit without a write beat |
 | `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | the back-end stages and the hand-off views, in `build/flow/` and `build/views/` |
 | `make clock-layers`, `make clock-layers-selftest` | the clock-layer and clock-transition report on the final database, and the same on its bad input |
 | `make pin-orders` | the committed pin orders of each edge (`doc/pins/`), from the placed pins |
