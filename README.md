@@ -26,7 +26,7 @@ at the west and the write buffer's two banks.
 **The block is not signed off, and the RTL at the head of this tree
 (1b3240b) has no routed layout yet.** Run t31, its layout, was started from
 synthesis and had not reached detailed routing when this tree was written, so
-every layout and sign-off figure below is run t28's, of the RTL of de44a61.
+every routed and sign-off figure below is run t28's, of the RTL of de44a61.
 
 The whole sign-off run on run t28's final
 database (`make signoff RECORD=1`, run stage by stage in `build/flow28`;
@@ -143,9 +143,8 @@ Closed:
   read back;
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
-- CI (`make ci`) passed in 653 s on a clean clone of 1b3240b with an empty
-  HOME; the later commits add the bench test `beat_load`, the sweep script,
-  the run record and documents, and CI is run again on them.
+- CI (`make ci`) passed in 557 s on a clean clone of 049e54c with an empty
+  HOME; the later commit changes only this README.
 
 Open:
 - the layout of the RTL at the head (1b3240b): run t31 was started from
