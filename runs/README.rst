@@ -375,12 +375,12 @@ or fill.
      - ``t30-write-space.rst``
    * - t31
      - 1b3240b (same function, 13,704.1 um2 synthesized), from synthesis (two threads) at ten threads
-     - clock tree and its repair (``4_cts``) when recorded; the route stage and on were still running
-     - -1.4
-     - -1.4
-     - +8.1 at FF, +25.8 at SS
-     - 86.8 / 86.4 (``4_cts``)
-     - not routed
+     - last global route (``5_1_grt``) when recorded; the detailed route and on were still running
+     - -13.9 (global-route estimates)
+     - -62.7
+     - -6.6 at FF, +12.4 at SS
+     - 86.6 / 102.0 (``5_1_grt``)
+     - 0
      - not routed
      - 13,704.1 synthesized
      - ``t30-write-space.rst``

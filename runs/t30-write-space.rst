@@ -88,9 +88,20 @@ databases up to ``5_1_grt`` stay in the build folder.
 
 Run t31 is the RTL of 1b3240b from synthesis (taken from a two-thread
 synthesis of the same RTL in a separate checkout) at ten threads. It had not
-reached detailed routing when this record was written, so no routed figure,
+finished its detailed route when this record was written, so no routed figure,
 sign-off run or layout picture of the new RTL exists yet. After the tree's
 repair (``4_cts``) it read setup -1.4 ps (TNS -1.4 ps) at SS, hold +8.1 ps at
 FF, and a register clock spread of 86.8 ps at SS, against -2.5 ps, +9.9 ps
 and 74.0 ps on run t28, with 0.6 ps of setup slack after the placement's
-repair as on run t28.
+repair as on run t28. Its last global route had no overflow and read:
+
+=============================== ============== ============== ==============
+``5_1_grt``                     run t28        run t30        run t31
+=============================== ============== ============== ==============
+setup WNS at SS                 -44.1 ps       -44.4 ps       -13.9 ps
+setup TNS at SS                 -137.4 ps      -1,272.1 ps    -62.7 ps
+hold at FF                      -9.2 ps        -2.6 ps        -6.6 ps
+register clock spread at SS     73.1 ps        98.6 ps        86.6 ps
+=============================== ============== ============== ==============
+
+Its detailed route had just started when this record was written.

@@ -25,7 +25,7 @@ at the west and the write buffer's two banks.
 
 **The block is not signed off, and the RTL at the head of this tree
 (1b3240b) has no routed layout yet.** Run t31, its layout, was started from
-synthesis and had not reached detailed routing when this tree was written, so
+synthesis and had just started its detailed route when this tree was written, so
 every routed and sign-off figure below is run t28's, of the RTL of de44a61.
 
 The whole sign-off run on run t28's final
@@ -144,17 +144,18 @@ Closed:
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
 - CI (`make ci`) passed in 557 s on a clean clone of 049e54c with an empty
-  HOME; the later commit changes only this README.
+  HOME; the later commits change only this README and the run records.
 
 Open:
 - the layout of the RTL at the head (1b3240b): run t31 was started from
-  synthesis (`build/flow31`, ten threads) and had not reached detailed routing
-  when this tree was written, so the RTL changes of 4622abb and 1b3240b have
+  synthesis (`build/flow31`, ten threads) and had not finished its detailed
+  route when this tree was written, so the RTL changes of 4622abb and 1b3240b have
   no routed layout, ECO, views or sign-off run yet, and the sign-off figures
   here (`runs/signoff.csv`, the pending rows) are run t28's, of de44a61.
-  After its tree's repair run t31 read setup -1.4 ps at SS, hold +8.1 ps at
-  FF and a register clock spread of 86.8 ps (run t28: -2.5 ps, +9.9 ps,
-  74.0 ps);
+  Run t31's last global route (no overflow) read setup -13.9 ps and TNS
+  -62.7 ps at SS, hold -6.6 ps at FF and a register clock spread of 86.6 ps
+  (run t28: -44.1 ps, -137.4 ps, -9.2 ps, 73.1 ps); its detailed route had
+  just started;
   Run t30 (4622abb) reached its last global route with setup -44.4 ps, TNS
   -1,272.1 ps and a register clock spread of 98.6 ps at SS, against -44.1,
   -137.4 and 73.1 ps on run t28, and was stopped in its detailed route;
