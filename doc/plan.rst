@@ -335,6 +335,24 @@ and 1 to 5 for classes 0 and 1 at three of the eight seeds. This is open. A
 mend needs space taken by the beat, since no order of grants returns space
 sooner.
 
+Two arranged loads over all four classes lose flits as well. The own check
+runs them as the bench's ``lift_full_register`` and ``chunk_wait`` tests; the
+sign-off bench leaves them out while they fail. ``lift_full_register`` keeps
+one-beat writes of classes 0 to 2 and early in every window gives each port
+three class 3 AWs of a source of its own, then two of other sources. The
+source's first two writes stay ungranted behind classes 0 to 2, so every
+port's input register fills with class 3 AWs whose head waits for its source
+while an AW of another class waits at the pins. The lift sees no other class,
+classes 0 to 2 are granted until they run dry, and the refill comes one flit
+too late after each arrangement: 11 of 12,000 flits without a beat at every
+seed from 1 to 8. ``chunk_wait`` keeps writes of 1 to 16 beats of all classes
+and every 500 cycles gives each port four groups of a class 3 write of 13 or
+16 beats, a one-beat write of another class and two one-beat class 3 writes.
+The four heads then wait for a whole class 3 chunk that the one-beat writes
+break up, with class 3 lifted and every listed write granted, and 31 to 86 of
+12,000 flits go without a beat at seeds 1 to 8. Both are open. Each test
+fails as well when some port never reaches the wait its script sets up.
+
 Tags and round trip
 ~~~~~~~~~~~~~~~~~~~
 

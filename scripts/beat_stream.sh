@@ -1,5 +1,9 @@
 #!/usr/bin/env bash
-# Cycles without a write beat under every full write load of the bench, over several seeds
+# Cycles without a write beat under every full write load of the bench, over several seeds: the
+# loads of beat_stream and beat_narrow, and the arranged loads of lift_full_register (class 3 AWs
+# filling every input register, so that the lift sees no other class) and chunk_wait (whole-chunk
+# heads waiting on space that short writes break up). The bench is built with QRB_TB_PROBES, so that
+# the arranged loads print the bridge's lift and buffer state at their stalls.
 # usage: scripts/beat_stream.sh [--out DIR] [--seeds N]
 set -u
 
@@ -44,13 +48,14 @@ print(design["bench"]["top"], " ".join(design["files"] + design["bench"]["files"
 rm -rf "$out/obj"
 # shellcheck disable=SC2086
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 1 \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 1 +define+QRB_TB_PROBES \
   --Mdir "$out/obj" --cc --main --exe --prefix Vbench --top-module "$top" -o bench -Itb -Irtl \
   "$out/cells.sv" rtl/model/fakeregfile_128x64.sv $files > "$out/build.log" 2>&1 &&
   make -s -C "$out/obj" -f Vbench.mk -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$out/build.log" 2>&1 ||
   fail "build failed, see $out/build.log"
 
-# Loads of the beat_stream and beat_narrow tests, as the bench names them
+# Loads of the beat_stream and beat_narrow tests, as the bench names them. The arranged loads are
+# named after their tests.
 stream_loads=("16-beat writes of classes 0 to 3" "16-beat writes of classes 0 and 1" "one-beat writes of classes 0 to 3"
   "writes of 1 or 2 beats of classes 0 to 3" "writes of 1 to 16 beats of classes 0 to 3")
 narrow_loads=("writes of 1 to 16 beats of class 3" "writes of 1 to 16 beats of classes 0 and 1")
@@ -60,8 +65,12 @@ load_runs=0
 missed_runs=0
 missed_cycles=0
 broken=0
-for test in beat_stream beat_narrow; do
-if [ $test = beat_stream ]; then loads=("${stream_loads[@]}"); else loads=("${narrow_loads[@]}"); fi
+for test in beat_stream beat_narrow lift_full_register chunk_wait; do
+case $test in
+  beat_stream) loads=("${stream_loads[@]}") ;;
+  beat_narrow) loads=("${narrow_loads[@]}") ;;
+  *) loads=("$test") ;;
+esac
 for seed in $(seq 1 "$seeds"); do
   log="$out/runs/$test.seed$seed.log"
   timeout 600 "$out/obj/bench" +verilator+seed+1 +test=$test +seed=$seed +period_ns=1.176 > "$log" 2>&1

@@ -364,6 +364,33 @@ module qrb_tb;
   int readies_high = 0;
   int beats_in_reset = 0;
 
+  // Scripted full write loads (lift_full_register, chunk_wait). Each port takes the AWs listed
+  // for it in write_script, in order, and where its list has run out the draws of the standard
+  // full load: the next source in turn, a class of the source and a length of the load's range.
+  typedef struct packed {
+    logic [3:0] src;
+    logic [1:0] cos;
+    logic [7:0] len;
+  } script_t;
+
+  // listed AWs carry this ID, drawn ones a lower one, so that the bench can tell them apart
+  localparam int SCRIPT_ID = 63;
+  script_t write_script [4][$];
+  logic script_writes = 1'b0;
+  int script_source = 0;
+  int script_drawn = 0;
+
+  // AWs taken at each port, the latest last, and the counted cycles without a write beat
+  command_t taken_aws [4][$];
+  logic note_misses = 1'b0;
+  int miss_edges [$];
+
+  // A port is stalled at edge n when its AW waited at the pins in the cycles ending at n - 1 and
+  // n. Its input register is then full and holds the last three AWs it took, the head first.
+  logic [3:0] aw_held_before = '0;
+  logic [3:0] aw_stalled = '0;
+  logic [3:0] w_moved = '0;
+
   function automatic void bench_fail(string text);
     bench_errors++;
     if (bench_messages < 40) $display("testbench: cycle %0d: ERROR %s", now, text);
@@ -552,6 +579,22 @@ module qrb_tb;
     return c;
   endfunction
 
+  function automatic command_t scripted_shape(int port);
+    script_t entry;
+    int len;
+    int src;
+    if (write_script[port].size() != 0) begin
+      entry = write_script[port].pop_front();
+      len = int'(entry.len);
+      return shape(SCRIPT_ID, pick_address(len, 4, 1, port), len, 4, 1, int'(entry.src), int'(entry.cos));
+    end
+    script_drawn++;
+    src = script_source;
+    script_source = (script_source + 1) % 16;
+    len = pick(write_len_low, write_len_high);
+    return shape(pick(0, SCRIPT_ID - 1), pick_address(len, 4, 1, port), len, 4, 1, src, pick_class(src));
+  endfunction
+
   function automatic void feed();
     command_t c;
     int len;
@@ -568,7 +611,8 @@ module qrb_tb;
         if (feed_cap == 0 || qrb_ref::class_pending[c.cos] < feed_cap) push_read(k, c);
       end
       if (feed_writes[k] && write_queue[k].size() < feed_level) begin
-        if (chance(illegal_share)) c = illegal_shape(k, 1'b1);
+        if (script_writes) c = scripted_shape(k);
+        else if (chance(illegal_share)) c = illegal_shape(k, 1'b1);
         else if (random_shapes) c = random_shape(k, 1'b1);
         else begin
           src = pick_source(k);
@@ -597,6 +641,8 @@ module qrb_tb;
         last_progress = now;
       end
       if (write_on[k] && aw_ready[k]) begin
+        taken_aws[k].push_back(write_queue[k][0]);
+        if (taken_aws[k].size() > 8) void'(taken_aws[k].pop_front());
         beats_owed[k] += int'(write_queue[k][0].len) + 1;
         aw_count[k]++;
         void'(write_queue[k].pop_front());
@@ -866,8 +912,14 @@ module qrb_tb;
         probe_edge.delete(index);
       end
     end
+    for (int k = 0; k < 4; k++) begin
+      aw_stalled[k] = aw_held_before[k] && p.aw[k].valid && !p.aw[k].ready;
+      aw_held_before[k] = p.aw[k].valid && !p.aw[k].ready;
+      w_moved[k] = p.w[k].valid && p.w[k].ready;
+    end
     if (measuring) begin
       measured_cycles++;
+      if (note_misses && !(d2d_flit_valid && d2d_ready)) miss_edges.push_back(now);
       if (d2d_flit_valid && d2d_ready) begin
         measured_flits++;
         if (d2d_flit[0]) begin
@@ -875,6 +927,7 @@ module qrb_tb;
           measured_grants[d2d_flit[1]][d2d_flit[21:18]]++;
           measured_command_beats[d2d_flit[1]][d2d_flit[21:18]] += int'(d2d_flit[71:64]) + 1;
         end
+        if (note_misses && !d2d_flit[77]) miss_edges.push_back(now);
         if (d2d_flit[77]) begin
           measured_beat_flits++;
           measured_bytes += $countones(d2d_flit[95:80]);
@@ -912,6 +965,200 @@ module qrb_tb;
     end
   endfunction
 
+`ifdef QRB_TB_PROBES
+  // Diagnostics only, from inside the bridge (scripts/beat_stream.sh defines QRB_TB_PROBES): the
+  // lift, each AW head's wait, and the class 3 write buffer
+  logic [3:0][2:0]               probe_valid;
+  qrb_pkg::request_t [3:0][2:0]  probe_entry;
+  logic [3:0][3:0]               probe_list;
+
+  assign probe_valid[0] = dut.u_port0.aw_entry_valid;
+  assign probe_valid[1] = dut.u_port1.aw_entry_valid;
+  assign probe_valid[2] = dut.u_port2.aw_entry_valid;
+  assign probe_valid[3] = dut.u_port3.aw_entry_valid;
+  assign probe_entry[0] = dut.u_port0.aw_entry_data;
+  assign probe_entry[1] = dut.u_port1.aw_entry_data;
+  assign probe_entry[2] = dut.u_port2.aw_entry_data;
+  assign probe_entry[3] = dut.u_port3.aw_entry_data;
+  assign probe_list[0] = dut.u_port0.list_valid;
+  assign probe_list[1] = dut.u_port1.list_valid;
+  assign probe_list[2] = dut.u_port2.list_valid;
+  assign probe_list[3] = dut.u_port3.list_valid;
+
+  function automatic string probe_state();
+    string text;
+    string held;
+    int head;
+    int cls;
+    int src;
+    int span;
+    logic [15:0] free;
+    text = $sformatf("bridge: lift %b", dut.u_enqueue.lift);
+    for (int k = 0; k < 4; k++) begin
+      text = {text, $sformatf("; port %0d entries", k)};
+      for (int e = 2; e >= 0; e--)
+        if (probe_valid[k][e]) text = {text, $sformatf(" %0d/%0d/%0d", probe_entry[k][e].src, probe_entry[k][e].cos, int'(probe_entry[k][e].len) + 1)};
+        else text = {text, " -"};
+      head = probe_valid[k][2] ? 2 : 1;
+      cls = int'(probe_entry[k][head].cos);
+      src = int'(probe_entry[k][head].src);
+      span = int'(probe_entry[k][head].len[3:2]);
+      text = {text, $sformatf(" list %0d", $countones(probe_list[k]))};
+      if (probe_valid[k][head]) begin
+        if (dut.u_enqueue.aw_take[k]) text = {text, " head moves"};
+        else if (!dut.u_enqueue.aw_request[k]) text = {text, " head not offered"};
+        else begin
+          text = {text, " head waits:"};
+          if (dut.u_enqueue.behind[2 * k + 1]) text = {text, " behind another port"};
+          if (dut.u_enqueue.source_full[cls][src]) text = {text, " source full"};
+          if (!dut.u_enqueue.fits[cls][span]) text = {text, " no space"};
+        end
+      end
+    end
+    free = dut.u_enqueue.quarter_free[3];
+    held = "";
+    for (int s = 0; s < 16; s++) if (dut.u_wbuf.held[3][s] != 2'd0) held = {held, $sformatf(" %0d:%0d", s, dut.u_wbuf.held[3][s])};
+    text = {text, $sformatf("; class 3 free quarters %0d (%b, chunks 3 to 0), whole chunks free %0d, ungranted writes by source%s",
+                            $countones(free), free, int'(&free[3:0]) + int'(&free[7:4]) + int'(&free[11:8]) + int'(&free[15:12]), held)};
+    text = {text, $sformatf("; free quarters of classes 0 to 2: %0d %0d %0d; granted beats waiting %0d in %0d writes; in weight %b",
+                            $countones(dut.u_enqueue.quarter_free[0]), $countones(dut.u_enqueue.quarter_free[1]),
+                            $countones(dut.u_enqueue.quarter_free[2]), dut.u_arbiter.waiting, dut.u_arbiter.writes,
+                            dut.u_arbiter.in_weight)};
+    text = {text, $sformatf("; candidates %b", dut.u_arbiter.candidate)};
+    return text;
+  endfunction
+  // Over the cycles of the arranged stalls: class 3 lifted, and class 3 with four free quarters
+  // or more but no whole chunk, and heads waiting for their source or for space
+  function automatic void probe_tally();
+    logic [15:0] free;
+    free = dut.u_enqueue.quarter_free[3];
+    if (dut.u_enqueue.lift[3]) tally_lifted++;
+    if ($countones(free) >= 4 && !(&free[3:0]) && !(&free[7:4]) && !(&free[11:8]) && !(&free[15:12])) tally_broken++;
+    for (int k = 0; k < 4; k++)
+      if (dut.u_enqueue.aw_request[k] && !dut.u_enqueue.aw_take[k] && !dut.u_enqueue.behind[2 * k + 1] &&
+          (dut.u_enqueue.source_full[dut.u_enqueue.aw_class[k]][dut.u_enqueue.aw_source[k]] ||
+           !dut.u_enqueue.fits[dut.u_enqueue.aw_class[k]][dut.u_enqueue.aw_span[k]])) tally_waits++;
+  endfunction
+
+  function automatic string probe_summary();
+    return $sformatf("in the %0d cycles of arranged stalls class 3 was lifted in %0d, had four free quarters or more but no whole chunk in %0d, and %0d port-cycles had a head waiting for its source or for space",
+                     arranged_cycles, tally_lifted, tally_broken, tally_waits);
+  endfunction
+`else
+  function automatic void probe_tally();
+  endfunction
+
+  function automatic string probe_summary();
+    return "the bridge's lift and buffer state are printed by a bench built with +define+QRB_TB_PROBES";
+  endfunction
+
+  function automatic string probe_state();
+    return "the bridge's lift and buffer state are printed by a bench built with +define+QRB_TB_PROBES";
+  endfunction
+`endif
+
+  // Arrangements of the scripted loads, seen from the pins. A port's arranged wait is what the
+  // script sets up at one port, and it comes whatever the bridge then does about it: kind 1, the
+  // port stalled with three listed class 3 AWs in its input register and an AW of another class at
+  // its pins; kind 2, the port stalled with a listed class 3 AW of 13 to 16 beats at its head and
+  // an AW of another class behind it. An arranged stall is where the fault shows: kind 1, every port in
+  // its arranged wait at once; kind 2, every port stalled at a class 3 head, at least three of 13
+  // to 16 beats, one with another class behind it, and no port taking a W beat.
+  int arranged_kind = 0;
+  logic arranged_before = 1'b0;
+  int arranged_cycles = 0;
+  int arranged_edges [$];
+  int probe_from = -1;
+  int probe_to = -1;
+  int port_arranged [4];
+  logic [3:0] port_arranged_before = '0;
+  int tally_lifted = 0;
+  int tally_broken = 0;
+  int tally_waits = 0;
+
+  function automatic string entry_text(command_t c);
+    return $sformatf("%0d/%0d/%0d", c.src, c.cos, int'(c.len) + 1);
+  endfunction
+
+  // input register of a stalled port, the head first, as source/class/beats, then the pins
+  function automatic string register_text(int k);
+    string text;
+    int size;
+    size = taken_aws[k].size();
+    text = $sformatf("port %0d", k);
+    for (int i = size - 3; i < size; i++) if (i >= 0) text = {text, " ", entry_text(taken_aws[k][i])};
+    text = {text, $sformatf(" | pins %0d/%0d/%0d", aw_src[k], aw_cos[k], int'(aw_len[k]) + 1)};
+    return text;
+  endfunction
+
+  // Kind 1, one port: stalled with three class 3 AWs in its input register and an AW of another
+  // class at its pins
+  function automatic logic lift_port_arranged(int k);
+    int size;
+    size = taken_aws[k].size();
+    if (!aw_stalled[k] || size < 3 || aw_cos[k] == 2'd3) return 1'b0;
+    for (int i = size - 3; i < size; i++) if (taken_aws[k][i].cos != 2'd3 || taken_aws[k][i].id != 6'(SCRIPT_ID)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Kind 2, one port: stalled with a class 3 AW of 13 to 16 beats at its head and an AW of another
+  // class behind it in its input register
+  function automatic logic chunk_port_arranged(int k);
+    int size;
+    size = taken_aws[k].size();
+    if (!aw_stalled[k] || size < 3 || taken_aws[k][size - 3].id != 6'(SCRIPT_ID)) return 1'b0;
+    if (taken_aws[k][size - 3].cos != 2'd3 || taken_aws[k][size - 3].len < 8'd12) return 1'b0;
+    return taken_aws[k][size - 2].cos != 2'd3 || taken_aws[k][size - 1].cos != 2'd3;
+  endfunction
+
+  function automatic logic lift_arranged();
+    for (int k = 0; k < 4; k++) if (!lift_port_arranged(k)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic chunk_arranged();
+    int long_heads;
+    logic crossed;
+    int size;
+    long_heads = 0;
+    crossed = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      size = taken_aws[k].size();
+      if (!aw_stalled[k] || size < 3 || w_moved[k]) return 1'b0;
+      if (taken_aws[k][size - 3].cos != 2'd3) return 1'b0;
+      if (taken_aws[k][size - 3].len >= 8'd12) long_heads++;
+      if (chunk_port_arranged(k)) crossed = 1'b1;
+    end
+    return long_heads >= 3 && crossed;
+  endfunction
+
+  function automatic void watch_arranged();
+    logic state;
+    logic port_state;
+    for (int k = 0; k < 4; k++) begin
+      port_state = arranged_kind == 1 ? lift_port_arranged(k) : chunk_port_arranged(k);
+      if (port_state && !port_arranged_before[k] && measuring) port_arranged[k]++;
+      port_arranged_before[k] = port_state;
+    end
+    state = arranged_kind == 1 ? lift_arranged() : chunk_arranged();
+    if (state && measuring) begin
+      arranged_cycles++;
+      probe_tally();
+      if (!arranged_before) begin
+        arranged_edges.push_back(now);
+        if (arranged_edges.size() <= 4) begin
+          $display("testbench: cycle %0d: arranged stall %0d (source/class/beats, head first): %s; %s; %s; %s", now,
+                   arranged_edges.size(), register_text(0), register_text(1), register_text(2), register_text(3));
+          $display("testbench: cycle %0d: %s", now, probe_state());
+        end
+      end
+    end
+    arranged_before = state;
+    if (now >= probe_from && now <= probe_to)
+      $display("probe %0d: %s; %s; %s; %s; flit %b beat %b; %s", now, register_text(0), register_text(1), register_text(2),
+               register_text(3), d2d_flit_valid, d2d_flit[77], probe_state());
+  endfunction
+
   // Cycle engine: sample at the rising edge, drive at the falling edge
   always @(posedge clk) begin
     qrb_ref::pins_t p;
@@ -926,6 +1173,7 @@ module qrb_tb;
     if (!qrb_ref::in_reset) reset_seen = 1'b0;
     trace(p);
     observe(p);
+    if (arranged_kind != 0 && qrb_ref::armed) watch_arranged();
     masters_after_edge();
     fabric_after_edge(p.rst_n);
     adapter_after_edge();
@@ -1105,6 +1353,24 @@ module qrb_tb;
     answer_log.delete();
     completion_log.delete();
     watch_readies = 1'b0;
+    script_writes = 1'b0;
+    script_source = 0;
+    script_drawn = 0;
+    note_misses = 1'b0;
+    miss_edges.delete();
+    arranged_kind = 0;
+    arranged_before = 1'b0;
+    arranged_cycles = 0;
+    arranged_edges.delete();
+    tally_lifted = 0;
+    tally_broken = 0;
+    tally_waits = 0;
+    port_arranged_before = '0;
+    for (int k = 0; k < 4; k++) begin
+      port_arranged[k] = 0;
+      write_script[k].delete();
+      taken_aws[k].delete();
+    end
     reset_low_edge = -1;
     release_edge = -1;
     fabric_answers = 0;
@@ -2531,6 +2797,266 @@ module qrb_tb;
     finish_run();
   endtask
 
+  // Scripted full write loads: the setup of beat_stream_load, with each port's AWs drawn by
+  // scripted_shape. Entries of script_at_* go to their port's list at their cycle after the feed
+  // starts.
+  int script_start = 0;
+  int script_at [$];
+  int script_port [$];
+  script_t script_entry [$];
+
+  task automatic script_load_begin(int len_low, int len_high, logic [3:0] classes, int count, int load_seed, int kind);
+    void'($urandom(load_seed));
+    max_cycles = now + count + 8000;
+    default_setup();
+    adapter_depth = 32;
+    adapter_delay = 4;
+    trip_after_last = 8;
+    feed_level = 4;
+    feed_cap = 0;
+    script_writes = 1'b1;
+    write_len_low = len_low;
+    write_len_high = len_high;
+    for (int s = 0; s < 16; s++) source_classes[s] = classes;
+    power_up();
+    arranged_kind = kind;
+    note_misses = 1'b1;
+    script_start = now;
+    feed_writes = 4'hF;
+  endtask
+
+  task automatic script_cycles(int count);
+    repeat (count) begin
+      while (script_at.size() != 0 && script_at[0] <= now - script_start) begin
+        write_script[script_port[0]].push_back(script_entry[0]);
+        void'(script_at.pop_front());
+        void'(script_port.pop_front());
+        void'(script_entry.pop_front());
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Which counted cycles went without a write beat, and how close after an arranged stall, then
+  // the result line of beat_stream_load. Returns the arranged stalls within the counted cycles.
+  function automatic int script_load_report(string load, int load_seed, int from_edge);
+    int missing;
+    int i;
+    int j;
+    int first;
+    int last;
+    int nearest;
+    int runs;
+    int near;
+    int stalls;
+    string after;
+    missing = measured_cycles - measured_beat_flits;
+    runs = 0;
+    near = 0;
+    i = 0;
+    while (i < miss_edges.size()) begin
+      first = miss_edges[i];
+      last = first;
+      j = i + 1;
+      while (j < miss_edges.size() && miss_edges[j] <= last + 4) begin
+        last = miss_edges[j];
+        j++;
+      end
+      nearest = -1;
+      foreach (arranged_edges[a]) if (arranged_edges[a] <= first) nearest = arranged_edges[a];
+      if (nearest >= 0 && first - nearest <= 200) near += j - i;
+      after = nearest >= 0 ? $sformatf("%0d cycles after the arranged stall at edge %0d", first - nearest, nearest) :
+                             "with no arranged stall before";
+      if (runs < 12)
+        $display("testbench: %s at seed %0d: %0d of the cycles from edge %0d to %0d without a write beat, %s", load, load_seed,
+                 j - i, first, last, after);
+      runs++;
+      i = j;
+    end
+    stalls = 0;
+    foreach (arranged_edges[a]) if (arranged_edges[a] >= from_edge) stalls++;
+    $display("testbench: %s at seed %0d: %0d arranged stalls in the counted cycles, %0d cycles stalled so; %0d of the %0d cycles without a write beat in %0d runs, %0d of them within 200 cycles after an arranged stall",
+             load, load_seed, stalls, arranged_cycles, miss_edges.size(), missing, runs, near);
+    $display("testbench: %s at seed %0d: %0d of %0d cycles without a write beat, %.3f GB/s at 850 MHz", load, load_seed, missing,
+             measured_cycles, real'(measured_bytes) / real'(measured_cycles) * REQUIRED_GHZ);
+    if (missing != 0)
+      bench_fail($sformatf("%s at seed %0d: %0d of %0d cycles without a write beat", load, load_seed, missing, measured_cycles));
+    return stalls;
+  endfunction
+
+  // For exploring arrangements: +script=FILE with lines "CYCLE PORT SOURCE CLASS BEATS", the cycle
+  // counted from the start of the feed
+  task automatic test_script_file();
+    string file;
+    int fd;
+    int got;
+    int at;
+    int port;
+    int src;
+    int cos;
+    int beats;
+    int len_low;
+    int len_high;
+    int classes;
+    int count;
+    int kind;
+    int from_edge;
+    len_low = 0;
+    len_high = 0;
+    classes = 15;
+    count = 12000;
+    kind = 1;
+    file = "";
+    void'($value$plusargs("len_low=%d", len_low));
+    void'($value$plusargs("len_high=%d", len_high));
+    void'($value$plusargs("classes=%d", classes));
+    void'($value$plusargs("count=%d", count));
+    void'($value$plusargs("kind=%d", kind));
+    void'($value$plusargs("probe_from=%d", probe_from));
+    void'($value$plusargs("probe_to=%d", probe_to));
+    void'($value$plusargs("script=%s", file));
+    script_load_begin(len_low, len_high, 4'(classes), count, seed, kind);
+    if (file != "") begin
+      fd = $fopen(file, "r");
+      if (fd == 0) bench_fail($sformatf("cannot open %s", file));
+      else begin
+        while (!$feof(fd)) begin
+          got = $fscanf(fd, "%d %d %d %d %d\n", at, port, src, cos, beats);
+          if (got != 5) break;
+          script_at.push_back(at);
+          script_port.push_back(port);
+          script_entry.push_back('{src: 4'(src), cos: 2'(cos), len: 8'(beats - 1)});
+        end
+        $fclose(fd);
+      end
+    end
+    $display("testbench: script of %0d AWs", script_at.size());
+    script_cycles(1500);
+    from_edge = now;
+    start_measure();
+    script_cycles(count - 1);
+    stop_measure();
+    void'(script_load_report("scripted load", seed, from_edge));
+    stop_feeding();
+    wait_idle(4000, "scripted load");
+    finish_run();
+  endtask
+
+  function automatic void script_push(int at, int port, int src, int cos, int len);
+    script_at.push_back(at);
+    script_port.push_back(port);
+    script_entry.push_back('{src: 4'(src), cos: 2'(cos), len: 8'(len)});
+  endfunction
+
+  // Warm-up, counted cycles and the verdict of a scripted load whose arrangement is listed. Fails
+  // on any counted cycle without a write beat, and when the script was not played out or some port
+  // never reached its arranged wait in the counted cycles, since the load then did not test its case.
+  task automatic script_load_run(string load, int count);
+    int from_edge;
+    int stalls;
+    string waits;
+    logic missed;
+    script_cycles(1500);
+    from_edge = now;
+    start_measure();
+    script_cycles(count - 1);
+    stop_measure();
+    stalls = script_load_report(load, seed, from_edge);
+    waits = "";
+    missed = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      waits = {waits, $sformatf(" %0d", port_arranged[k])};
+      if (port_arranged[k] == 0) missed = 1'b1;
+    end
+    $display("testbench: %s at seed %0d: arranged waits by port%s; %s", load, seed, waits, probe_summary());
+    if (script_at.size() != 0 || script_drawn == 0)
+      bench_fail($sformatf("%s at seed %0d: the script was not played out (%0d entries left, %0d AWs drawn)", load, seed,
+                           script_at.size(), script_drawn));
+    if (missed)
+      bench_fail($sformatf("%s at seed %0d: some port never reached its arranged wait (by port%s), so the load did not test its case",
+                           load, seed, waits));
+    stop_feeding();
+    wait_idle(4000, load);
+  endtask
+
+  // lift_full_register (case A). Full load of one-beat writes of classes 0 to 2, sources in turn.
+  // Early in each weight window every port takes five class 3 AWs: three of a source of its own
+  // (12 + port), then two of other sources. The source's first two writes move and, outranked by
+  // classes 0 to 2, stay ungranted, so its third waits at the head for its source, with the other
+  // two class 3 AWs behind it. Every port's input register then holds three class 3 AWs and an AW
+  // of class 0 to 2 waits at its pins. The lift sees no other class in the input registers, so
+  // classes 0 to 2 are granted until they run dry while the complete class 3 writes wait, and the
+  // ports refill too late: a flit goes without a beat after each arrangement. With a trial mend
+  // that also lifts for an AW of another class at the pins of a full input register, every flit
+  // carries a beat. +lift_offset=N moves the arrangement within the window.
+  task automatic test_lift_full_register();
+    int offset;
+    int at;
+    int count;
+    offset = 64;
+    count = 12000;
+    void'($value$plusargs("lift_offset=%d", offset));
+    void'($value$plusargs("probe_from=%d", probe_from));
+    void'($value$plusargs("probe_to=%d", probe_to));
+    script_load_begin(0, 0, 4'b0111, count, seed, 1);
+    for (int m = 0; qrb_ref::window_start + m * qrb_ref::window_length < script_start + 1500 + count; m++) begin
+      at = qrb_ref::window_start + m * qrb_ref::window_length + offset - script_start;
+      if (at < 200 || at > 1500 + count - 200) continue;
+      for (int k = 0; k < 4; k++) begin
+        repeat (3) script_push(at, k, 12 + k, 3, 0);
+        script_push(at, k, 3 * k, 3, 0);
+        script_push(at, k, 3 * k + 1, 3, 0);
+      end
+    end
+    $display("testbench: lift_full_register: %0d class 3 AWs arranged", script_at.size());
+    script_load_run("lift_full_register", count);
+    finish_run();
+  endtask
+
+  // chunk_wait (case B). Full load of writes of 1 to 16 beats of classes 0 to 3, sources in turn.
+  // Every 500 cycles each port takes four groups of a class 3 write of 13 or 16 beats, a one-beat
+  // write of class 0 to 2 and two one-beat class 3 writes, then eight writes of 1 to 16 beats of
+  // classes 0 to 2. A long write needs a whole free chunk of class 3; the one-beat writes take
+  // single quarters of chunks in use and break up what the long writes leave. All four heads then
+  // become long class 3 writes waiting for a chunk, with the AW of another class behind them, so
+  // class 3 is lifted and every listed write is granted; class 3 keeps free quarters but no whole
+  // chunk while the granted beats drain, and the flits after them go without a beat. The trial
+  // mend of the lift above loses flits here all the same. +chunk_first=N and +chunk_period=N move
+  // the arrangements (cycles from the feed's start).
+  task automatic test_chunk_wait();
+    int first;
+    int period;
+    int count;
+    first = 1600;
+    period = 500;
+    count = 12000;
+    void'($value$plusargs("chunk_first=%d", first));
+    void'($value$plusargs("chunk_period=%d", period));
+    void'($value$plusargs("probe_from=%d", probe_from));
+    void'($value$plusargs("probe_to=%d", probe_to));
+    script_load_begin(0, 15, 4'hF, count, seed, 2);
+    for (int at = first; at <= 1500 + count - 400; at += period)
+      for (int k = 0; k < 4; k++) begin
+        // element e of the port's sixteen: a class 3 AW of source 4 * e + port, but every fourth
+        // from the second on an AW of another class and source
+        for (int e = 0; e < 16; e++) begin
+          if (e % 4 == 1) begin
+            script_push(at, k, script_source, pick(0, 2), 0);
+            script_source = (script_source + 1) % 16;
+          end else begin
+            script_push(at, k, (4 * e + k) % 16, 3, e % 4 != 0 ? 0 : e % 8 == 0 ? 12 : 15);
+          end
+        end
+        repeat (8) begin
+          script_push(at, k, script_source, pick(0, 2), pick(0, 15));
+          script_source = (script_source + 1) % 16;
+        end
+      end
+    $display("testbench: chunk_wait: %0d AWs arranged", script_at.size());
+    script_load_run("chunk_wait", count);
+    finish_run();
+  endtask
+
   task automatic test_mixed();
     default_setup();
     adapter_depth = pick(4, 40);
@@ -3543,6 +4069,9 @@ module qrb_tb;
       "beat_stream": test_beat_stream();
       "beat_narrow": test_beat_narrow();
       "beat_load": test_beat_load();
+      "script_file": test_script_file();
+      "lift_full_register": test_lift_full_register();
+      "chunk_wait": test_chunk_wait();
       "mixed": test_mixed();
       "window_deadlock": test_window_deadlock();
       "reset_write_abort": test_reset_write_abort();
