@@ -6,7 +6,7 @@ requirements and working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. Each row is a fault that could
 be shown with a failing case. The plan carries each fix, and no requirement was
-eased. Rows R14 and R15 were found while the specification was written, R16 to R21 in a second reading of the plan against the requirements, R22 and R23 by full write loads on the bench after layout, R24 and R25 in a review of the fix of R23, and R26 and R27 by full write loads over 300 random draws after the layout of that fix.
+eased. Rows R14 and R15 were found while the specification was written, R16 to R21 in a second reading of the plan against the requirements, R22 and R23 by full write loads on the bench after layout, R24 and R25 in a review of the fix of R23, R26 and R27 by full write loads over 300 random draws after the layout of that fix, and R28 and R29 by arranged full write loads after the fix of R27.
 
 Bench runs are named by their ``+test=`` argument (``tb/qrb_tb.sv``). Flow runs
 are recorded in ``runs/``.
@@ -271,3 +271,25 @@ are recorded in ``runs/``.
        the least free space. Loads of one or two classes with mixed lengths
        still lose flits (``doc/plan.rst``, Throughput).
      - ``beat_stream`` (mixed-length loads at the draws that failed)
+   * - R28
+     - medium
+     - One-beat writes of classes 0 to 2 at full load, and at each port three
+       class 3 AWs of one source, then two more class 3 AWs. The source's two
+       ungranted writes keep the third at the head, every input register fills
+       with class 3 AWs, and the AWs of other classes that they hold up wait at
+       the pins. The lift looks only at the input registers, so class 3 is not
+       lifted, classes 0 to 2 are granted until they run dry, and the refill
+       comes one flit late (11 of 12,000 flits without a beat).
+     - Open. The lift needs to count an AW of another class that waits at the
+       pins of a full input register.
+     - ``lift_full_register`` (own check ``make beat-stream``)
+   * - R29
+     - medium
+     - Writes of 1 to 16 beats at full load. Class 3 heads that need a whole
+       chunk wait while four or more quarters are free, because one-beat writes
+       break up every chunk and a write's space returns only at its last beat
+       (``chunk_wait``, 31 to 86 of 12,000 flits without a beat). Loads on one
+       class or two lose flits the same way at most draws (``beat_narrow``).
+     - Open. A class's space must return sooner and in smaller pieces than a
+       write's whole span at its last beat.
+     - ``chunk_wait`` and ``beat_narrow`` (own check ``make beat-stream``)

@@ -422,12 +422,16 @@ head of some port's input register
 Reads are never lifted. A lifted write's grant counts against its class's
 weight as any other, and starved slots still rank above it.
 
-Under a full load of memory writes of any length, each of a class drawn at
-random from all four, with sources on any ports and the registers at their
+Under a full load of 16-beat memory writes, of classes drawn at random from
+all four or from two, with sources on any ports and the registers at their
 reset values, every flit carries a write beat once the buffer has filled, as
-long as credits and tags are available. So does a full load of 16-beat writes
-on two classes. A full load of mixed lengths on one class or on two can leave
-flits without a beat.
+long as credits and tags are available. Other full write loads can leave
+flits without a beat, so the block does not yet hold the required write rate
+for every load. Mixed lengths on one class or on two lose flits at most
+draws. With classes drawn from all four, flits are lost where every entry of
+each stalled port's input register is of the waiting class, since the lift
+does not see an AW of another class at the pins, and where heads that need a
+whole chunk wait on space that short writes break up.
 
 Registers
 ---------

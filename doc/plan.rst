@@ -298,8 +298,10 @@ class. With four ports a chain is at most three heads long, so the enqueue
 unit forms the chains from the direct waits in two squaring steps.
 
 The lift is kept narrow, so that it takes from the weights only what the
-stalled ports need. Reads are never lifted, and a port whose AWs are all of
-the head's class lifts nothing, since no other class waits there. A lifted
+stalled ports need. Reads are never lifted, and a port whose input register
+holds only AWs of the head's class lifts nothing. The lift looks at the input
+registers alone, so an AW of another class that waits at the pins of a full
+register is not seen. A lifted
 write that is not a candidate (its bucket is empty or its beats have not all
 come) changes nothing. A lift of the whole class, reads included, would let a
 slow writer at one port's head keep its class above the weights for as long
@@ -318,40 +320,47 @@ turn over all ports and the registers at reset, that no flit goes without a
 beat once the buffer has filled: 16-beat writes of all classes and of one
 bank, one-beat writes, one- and two-beat writes, and writes of 1 to 16 beats,
 the one-beat and mixed-length loads at eight seeds, and the mixed-length load
-at eight more seeds at which whole-chunk space lost flits. The own check
-``make beat-stream`` runs every load at seeds 1 to 8. The ``slow_writer`` run
-checks that the lift leaves the weights alone where a slow writer waits at a
-port's head, ``lift_chain`` that a head holding up another class through a
+at eight more seeds at which whole-chunk space lost flits. The ``slow_writer``
+run checks that the lift leaves the weights alone where a slow writer waits at
+a port's head, ``lift_chain`` that a head holding up another class through a
 second port's head lifts its class's writes in time, and ``lift_long_chain``
 the same two ports along a chain. ``read_flood`` checks that complete writes
 enter a class queue that reads keep full.
 
-Mixed lengths on one class, or on two, still lose flits. With every head on
-one class, its 64 beats must hold the writes being filled and up to 32 granted
-beats, and the gaps that mixed spans leave make that too little. The own
-check's ``beat_narrow`` loads (``make beat-stream`` on 2177073) find 35 to
-72 of 12,000 flits without a beat for class 3 alone at every seed from 1 to 8,
-and 1 to 5 for classes 0 and 1 at three of the eight seeds. This is open. A
-mend needs space taken by the beat, since no order of grants returns space
-sooner.
+The required rate is not yet met for every full write load. Three kinds of
+load still leave flits without a beat, and the own check ``make beat-stream``
+runs each of them and fails:
 
-Two arranged loads over all four classes lose flits as well. The own check
-runs them as the bench's ``lift_full_register`` and ``chunk_wait`` tests; the
-sign-off bench leaves them out while they fail. ``lift_full_register`` keeps
-one-beat writes of classes 0 to 2 and early in every window gives each port
-three class 3 AWs of a source of its own, then two of other sources. The
-source's first two writes stay ungranted behind classes 0 to 2, so every
-port's input register fills with class 3 AWs whose head waits for its source
-while an AW of another class waits at the pins. The lift sees no other class,
-classes 0 to 2 are granted until they run dry, and the refill comes one flit
-too late after each arrangement: 11 of 12,000 flits without a beat at every
-seed from 1 to 8. ``chunk_wait`` keeps writes of 1 to 16 beats of all classes
-and every 500 cycles gives each port four groups of a class 3 write of 13 or
-16 beats, a one-beat write of another class and two one-beat class 3 writes.
-The four heads then wait for a whole class 3 chunk that the one-beat writes
-break up, with class 3 lifted and every listed write granted, and 31 to 86 of
-12,000 flits go without a beat at seeds 1 to 8. Both are open. Each test
-fails as well when some port never reaches the wait its script sets up.
+* Mixed lengths on one class or on two (the bench's ``beat_narrow`` loads).
+  With every head on one class, its 64 beats must hold the writes being filled
+  and up to 32 granted beats, and the gaps that mixed spans leave make that too
+  little, since a write's space returns only when its last beat has left.
+  Class 3 alone loses 35 to 72 of 12,000 flits at every seed from 1 to 8, and
+  classes 0 and 1 lose 1 to 5 at three of the eight seeds.
+* A full input register of the waiting class (``lift_full_register``). One-beat
+  writes of classes 0 to 2 run at full load, and early in every window each
+  port gets three class 3 AWs of a source of its own, then two of other
+  sources. The source's first two writes stay ungranted behind classes 0 to 2,
+  so every port's input register fills with class 3 AWs whose head waits for
+  its source, while an AW of another class waits at the pins. The lift sees no
+  other class, classes 0 to 2 are granted until they run dry, and the refill
+  comes one flit too late after each arrangement: 11 of 12,000 flits without a
+  beat at every seed from 1 to 8.
+* Whole-chunk heads on space that short writes break up (``chunk_wait``).
+  Writes of 1 to 16 beats of all classes run at full load, and every 500
+  cycles each port gets four groups of a class 3 write of 13 or 16 beats, a
+  one-beat write of another class and two one-beat class 3 writes. The four
+  heads then wait for a whole class 3 chunk while four or more quarters are
+  free, with class 3 lifted and every listed write granted, and 31 to 86 of
+  12,000 flits go without a beat at seeds 1 to 8.
+
+Each arranged test also fails when some port never reaches the wait that its
+script sets up. Over random draws these causes are rare with classes drawn
+from all four: ``scripts/beat_sweep.sh`` found no loss in one-beat loads at
+seeds 1 to 10,000, and 3 flits in one of 9,000 mixed-length loads (seed 4549).
+A mend needs the lift to see AWs of another class at the pins of a full input
+register, and a class's space returned sooner and in smaller pieces than a
+write's whole span at its last beat.
 
 Tags and round trip
 ~~~~~~~~~~~~~~~~~~~

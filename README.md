@@ -80,7 +80,7 @@ path through a macro, the power and the IR figure are estimates.
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | write throughput | at least 13.6 GB/s at 850 MHz | 13.600 GB/s, every flit carries a beat (the figure is bytes a cycle times 0.85 GHz) | bench `workload`, sign-off figure `bench_write_gbps` |
-| beat in every flit under full write load | no flit without a beat in steady state, any length and class mix (`doc/interface.rst`, Write buffer) | classes drawn from all four: none lost, in the sign-off bench (every load at seed 2, one-beat and 1-to-16-beat writes at seeds 2 to 9, and 1-to-16-beat writes at eight seeds that failed before), in `make beat-stream` (40 of 40 loads) and over 3,000 seeds each of one-beat and 1-to-16-beat loads. Mixed lengths on class 3 alone: 35 to 72 of 12,000 flits lost at every seed of 1 to 8; on classes 0 and 1: 1 to 5 lost at three of eight seeds (open) | bench `beat_stream`, `make beat-stream` on 2177073, `runs/t30-write-space.rst` |
+| beat in every flit under full write load | no flit without a beat in steady state, any length and class mix (`doc/interface.rst`, Write buffer) | **not met.** 16-beat loads on four and on two classes: none lost. Classes drawn from all four: none lost in the sign-off bench's loads, none in one-beat loads at seeds 1 to 10,000, and 3 flits in one of 9,000 mixed-length loads (seed 4549); the arranged `lift_full_register` loses 11 of 12,000 flits and `chunk_wait` 31 to 86 at every seed of 1 to 8. Mixed lengths on class 3 alone lose 35 to 72 at every seed of 1 to 8, and on classes 0 and 1 1 to 5 at three of eight seeds | bench `beat_stream`, `make beat-stream` on 332047a (27 of 72 loads lose flits), `scripts/beat_sweep.sh` |
 | complete writes beside reads that fill their class queue | granted while the reads go on | each class 1 write granted 441 to 467 cycles after its AW, among 133 to 139 class 1 reads (none in 600 cycles on 43fc066) | bench `read_flood` |
 | lift leaves the weights alone | a slow writer does not lift its class's reads | class 0 gets 15,203 of 20,000 grants beside a slow class 3 writer | bench `slow_writer` |
 | idle AR to flit | at most 10 cycles | 6 cycles | bench `credits,latency` |
@@ -118,14 +118,11 @@ Closed:
   reference model. On 1b3240b `make bench` passes sign-off's lock, design,
   bench, coverage and mutants checks; gatesim, equiv, structure and crossings
   last passed on run t28's netlist of de44a61;
-- the write throughput of 13.6 GB/s at 850 MHz with a write beat in every
-  flit under full write loads of any length with classes drawn from all four,
-  sources on any ports: the write space by span and the lift along whole
-  chains of 4622abb (review rows R26 and R27; `lift_long_chain` and the
-  mixed-length load at eight more seeds in the sign-off bench, each seen
-  failing on 43fc066; 3,000 seeds each of one-beat and mixed-length loads
-  with none lost, against 10 losing on 43fc066), with `slow_writer`,
-  `lift_chain` and `lift_ring` for the lift's narrowness and reach;
+- the write space by span and the lift along whole chains of 4622abb (review
+  rows R26 and R27; `lift_long_chain` and the mixed-length load at eight more
+  seeds in the sign-off bench, each seen failing on 43fc066), with
+  `slow_writer`, `lift_chain` and `lift_ring` for the lift's narrowness and
+  reach;
 - complete writes enter a class queue that reads keep full (review row R25,
   `read_flood`, seen failing on 43fc066);
 - the grant loop's timing after routing: the bucket select of de44a61 and the
@@ -159,12 +156,18 @@ Open:
   Run t30 (4622abb) reached its last global route with setup -44.4 ps, TNS
   -1,272.1 ps and a register clock spread of 98.6 ps at SS, against -44.1,
   -137.4 and 73.1 ps on run t28, and was stopped in its detailed route;
-- full write loads of mixed lengths on one class or on two still lose flits:
-  35 to 72 of 12,000 for class 3 alone at seeds 1 to 8 and 1 to 5 for classes
-  0 and 1 at three of eight seeds (`make beat-stream` fails on these
-  `beat_narrow` loads, a listed miss). The interface's rule that every flit
-  carries a beat holds for loads with classes drawn from all four; a mend
-  needs space taken by the beat (`doc/plan.rst`, Throughput);
+- the write throughput of 13.6 GB/s at 850 MHz is not met for every full
+  write load (`doc/plan.rst`, Throughput). `make beat-stream` fails on three
+  kinds of load, each a listed miss: mixed lengths on one class or on two
+  (`beat_narrow`: 35 to 72 of 12,000 flits lost for class 3 alone at seeds 1
+  to 8, 1 to 5 for classes 0 and 1 at three of eight seeds); a full input
+  register of the waiting class, whose AWs of other classes wait at the pins
+  where the lift does not see them (`lift_full_register`, 11 lost at every
+  seed); and heads that need a whole chunk waiting on space that short writes
+  break up (`chunk_wait`, 31 to 86 lost). The two arranged tests stay out of
+  the sign-off bench until the mend, since they fail; a mend needs the lift to
+  see the pins of a full input register and a class's space returned sooner
+  and in smaller pieces;
 - setup -6.6 ps at SS on 3 endpoints (`qrb:slack`): port 0's W skid into the
   write buffer's macro (typical-only model, an estimate) and `axi1_wvalid`
   into port 1's W skid (-1.3 ps). A second round of the ECO stage on the final
@@ -236,7 +239,7 @@ Other targets:
 | `make synth-units`, `make unit-cells-selftest` | cells and area of each unit from a hierarchical synthesis in `build/synth_units/` (table in `unit_cells.rst`), and the split on a stat report cut short, which must fail |
 | `make flow-selftest` | each stop of the flow, and the floorplan check, on a bad input |
 | `make scan-shift`, `make reset-x`, `make vt-hold`, `make check-derates`, `make scan-enable` | the own checks on the design |
-| `make beat-stream` | every full write load of the bench's `beat_stream` test, and the one- and two-class mixed-length loads of `beat_narrow`, at seeds 1 to 8; fails on any flit without a write beat |
+| `make beat-stream` | every full write load of the bench's `beat_stream` test, the one- and two-class mixed-length loads of `beat_narrow`, and the arranged loads of `lift_full_register` and `chunk_wait`, at seeds 1 to 8; fails on any flit without a write beat |
 | `scripts/beat_sweep.sh` | one full write load (`--len`, `--classes`) over a range of load seeds on the bench that `make beat-stream` built; fails on any flit without a write beat |
 | `make cts`, `make groute`, `make route`, `make eco`, `make finish`, `make gds`, `make views` | the back-end stages and the hand-off views, in `build/flow/` and `build/views/` |
 | `make clock-layers`, `make clock-layers-selftest` | the clock-layer and clock-transition report on the final database, and the same on its bad input |
