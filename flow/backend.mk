@@ -48,15 +48,20 @@ $(FLOW_DIR)/5_1_repair.odb: $(FLOW_DIR)/4_cts.odb flow/grt_repair.tcl $(BACKEND_
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_repair.odb flow/global_route.tcl $(BACKEND_TCL)
 	$(call flow_stage,global_route,5_1_grt)
 
+# The router's passes are bounded at 30. Run t32 was down to two shorts at a write
+# buffer macro by pass 30 and spent two more hours on them past pass 58; the ECO
+# stage routes the whole block again along its guides.
+QRB_DROUTE_END_ITER ?= 30
+
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_TCL)
-	$(call flow_stage,detail_route,5_2_route)
+	$(call flow_stage,detail_route,5_2_route,QRB_DROUTE_END_ITER=$(QRB_DROUTE_END_ITER))
 
 # The ECO leaves the clock nets' drivers as the tree stage built them unless asked for
 # clock edge passes (flow/eco.tcl).
 QRB_ECO_CLOCK_PASSES ?= 0
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_TCL)
-	$(call flow_stage,eco,5_3_eco,QRB_ECO_CLOCK_PASSES=$(QRB_ECO_CLOCK_PASSES))
+	$(call flow_stage,eco,5_3_eco,QRB_ECO_CLOCK_PASSES=$(QRB_ECO_CLOCK_PASSES) QRB_DROUTE_END_ITER=$(QRB_DROUTE_END_ITER))
 
 # FINISH_FROM=5_2_route finishes the detailed route without the ECO stage, for a
 # sign-off run of the routed database while the ECO stage runs in another folder.

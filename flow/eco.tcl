@@ -159,6 +159,9 @@ save_stage 5_3_eco_grt
 
 set drc_report [file join $report_dir 5_3_eco_drc.rpt]
 set route_args [list -output_drc $drc_report -verbose 1]
+if {[info exists ::env(QRB_DROUTE_END_ITER)] && $::env(QRB_DROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(QRB_DROUTE_END_ITER)
+}
 
 # The router can stop on a routed database with DRT-1231, a pin without an access point,
 # on nets that the repairs did not touch. Those nets lose their wires too and the route
