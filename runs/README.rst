@@ -375,7 +375,7 @@ or fill.
      - ``t30-write-space.rst``
    * - t31
      - 1b3240b (same function, 13,704.1 um2 synthesized), from synthesis (two threads) at ten threads
-     - last global route (``5_1_grt``) when recorded; the detailed route and on were still running
+     - detailed route, started; lost with the build folder
      - -13.9 (global-route estimates)
      - -62.7
      - -6.6 at FF, +12.4 at SS
@@ -384,3 +384,14 @@ or fill.
      - not routed
      - 13,704.1 synthesized
      - ``t30-write-space.rst``
+   * - t32
+     - 1b3240b, from synthesis (two threads) at ten threads, as t31
+     - detailed route past pass 58 with two M4 shorts at a write buffer macro; not finished when recorded
+     - -13.9 (global-route estimates, equal to t31)
+     - -62.7
+     - -6.6 at FF, +12.4 at SS
+     - 86.6 / 102.0 (``5_1_grt``)
+     - 0
+     - 2 router violations (shorts) from pass 30 on
+     - 13,704.1 synthesized
+     - ``t32-route-stubborn-shorts.rst``

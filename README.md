@@ -24,9 +24,12 @@ at the west and the write buffer's two banks.
 ## Status
 
 **The block is not signed off, and the RTL at the head of this tree
-(1b3240b) has no routed layout yet.** Run t31, its layout, was started from
-synthesis and had just started its detailed route when this tree was written, so
-every routed and sign-off figure below is run t28's, of the RTL of de44a61.
+(1b3240b) has no routed layout yet.** Run t32, its layout from synthesis,
+repeated run t31 exactly to the last global route (no overflow, setup -13.9 ps
+at SS) and was still in its detailed route, held by two M4 shorts at a write
+buffer macro, when this tree was written (`runs/t32-route-stubborn-shorts.rst`).
+The last finished layout is run t28, of the RTL of de44a61, so every routed
+and sign-off figure below is run t28's.
 
 The whole sign-off run on run t28's final
 database (`make signoff RECORD=1`, run stage by stage in `build/flow28`;
@@ -140,22 +143,21 @@ Closed:
   read back;
 - constraints by mode, with `signoff run --early` passing lock, sdc,
   constrained, exceptions and taps on the placed database (CI);
-- CI (`make ci`) passed in 557 s on a clean clone of 049e54c with an empty
-  HOME; the later commits change only this README and the run records.
+- CI (`make ci`) passed in 745 s on a clean clone of 8fc8a26 with an empty
+  HOME; the later commits change the flow's route bound, this README and the
+  run records.
 
 Open:
-- the layout of the RTL at the head (1b3240b): run t31 was started from
-  synthesis (`build/flow31`, ten threads) and had not finished its detailed
-  route when this tree was written, so the RTL changes of 4622abb and 1b3240b have
-  no routed layout, ECO, views or sign-off run yet, and the sign-off figures
-  here (`runs/signoff.csv`, the pending rows) are run t28's, of de44a61.
-  Run t31's last global route (no overflow) read setup -13.9 ps and TNS
-  -62.7 ps at SS, hold -6.6 ps at FF and a register clock spread of 86.6 ps
-  (run t28: -44.1 ps, -137.4 ps, -9.2 ps, 73.1 ps); its detailed route had
-  just started;
-  Run t30 (4622abb) reached its last global route with setup -44.4 ps, TNS
-  -1,272.1 ps and a register clock spread of 98.6 ps at SS, against -44.1,
-  -137.4 and 73.1 ps on run t28, and was stopped in its detailed route;
+- the layout of the RTL at the head (1b3240b), which the mend of review row
+  R25 (`read_flood`) needs: run t32 (`build/flow32`, ten threads) reached its
+  last global route with the figures of run t31 (setup -13.9 ps and TNS
+  -62.7 ps at SS, hold -6.6 ps at FF, register clock spread 86.6 ps, no
+  overflow), and its detailed route kept two M4 shorts at the write buffer's
+  macro `u_wbuf.u_bank0_mem2` from pass 30 past pass 58. The route stage now
+  stops the router at 30 passes and leaves the rest to the ECO stage's route
+  (`flow/backend.mk`). No routed database, ECO, views or sign-off run of this
+  RTL exists yet. Run t30 (4622abb) was stopped at its last global route
+  (setup -44.4 ps, TNS -1,272.1 ps) for its utilization of 53.2%;
 - the write throughput of 13.6 GB/s at 850 MHz is not met for every full
   write load (`doc/plan.rst`, Throughput). `make beat-stream` fails on three
   kinds of load, each a listed miss: mixed lengths on one class or on two
@@ -202,8 +204,8 @@ Open:
   `scripts/answer_take.sh` finds no difference). The command's proof did not
   finish, so it stays a survivor;
 - synthesis: run t28 was synthesized before `--no-implicit-memories` (63af55e)
-  and its `rtl` check passes; runs t30 and t31 are synthesized with it, and
-  neither has yet reached sign-off's `rtl` check. Run t29 (the head of 439d521 from synthesis, with the
+  and its `rtl` check passes; runs t30, t31 and t32 are synthesized with it, and
+  none has yet reached sign-off's `rtl` check. Run t29 (the head of 439d521 from synthesis, with the
   setting and useful skew ahead of the route stage's setup repair) read TNS
   -2,864.8 ps at its last global route and was stopped; useful skew then left
   the route stage (cd0e886);
