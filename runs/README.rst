@@ -385,13 +385,13 @@ or fill.
      - 13,704.1 synthesized
      - ``t30-write-space.rst``
    * - t32
-     - 1b3240b, from synthesis (two threads) at ten threads, as t31
-     - detailed route past pass 58 with two M4 shorts at a write buffer macro; not finished when recorded
-     - -13.9 (global-route estimates, equal to t31)
-     - -62.7
-     - -6.6 at FF, +12.4 at SS
-     - 86.6 / 102.0 (``5_1_grt``)
+     - 1b3240b, from synthesis (two threads) at ten threads, as t31; finished without the ECO stage in ``build/flow32r``
+     - final database without the ECO stage, whole sign-off run (setup -24.0 ps, hold -1.9 ps in sign-off)
+     - -24.0 (flow report at ``5_2_route``, extracted)
+     - -254.9
+     - -11.9 at FF, +12.6 at SS (flow); -1.9 at FF in sign-off
+     - 93.1 / 95.1 (``5_2_route``)
      - 0
-     - 2 router violations (shorts) from pass 30 on
+     - 2 router violations (M4 shorts) from pass 30 to the end; clean DRC sample in sign-off
      - 13,704.1 synthesized
      - ``t32-route-stubborn-shorts.rst``

@@ -12,24 +12,34 @@ The specification is `doc/plan.rst` (structure, floorplan, clocking and
 budgets) and `doc/interface.rst` (ports, registers, ordering). The review of the
 plan is `doc/design_review.rst`, and runs are recorded in `runs/`.
 
-![routed layout of run t28: signal and clock wires of M2 to M7, with the ten macros highlighted over them](runs/t28-route.png)
+![routed layout of run t32 finished without the ECO stage: signal and clock wires of M2 to M7, with the ten macros highlighted over them](runs/t32-route.png)
 
-The picture is run t28's final database (`runs/t28-bucket-select.rst`), the
-last routed layout, of the RTL of de44a61 and not of the RTL at the head of
-this tree: the flow of de7bab5 and the ECO stage of 439d521, with
-the signal and clock wires of M2 to M7 (M6 blue, M7 pink, M5 red, M3 and M4
-green and yellow) and the ten macros highlighted over them: the command column
-at the west and the write buffer's two banks.
+The picture is run t32's database finished without the ECO stage
+(`runs/t32-route-stubborn-shorts.rst`), the layout of the RTL at the head,
+with the signal and clock wires of M2 to M7 (M6 blue, M7 pink, M5 red, M3 and
+M4 green and yellow) and the ten macros highlighted over them: the command
+column at the west and the write buffer's two banks.
 
 ## Status
 
 **The block is not signed off, and the RTL at the head of this tree
-(1b3240b) has no routed layout yet.** Run t32, its layout from synthesis,
-repeated run t31 exactly to the last global route (no overflow, setup -13.9 ps
-at SS) and was still in its detailed route, held by two M4 shorts at a write
-buffer macro, when this tree was written (`runs/t32-route-stubborn-shorts.rst`).
-The last finished layout is run t28, of the RTL of de44a61, so every routed
-and sign-off figure below is run t28's.
+(1b3240b) has no layout after the ECO stage yet.** Run t32, its layout from
+synthesis, repeated run t31 exactly to the last global route, and its detailed
+route ended after 60 passes with two M4 shorts at a write buffer macro. That
+routed database was finished without the ECO stage (`build/flow32r`) and
+taken through the whole sign-off run (`make signoff-run RECORD=1`, both
+modes, every corner, signoff 1.6d). That run was stopped after 39 minutes, before its sdc, constrained, exceptions and clocks checks had finished, so it has no verdict line: 18 passed; failed: routing, lvs, drc (only on the stale qrb:drc row); open: slack, electrical; not applicable: frozen, antenna, rebuilt. `runs/signoff.csv` still holds run t28's figures.
+
+Setup misses by 24.0 ps at SS on 30 endpoints (TNS -254.9 ps, the grant loop's
+bucket select into `u_arbiter.candidate`), hold by 1.9 ps at FF on two scan
+inputs, 948 pins are over the 90 ps slew at SS, and the two shorts fail
+`routing` and `lvs`. DRC on the sampled windows, `rtl` (the first pass of a
+netlist synthesized with `--no-implicit-memories`), gatesim, equiv, IR, power,
+coverage and mutants pass. The ECO stage, which took run t28 from -41.7 ps to
+-6.6 ps and repaired its slew, has not run on run t32, and the own checks of
+the layout (clock layers, scan shift, hold buffers, liberty-compare) were not
+run on it (`runs/t32-route-stubborn-shorts.rst`). The table below is still
+run t28's, the last layout after the ECO stage, of the RTL of de44a61.
 
 The whole sign-off run on run t28's final
 database (`make signoff RECORD=1`, run stage by stage in `build/flow28`;
@@ -149,15 +159,14 @@ Closed:
 
 Open:
 - the layout of the RTL at the head (1b3240b), which the mend of review row
-  R25 (`read_flood`) needs: run t32 (`build/flow32`, ten threads) reached its
-  last global route with the figures of run t31 (setup -13.9 ps and TNS
-  -62.7 ps at SS, hold -6.6 ps at FF, register clock spread 86.6 ps, no
-  overflow), and its detailed route kept two M4 shorts at the write buffer's
-  macro `u_wbuf.u_bank0_mem2` from pass 30 past pass 58. The route stage now
-  stops the router at 30 passes and leaves the rest to the ECO stage's route
-  (`flow/backend.mk`). No routed database, ECO, views or sign-off run of this
-  RTL exists yet. Run t30 (4622abb) was stopped at its last global route
-  (setup -44.4 ps, TNS -1,272.1 ps) for its utilization of 53.2%;
+  R25 (`read_flood`) needs, after the ECO stage: run t32's routed database
+  (`build/flow32/5_2_route`, setup -24.0 ps and hold -11.9 ps at FF in the
+  flow's extracted report, two shorts) goes on through the ECO stage, finish,
+  views, the own checks and the whole sign-off run. The route stage now stops
+  the router at 30 passes and leaves the rest to the ECO stage's route
+  (`flow/backend.mk`), since run t32 kept its two shorts from pass 30 to pass
+  60. Run t30 (4622abb) was stopped at its last global route for its
+  utilization of 53.2%;
 - the write throughput of 13.6 GB/s at 850 MHz is not met for every full
   write load (`doc/plan.rst`, Throughput). `make beat-stream` fails on three
   kinds of load, each a listed miss: mixed lengths on one class or on two
@@ -178,17 +187,17 @@ Open:
   0 route violations; it was not finished, so it has no views or sign-off.
   The ECO stage runs once from `make`; a second round is not yet a target;
 - 44 pins over the 90 ps data slew at SS (`qrb:electrical`);
-- one V1.S.2 DRC marker (`qrb:drc`); DRC ran on 59 of the die's 294 windows,
-  as the command samples them;
+- one V1.S.2 DRC marker on run t28 and none judged on run t32; DRC ran on 59
+  of the die's 294 windows, as the command samples them;
 - the clock tree: sign-off's clock slew 73.4 ps at TT on 7 pins
   (`qrb:clocks`); register spread 89.6 ps at SS against the plan's 40 ps (73.9 ps
   before the ECO, whose useful skew put 14 groups of registers behind buffers); a clock transition of 98.2 ps at
   SS and 70.5 ps at FF against 60 ps, and 38 faults in the clock-layer report
   (`clock_layers`, `clock_transition`);
-- the pending rows `qrb:drc` and `qrb:clocks` were added and `qrb:rtl` removed
-  after run t28's whole sign-off run. `signoff run --only rtl,clocks,drc` on
-  the same database with the new list then read rtl PASS, drc and clocks OPEN;
-  the whole run was not repeated with it;
+- the pending rows were rewritten after run t32's whole sign-off run:
+  `qrb:slack` and `qrb:electrical` for run t32, `qrb:routing` and `qrb:lvs`
+  added for its two shorts, and `qrb:drc` removed (no judged marker on run
+  t32's sampled windows). The run was not repeated with the new list;
 - the clock-layer report's self-test (`make clock-layers-selftest`) fails on
   run t28's final database: the report fails the bad case, but the worst SS
   transition (`clkbuf_edge_26/A`, 98.2 ps) is not at a load of the net that
